@@ -252,8 +252,9 @@ class TxqModel:
             bank.count("doorbells_dropped")
             return False
 
-        # Posted beyond the ring
-        if (fields["producer"] - context.fetch) & INDEX_MASK > context.entries:
+        # Posted beyond the ring, or behind the fetch index
+        in_ring = (fields["producer"] - context.completion) & INDEX_MASK
+        if in_ring > context.entries or (fields["producer"] - context.fetch) & INDEX_MASK > in_ring:
             bank.count("doorbells_dropped")
             return False
 

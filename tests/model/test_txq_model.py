@@ -53,7 +53,11 @@ def bank_counter(model, queue, number):
     return model.config_read(config_address(queue_bank(queue), BANK_COUNTER_BASE + number))
 
 
-def drain(model, limit=10_000):
+def complete(model, request):
+    model.completion(pack_completion(request["queue"], request["count"], request["index"]))
+
+
+def drain(model, limit=10_000, completing=True):
     requests = []
     for _ in range(limit):
         request, outcome = model.decide()
@@ -61,6 +65,8 @@ def drain(model, limit=10_000):
             return requests
         if request is not None:
             requests.append(request)
+            if completing:
+                complete(model, request)
     raise AssertionError("scheduler did not go idle")
 
 
@@ -122,7 +128,9 @@ def test_doorbell_beyond_ring_or_behind_fetch_dropped():
     ring(model, queue, size=3)
     assert not post(model, queue, 9)
     assert post(model, queue, 8)
-    assert model.decide()[0]["count"] == 8
+    request = model.decide()[0]
+    assert request["count"] == 8
+    complete(model, request)
     assert not post(model, queue, 0xFFFF)
     assert bank_counter(model, queue, 0) == 2
 
@@ -388,7 +396,7 @@ def test_completions():
     # Nothing outstanding
     assert not model.completion(pack_completion(queue, 1, 0))
     post(model, queue, 11)
-    drain(model)
+    drain(model, completing=False)
     assert model.context(queue).outstanding == 11
 
     # Wrong first index
@@ -774,6 +782,7 @@ def random_traffic(model, seed=7, steps=6000):
             request, _ = model.decide()
             if request is not None:
                 checker.request(pack_request(request))
+                complete(model, request)
 
     # Drain with ticks until every posted descriptor has left
     for _ in range(200):
@@ -782,6 +791,7 @@ def random_traffic(model, seed=7, steps=6000):
         while (result := model.decide())[1] is not None:
             if result[0] is not None:
                 checker.request(pack_request(result[0]))
+                complete(model, result[0])
         model.tick()
         checker.tick()
     checker.finish()

@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and every fault below was shown with its failing case. The fixes are in
+the plan and the interface specification. A second review of the refill
+sweep and the token scrubber followed (rows SR-1 to SR-4). No bench run or
+model named below has run yet, so every entry in the last column is planned.
+Bench runs are named ``test=<run>``, cases inside a run ``case=<name>``, and
+the Murphi models run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With a victim buffer of two entries, both kept for dequeue misses,
+       32 doorbells to new queues leave every cache entry of a bank dirty.
+       The next doorbell miss finds no victim and stalls for good, and every
+       host FIFO whose head targets that bank stops.
+     - serious
+     - Victim buffer of four entries, two of them kept for dequeue misses,
+       draining in any cycle that the dequeue pipeline leaves its SRAM free.
+     - ``make model`` (``bank_pipeline``), ``test=directed
+       case=dr01_dirty_victim`` (planned)
+   * - DR-02
+     - 256 active queues on one SRAM slice (bank 0, ``qid[3:2]`` = 0) at one
+       decision a cycle miss on every dequeue. Each needs a read and a
+       victim write on one single-port macro, the buffer fills, and the
+       fixed-latency dequeue must stall or lose a dirty context.
+     - serious
+     - A dequeue that gets neither its read slot nor a victim returns
+       ``RETRY`` at the fixed latency, releases nothing and stays active.
+       The single-slice rate, about half a decision a cycle, is stated in
+       the interface specification.
+     - ``make model`` (``bank_pipeline``), ``test=single_slice``: no
+       descriptor lost or repeated, rate recorded (planned)
+   * - DR-03
+     - A core reset clears flops only. Contexts in SRAM still say active
+       while the scheduler's sets are empty, so the next doorbell sends no
+       activation and the queue is never served.
+     - serious
+     - After a core reset each bank writes its nine SRAMs to disabled, idle
+       and zero (256 cycles), and holds its doorbell, completion and
+       configuration ports until then. Completions for requests from before
+       the reset are dropped and counted. The reset-to-ready time is
+       specified.
+     - ``test=resets``: core reset alone with active queues, a doorbell
+       during the walk refused, an access in the first ready cycle (planned)
+   * - DR-04
+     - The refill sweep used only idle A write cycles. With three hosts
+       saturating the decisions the A port is busy every cycle, so a
+       rate-limited fourth host stays in D for ever.
+     - serious
+     - The sweep has priority on the A write port, at most 64 cycles a
+       tick, with a tick period of at least 6,400 cycles.
+     - ``test=rate_limit``: hosts 0 to 2 saturated, host 3 limited and
+       served at its rate (planned)
+   * - DR-05
+     - The sweep set a bit in the SRAM copy of a word that was resident in
+       the pool. The pool copy later wrote back without it, or went to zero,
+       and the queue was in neither set while its bank held it active.
+     - serious
+     - The sweep applies each deferred bit as an activation, into the
+       resident copy when there is one, and clears in D only the bits it
+       read.
+     - ``make model`` (``status``), ``test=directed
+       case=dr05_defer_resident`` (planned)
+   * - DR-06
+     - A word could be read from A while a copy of it was resident, or while
+       its own read was in flight. An activation sent to the other copy, or
+       to the SRAM in the read window, was lost.
+     - serious
+     - One copy of each word. The pool is looked up before a read, a word is
+       resident from the cycle its read issues, updates in the read window
+       merge into the arriving data, and a summary set wins over a clear in
+       the same cycle.
+     - ``make model`` (``status``), ``test=directed case=dr06_rescan`` and
+       ``case=dr06_read_window`` (planned)
+   * - DR-07
+     - A doorbell and an emptying dequeue of one queue in one cycle. The
+       doorbell found the queue active and sent nothing, the dequeue counted
+       only the old descriptors, cleared active and returned ``EMPTY``, and
+       the new descriptors were never fetched.
+     - serious
+     - The dequeue sees the producer index and active bit after a doorbell
+       in the same cycle. At the scheduler an outcome is applied before an
+       activation of the same queue in the same cycle.
+     - ``make model`` (``bank_pipeline``, ``status``), ``test=directed
+       case=dr07_same_cycle`` (planned)
+   * - DR-08
+     - Back-to-back dequeues of one queue used a ring-end distance and a
+       refill increment prepared before the first one's write. A request ran
+       four entries past the ring end, and every second dequeue refilled the
+       bucket to its burst.
+     - serious
+     - A dequeue of the same queue still in the pipeline forwards its
+       release count and stamp into the prepared figures (distance less the
+       earlier release, no refill within one tick).
+     - ``make model`` (``bank_pipeline``), ``test=directed
+       case=dr08_ring_end`` and ``case=dr08_idle_refill`` (planned)
+   * - DR-09
+     - Doorbell and completion misses stalled their pipelines for three
+       cycles or more. Over many queues nearly every doorbell misses, so a
+       bank took 0.25 doorbells a cycle, exactly its share with no slack,
+       and the aggregate fell below 990 a kcycle.
+     - serious
+     - Both pipelines go on past a miss, with a four-entry miss queue and
+       pipelined fills. An operation on a queue whose fill is pending waits
+       behind it.
+     - ``test=workload`` over all 4,096 queues, doorbells per kcycle at
+       least 990 (planned)
+   * - DR-10
+     - A bank's macros need 546 um of pin edge. Two 232 um edge columns
+       hold 420 um, and the rest did not fit inside the 1.6 to 1 outline.
+     - serious
+     - Two 256x128 and one 256x32 at each of the west and east edges, and
+       the other three small macros in a row at the north end of the logic
+       region with 6 um pin channels.
+     - The bank floorplan and placement, and the floorplan check in CI
+       (planned)
+   * - DR-11
+     - A partial release reported as ``DEFER`` returned its request credit
+       with the outcome and again when the request left. After 24 of them a
+       DMA stall overflowed the request FIFO. The workload figure also
+       counted decisions that released nothing.
+     - moderate
+     - The outcome carries a released bit, and the credit comes back with
+       the outcome only when it is clear. The workload also reports
+       descriptors per kcycle (at least 7,920).
+     - ``test=dma_stall`` with rate-limited queues: no request lost or
+       repeated, free credits back at 24 when idle (planned)
+   * - DR-12
+     - Every dequeue reads the single-port profile SRAM, so one queue
+       decided every cycle kept a profile write off it for ever, and the
+       ring access behind it hung.
+     - moderate
+     - Decisions are held while a profile access waits (``profile_hold``),
+       and each bank writes its copy in the first cycle whose profile-read
+       stage is empty.
+     - ``test=ring_config``: profile writes under full decision load
+       (planned)
+   * - DR-13
+     - The 8-bit token stamp wraps. A queue idle for just over one wrap
+       computed a small refill and was deferred at the start of its next
+       burst.
+     - moderate
+     - A token scrubber refills every queue at least once in half the wrap
+       period. Its refill rule is set by SR-4.
+     - ``test=directed case=dr13_stamp_wrap`` with a short tick period
+       (planned)
+   * - DR-14
+     - About 6,600 top flops in 6 chains and 8,200 bank flops in 8 chains
+       exceeded the chain length of about 1,000 flops.
+     - minor
+     - Banks 10 chains, scheduler 2, top 8, 50 in all.
+     - The scan shift simulation (planned)
+   * - SR-1
+     - A queue with work, no tokens and two decisions in flight. The first
+       ``DEFER`` moves it to D, the sweep reads its D word, sets its A bit,
+       the second ``DEFER`` clears A and sets D again, and then the sweep
+       clears the D bits it read. The queue is in neither set while its bank
+       holds it active, and no doorbell can wake it.
+     - serious
+     - The sweep's clear of D leaves out every bit for which a ``DEFER``
+       arrives after the sweep read the word, up to and including the cycle
+       of the clear. Such a queue stays in D until the next tick.
+     - ``make model`` (``status``), ``test=directed case=sr1_sweep_defer``
+       (planned)
+   * - SR-2
+     - 3,072 queues limited to one descriptor in 100 ticks. Every sweep
+       moves them back to A, 99% of them return ``DEFER`` without a
+       release, and about 48% of the decision slots are lost.
+     - serious
+     - The rate is in whole descriptors per tick, and a limited profile has
+       a rate of at least 1 (0 acts as 1), so a swept queue always has a
+       token and releases. Slower rates are not supported.
+     - ``test=rate_limit`` with many slow queues: decisions against
+       requests show no wasted sweep retry (planned)
+   * - SR-3
+     - A word of A with all 64 bits stale is not resident and its summary
+       bit is clear. The sweep's masked write sets one deferred bit and the
+       summary bit, so the next scan reads 64 set bits and spends 63
+       decisions on ``NULL``, at every tick.
+     - moderate
+     - When the A word is not resident and its summary bit is clear, the
+       sweep writes the whole word, with the deferred bits set and all
+       others clear. The first ``DEFER`` into an unmarked D word also writes
+       the whole word.
+     - ``make model`` (``status``), ``test=directed case=sr3_whole_word``:
+       decisions less requests stay small after each tick (planned)
+   * - SR-4
+     - The scrubber topped idle buckets up to their burst. With burst 1,000
+       and rate 1 a drained queue got 1,000 tokens it had not earned. It
+       also wrote tokens and stamp through the doorbell slot beside the
+       dequeue pipeline, so a prepared refill could be added twice.
+     - serious
+     - The scrubber uses the empty decision slots after each tick, goes
+       through the dequeue pipeline with its forwarding, and applies the
+       normal refill and the new stamp, eight queues a tick, every queue in
+       128 ticks.
+     - ``make model`` (``bank_pipeline``), ``test=directed
+       case=sr4_scrub_refill``: tokens read back after idle ticks match the
+       rate (planned)

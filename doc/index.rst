@@ -1,0 +1,12 @@
+liffey-txq documents
+====================
+
+liffey-txq is the send-queue context and transmit scheduler of a four-host
+SmartNIC, built in ASAP7 at 1.1 GHz as a top level with two hardened
+partitions. Its documents are:
+
+- liffey-txq plan: levels, units, budgets, floorplan, clocks and scan.
+- liffey_txq interface: ports, fields, registers, behaviour, ordering,
+  errors and resets, enough to verify the block from.
+- Design review: the faults found in the plan, their fixes and the runs
+  that cover them.

@@ -1,0 +1,750 @@
+-- Status protocol between the context banks and the scheduler, one host.
+
+const
+  QUEUES      : 3;      -- q0 (rate-limited), q1 in word 0, q2 in word 1
+  WORDS       : 2;
+  WORD_BITS   : 2;
+  POOL        : 2;
+  REQ_CREDITS : 2;
+  ACT_CREDITS : 1;
+  POSTED_MAX  : 2;
+  OUTBOX      : 2;
+
+  -- Fault switches: 0 is the design, each other value restores one old behaviour
+  FAULT_NONE    : 0;
+  FAULT_DR05    : 1;    -- sweep sets the RAM copy of a resident word
+  FAULT_DR06W   : 2;    -- updates in the read window go to the RAM
+  FAULT_DR06R   : 3;    -- a word is read again while a copy is resident
+  FAULT_DR07    : 4;    -- activation applied before a same-cycle outcome
+  FAULT_CASE1   : 5;    -- sweep clears every bit it read
+  FAULT_CASE3   : 6;    -- masked sweep write on a word with a clear summary
+  FAULT         : 0;
+
+type
+  queue_t  : 0..QUEUES-1;
+  word_t   : 0..WORDS-1;
+  bit_t    : 0..WORD_BITS-1;
+  ptr_t    : 0..WORD_BITS;
+  slot_t   : 0..POOL-1;
+  bits_t   : array [bit_t] of boolean;
+  count_t  : 0..REQ_CREDITS;
+  code_t   : enum { KEEP, EMPTY, DEFER, NULLQ, RETRY };
+
+  outcome_t : record
+    queue    : queue_t;
+    code     : code_t;
+    released : boolean;
+  end;
+
+  activation_t : record
+    queue : queue_t;
+    ahead : count_t;    -- outcomes in the lane when the activation was sent
+  end;
+
+  entry_t : record
+    valid   : boolean;
+    word    : word_t;
+    data    : bits_t;
+    pending : count_t;
+    changed : boolean;
+  end;
+
+  sweep_phase_t : enum { SW_IDLE, SW_FIND, SW_APPLY, SW_CLEAR };
+  slot_flags_t  : array [slot_t] of boolean;
+  words_t       : array [word_t] of bits_t;
+
+var
+  -- BANK
+  active     : array [queue_t] of boolean;
+  posted     : array [queue_t] of 0..POSTED_MAX;
+  tokens     : array [queue_t] of 0..1;
+
+  -- LANES
+  dq_lane    : array [0..REQ_CREDITS-1] of queue_t;
+  dq_count   : count_t;
+  oc_lane    : array [0..REQ_CREDITS-1] of outcome_t;
+  oc_count   : count_t;
+  outbox     : array [0..OUTBOX-1] of queue_t;
+  outbox_count : 0..OUTBOX;
+  bank_act_credits : 0..ACT_CREDITS;
+  act_lane   : array [0..ACT_CREDITS-1] of activation_t;
+  act_lane_count : 0..ACT_CREDITS;
+  requests   : count_t;           -- released requests in the top's FIFO
+
+  -- SCHEDULER
+  a_ram      : words_t;
+  d_ram      : words_t;
+  a_summary  : array [word_t] of boolean;
+  d_summary  : array [word_t] of boolean;
+  scan       : entry_t;
+  scan_ptr   : ptr_t;
+  scan_reading : boolean;
+  read_data  : bits_t;
+  pool       : array [slot_t] of entry_t;
+  act_fifo   : array [0..ACT_CREDITS-1] of queue_t;
+  act_fifo_count : 0..ACT_CREDITS;
+  credits    : count_t;
+  sweep_phase : sweep_phase_t;
+  sweep_ptr  : 0..WORDS;
+  sweep_word : word_t;
+  sweep_data : bits_t;
+  sweep_late : bits_t;
+
+  -- OBSERVERS
+  logical_a  : array [queue_t] of boolean;
+  a_writes   : array [word_t] of 0..WORD_BITS+2;
+
+-- QUEUE NUMBERING
+
+function word_of(q : queue_t) : word_t;
+begin
+  if q < 2 then return 0; else return 1; endif;
+end;
+
+function bit_of(q : queue_t) : bit_t;
+begin
+  if q < 2 then return q; else return q - 2; endif;
+end;
+
+function queue_exists(w : word_t; b : bit_t) : boolean;
+begin
+  return w = 0 | b = 0;
+end;
+
+function queue_at(w : word_t; b : bit_t) : queue_t;
+begin
+  if w = 0 then return b; else return 2; endif;
+end;
+
+function limited(q : queue_t) : boolean;
+begin
+  return q = 0;
+end;
+
+function posted_cap(q : queue_t) : 0..POSTED_MAX;
+begin
+  if q = 2 then return 1; endif;
+  return POSTED_MAX;
+end;
+
+function any(x : bits_t) : boolean;
+begin
+  return exists b : bit_t do x[b] endexists;
+end;
+
+function zero_bits() : bits_t;
+var z : bits_t;
+begin
+  for b : bit_t do z[b] := false; endfor;
+  return z;
+end;
+
+-- RESIDENCY
+
+function in_scan(w : word_t) : boolean;
+begin
+  return scan.valid & scan.word = w;
+end;
+
+function pool_slot(w : word_t) : 0..POOL;
+begin
+  for s : slot_t do
+    if pool[s].valid & pool[s].word = w then return s; endif;
+  endfor;
+  return POOL;
+end;
+
+function resident(w : word_t) : boolean;
+begin
+  return in_scan(w) | pool_slot(w) < POOL;
+end;
+
+-- Value of one A bit as the scheduler will next see it
+function a_view(q : queue_t) : boolean;
+var w : word_t; b : bit_t; s : 0..POOL;
+begin
+  w := word_of(q);
+  b := bit_of(q);
+  if in_scan(w) then
+    if scan_reading then return scan.data[b] | read_data[b]; endif;
+    return scan.data[b];
+  endif;
+  s := pool_slot(w);
+  if s < POOL then return pool[s].data[b]; endif;
+  return a_summary[w] & a_ram[w][b];
+end;
+
+function d_view(q : queue_t) : boolean;
+begin
+  return d_summary[word_of(q)] & d_ram[word_of(q)][bit_of(q)];
+end;
+
+function activation_pending(q : queue_t) : boolean;
+begin
+  return (exists i : 0..OUTBOX-1 do i < outbox_count & outbox[i] = q endexists)
+       | (exists i : 0..ACT_CREDITS-1 do i < act_lane_count & act_lane[i].queue = q endexists)
+       | (exists i : 0..ACT_CREDITS-1 do i < act_fifo_count & act_fifo[i] = q endexists);
+end;
+
+function defer_in_flight(q : queue_t) : boolean;
+begin
+  return exists i : 0..REQ_CREDITS-1 do
+    i < oc_count & oc_lane[i].queue = q & oc_lane[i].code = DEFER
+  endexists;
+end;
+
+-- A RAM WRITES
+
+procedure count_a_write(w : word_t);
+begin
+  if a_writes[w] < WORD_BITS + 2 then a_writes[w] := a_writes[w] + 1; endif;
+end;
+
+-- Where a set of A bits goes: false for the resident copy, true for the RAM
+function to_ram(w : word_t; from_sweep : boolean) : boolean;
+begin
+  if FAULT = FAULT_DR05 & from_sweep then return true; endif;
+  if FAULT = FAULT_DR06W & in_scan(w) & scan_reading then return true; endif;
+  return !resident(w);
+end;
+
+procedure set_entry(var e : entry_t; x : bits_t);
+begin
+  for b : bit_t do
+    if x[b] & !e.data[b] then
+      e.data[b] := true;
+      e.changed := true;
+    endif;
+  endfor;
+end;
+
+-- Set of A bits by an activation or the sweep; false when it must wait for the port
+function apply_set(w : word_t; x : bits_t; var port_used : boolean; var hit : slot_flags_t;
+                   from_sweep : boolean) : boolean;
+var s : 0..POOL;
+begin
+  if !to_ram(w, from_sweep) then
+    if in_scan(w) then
+      set_entry(scan, x);
+    else
+      s := pool_slot(w);
+      set_entry(pool[s], x);
+      hit[s] := true;
+    endif;
+    return true;
+  endif;
+
+  if port_used then return false; endif;
+  port_used := true;
+  if !from_sweep then count_a_write(w); endif;
+  if a_summary[w] | (from_sweep & FAULT = FAULT_CASE3) then
+    for b : bit_t do
+      if x[b] then a_ram[w][b] := true; endif;
+    endfor;
+  else
+    -- Summary clear: the RAM copy is stale, so the whole word is written
+    a_ram[w] := x;
+  endif;
+  a_summary[w] := true;
+  return true;
+end;
+
+-- OUTCOME AT THE SCHEDULER
+
+procedure apply_outcome(o : outcome_t; var d_port_used : boolean);
+var w : word_t; b : bit_t; s : 0..POOL; clears : boolean;
+begin
+  w := word_of(o.queue);
+  b := bit_of(o.queue);
+  clears := o.code = EMPTY | o.code = NULLQ | o.code = DEFER;
+  s := pool_slot(w);
+
+  if in_scan(w) then
+    if scan_reading then error "outcome for a word in its read window"; endif;
+    if scan.pending = 0 then error "outcome with no decision in flight"; endif;
+    scan.pending := scan.pending - 1;
+    if clears & scan.data[b] then
+      scan.data[b] := false;
+      scan.changed := true;
+    endif;
+  elsif s < POOL then
+    if pool[s].pending = 0 then error "outcome with no decision in flight"; endif;
+    pool[s].pending := pool[s].pending - 1;
+    if clears & pool[s].data[b] then
+      pool[s].data[b] := false;
+      pool[s].changed := true;
+    endif;
+  else
+    error "outcome for a word that is not resident";
+  endif;
+
+  if clears then logical_a[o.queue] := false; endif;
+
+  if o.code = DEFER then
+    d_port_used := true;
+    d_ram[w][b] := true;
+    d_summary[w] := true;
+    if (sweep_phase = SW_APPLY | sweep_phase = SW_CLEAR) & sweep_word = w then
+      sweep_late[b] := true;
+    endif;
+  endif;
+
+  if o.released then
+    requests := requests + 1;
+  else
+    if credits = REQ_CREDITS then error "request credit returned twice"; endif;
+    credits := credits + 1;
+  endif;
+end;
+
+-- Activation at the head of the scheduler's buffer, resident target or RAM target
+procedure apply_activation(ram_phase : boolean; var port_used : boolean; var hit : slot_flags_t);
+var q : queue_t; x : bits_t;
+begin
+  if act_fifo_count = 0 then return; endif;
+  q := act_fifo[0];
+  if to_ram(word_of(q), false) != ram_phase then return; endif;
+  x := zero_bits();
+  x[bit_of(q)] := true;
+  if apply_set(word_of(q), x, port_used, hit, false) then
+    logical_a[q] := true;
+    for i : 0..ACT_CREDITS-1 do
+      if i + 1 < act_fifo_count then act_fifo[i] := act_fifo[i+1]; endif;
+    endfor;
+    undefine act_fifo[act_fifo_count-1];
+    act_fifo_count := act_fifo_count - 1;
+    if bank_act_credits = ACT_CREDITS then error "activation credit overflow"; endif;
+    bank_act_credits := bank_act_credits + 1;
+  endif;
+end;
+
+-- HOST SCAN
+
+function first_set(x : bits_t; from : ptr_t) : ptr_t;
+begin
+  for b : bit_t do
+    if b >= from & x[b] then return b; endif;
+  endfor;
+  return WORD_BITS;
+end;
+
+-- Next word with its summary bit set after the scan word, the scan word itself last
+function next_word() : 0..WORDS;
+var w : word_t; start : 0..WORDS-1;
+begin
+  if scan.valid then start := (scan.word + 1) % WORDS; else start := 0; endif;
+  for i : 0..WORDS-1 do
+    w := (start + i) % WORDS;
+    if a_summary[w] then return w; endif;
+  endfor;
+  return WORDS;
+end;
+
+function free_slot() : 0..POOL;
+begin
+  for s : slot_t do
+    if !pool[s].valid then return s; endif;
+  endfor;
+  return POOL;
+end;
+
+procedure undefine_entry(var e : entry_t);
+begin
+  undefine e;
+  e.valid := false;
+end;
+
+-- One cycle of the host: a decision, or a change of scan word
+procedure host_cycle(hold : boolean; var issued : boolean; var swapped : slot_flags_t);
+var b : ptr_t; n : 0..WORDS; s : 0..POOL; t : entry_t;
+begin
+  issued := false;
+  if scan_reading then return; endif;
+
+  if scan.valid then
+    b := first_set(scan.data, scan_ptr);
+    if b < WORD_BITS then
+      if credits > 0 & !hold then
+        if dq_count + oc_count >= REQ_CREDITS then error "decision without a request credit"; endif;
+        dq_lane[dq_count] := queue_at(scan.word, b);
+        dq_count := dq_count + 1;
+        credits := credits - 1;
+        scan.pending := scan.pending + 1;
+        scan_ptr := b + 1;
+      endif;
+      return;
+    endif;
+  endif;
+
+  n := next_word();
+  if n = WORDS then return; endif;
+
+  if scan.valid & n = scan.word then
+    scan_ptr := 0;
+    return;
+  endif;
+
+  s := pool_slot(n);
+  if s < POOL & FAULT != FAULT_DR06R then
+    t := pool[s];
+    pool[s] := scan;
+    if !pool[s].valid then undefine_entry(pool[s]); endif;
+    scan := t;
+    scan_ptr := 0;
+    swapped[s] := true;
+    return;
+  endif;
+
+  s := free_slot();
+  if scan.valid & s = POOL then return; endif;
+  if scan.valid then
+    pool[s] := scan;
+    swapped[s] := true;
+  endif;
+
+  -- Read issued: resident from this cycle, data registered at the end of the next
+  read_data := a_ram[n];
+  scan.valid := true;
+  scan.word := n;
+  scan.data := zero_bits();
+  scan.pending := 0;
+  scan.changed := false;
+  scan_ptr := 0;
+  scan_reading := true;
+  issued := true;
+  a_writes[n] := 0;
+end;
+
+-- POOL EXIT
+
+-- One word a cycle leaves the pool once its last outcome is in
+procedure pool_exit(var port_used : boolean; hit : slot_flags_t; swapped : slot_flags_t);
+begin
+  for s : slot_t do
+    if pool[s].valid then
+      if pool[s].pending = 0 & !hit[s] & !swapped[s] then
+        if !any(pool[s].data) then
+          a_summary[pool[s].word] := false;
+          undefine_entry(pool[s]);
+          return;
+        elsif !pool[s].changed then
+          undefine_entry(pool[s]);
+          return;
+        elsif !port_used then
+          port_used := true;
+          count_a_write(pool[s].word);
+          a_ram[pool[s].word] := pool[s].data;
+          undefine_entry(pool[s]);
+          return;
+        endif;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- SWEEP
+
+-- A side: the deferred word is applied to A as an activation
+procedure sweep_apply(var port_used : boolean; var hit : slot_flags_t);
+begin
+  if apply_set(sweep_word, sweep_data, port_used, hit, true) then
+    for b : bit_t do
+      if sweep_data[b] then logical_a[queue_at(sweep_word, b)] := true; endif;
+    endfor;
+    sweep_phase := SW_CLEAR;
+  endif;
+end;
+
+-- D side: read of the next deferred word, or the clear of the word applied
+procedure sweep_d_port(d_port_used : boolean; defer_now : boolean; defer_queue : queue_t;
+                       d_before : words_t);
+var cleared : bits_t; left : boolean; w : word_t;
+begin
+  if sweep_phase = SW_FIND then
+    for i : 0..WORDS-1 do
+      if i >= sweep_ptr & d_summary[i] & sweep_phase = SW_FIND then
+        -- D data as at the start of the cycle, so a DEFER in this cycle is late
+        sweep_word := i;
+        sweep_data := d_before[i];
+        sweep_late := zero_bits();
+        if defer_now & word_of(defer_queue) = i then sweep_late[bit_of(defer_queue)] := true; endif;
+        sweep_phase := SW_APPLY;
+      endif;
+    endfor;
+    if sweep_phase = SW_FIND then
+      sweep_phase := SW_IDLE;
+      undefine sweep_ptr;
+    endif;
+  elsif sweep_phase = SW_CLEAR & !d_port_used then
+    w := sweep_word;
+    left := false;
+    for b : bit_t do
+      cleared[b] := sweep_data[b] & (!sweep_late[b] | FAULT = FAULT_CASE1);
+      if cleared[b] then d_ram[w][b] := false; endif;
+      if sweep_late[b] & !cleared[b] then left := true; endif;
+    endfor;
+    d_summary[w] := left;
+    sweep_ptr := w + 1;
+    sweep_phase := SW_FIND;
+    undefine sweep_word;
+    undefine sweep_data;
+    undefine sweep_late;
+  endif;
+end;
+
+-- INITIAL STATE
+
+startstate "reset"
+begin
+  for q : queue_t do
+    active[q] := false;
+    posted[q] := 0;
+    tokens[q] := 1;
+    logical_a[q] := false;
+  endfor;
+  undefine dq_lane;
+  dq_count := 0;
+  undefine oc_lane;
+  oc_count := 0;
+  undefine outbox;
+  outbox_count := 0;
+  bank_act_credits := ACT_CREDITS;
+  undefine act_lane;
+  act_lane_count := 0;
+  requests := 0;
+
+  for w : word_t do
+    a_ram[w] := zero_bits();
+    d_ram[w] := zero_bits();
+    a_summary[w] := false;
+    d_summary[w] := false;
+    a_writes[w] := 0;
+  endfor;
+  undefine_entry(scan);
+  undefine scan_ptr;
+  scan_reading := false;
+  undefine read_data;
+  for s : slot_t do undefine_entry(pool[s]); endfor;
+  undefine act_fifo;
+  act_fifo_count := 0;
+  credits := REQ_CREDITS;
+  sweep_phase := SW_IDLE;
+  undefine sweep_ptr;
+  undefine sweep_word;
+  undefine sweep_data;
+  undefine sweep_late;
+end;
+
+-- BANK AND TOP
+
+ruleset q : queue_t do
+  -- A full activation buffer holds doorbells for idle queues back
+  rule "doorbell"
+    posted[q] < posted_cap(q) & (active[q] | outbox_count < OUTBOX)
+  ==>
+  begin
+    posted[q] := posted[q] + 1;
+    if !active[q] then
+      active[q] := true;
+      outbox[outbox_count] := q;
+      outbox_count := outbox_count + 1;
+    endif;
+  end;
+endruleset;
+
+ruleset miss : boolean do
+  rule "bank dequeue"
+    dq_count > 0
+  ==>
+  var q : queue_t; o : outcome_t; n : 0..POSTED_MAX;
+  begin
+    q := dq_lane[0];
+    for i : 0..REQ_CREDITS-1 do
+      if i + 1 < dq_count then dq_lane[i] := dq_lane[i+1]; endif;
+    endfor;
+    undefine dq_lane[dq_count-1];
+    dq_count := dq_count - 1;
+
+    o.queue := q;
+    o.released := false;
+    if !active[q] then
+      o.code := NULLQ;
+    elsif miss then
+      o.code := RETRY;
+    else
+      n := 1;
+      if limited(q) & n > tokens[q] then n := tokens[q]; endif;
+      posted[q] := posted[q] - n;
+      if limited(q) then tokens[q] := tokens[q] - n; endif;
+      o.released := n > 0;
+      if posted[q] = 0 then
+        o.code := EMPTY;
+        active[q] := false;
+      elsif limited(q) & tokens[q] = 0 then
+        o.code := DEFER;
+      else
+        o.code := KEEP;
+      endif;
+    endif;
+    oc_lane[oc_count] := o;
+    oc_count := oc_count + 1;
+  end;
+endruleset;
+
+rule "bank sends activation"
+  outbox_count > 0 & bank_act_credits > 0
+==>
+begin
+  act_lane[act_lane_count].queue := outbox[0];
+  act_lane[act_lane_count].ahead := oc_count;
+  act_lane_count := act_lane_count + 1;
+  bank_act_credits := bank_act_credits - 1;
+  for i : 0..OUTBOX-1 do
+    if i + 1 < outbox_count then outbox[i] := outbox[i+1]; endif;
+  endfor;
+  undefine outbox[outbox_count-1];
+  outbox_count := outbox_count - 1;
+end;
+
+rule "request leaves the FIFO"
+  requests > 0
+==>
+begin
+  requests := requests - 1;
+  if credits = REQ_CREDITS then error "request credit returned twice"; endif;
+  credits := credits + 1;
+end;
+
+rule "refill tick"
+  sweep_phase = SW_IDLE
+==>
+begin
+  for q : queue_t do
+    if limited(q) then tokens[q] := 1; endif;
+  endfor;
+  sweep_phase := SW_FIND;
+  sweep_ptr := 0;
+end;
+
+-- SCHEDULER CYCLE
+
+ruleset take_oc : boolean do
+ruleset take_act : boolean do
+ruleset hold : boolean do
+ruleset stall : boolean do
+  rule "scheduler cycle"
+    (take_oc -> oc_count > 0)
+    & (take_act -> (act_lane_count > 0
+                    & (act_lane[0].ahead = 0 | (take_oc & act_lane[0].ahead = 1))))
+  ==>
+  var o : outcome_t; port_used : boolean; d_port_used : boolean;
+      hit : slot_flags_t; swapped : slot_flags_t; issued : boolean;
+      d_before : words_t; phase : sweep_phase_t;
+  begin
+    port_used := false;
+    d_port_used := false;
+    d_before := d_ram;
+    phase := sweep_phase;
+    for s : slot_t do
+      hit[s] := false;
+      swapped[s] := false;
+    endfor;
+
+    -- Input registers
+    if take_oc then
+      o := oc_lane[0];
+      for i : 0..REQ_CREDITS-1 do
+        if i + 1 < oc_count then oc_lane[i] := oc_lane[i+1]; endif;
+      endfor;
+      undefine oc_lane[oc_count-1];
+      oc_count := oc_count - 1;
+      for i : 0..ACT_CREDITS-1 do
+        if i < act_lane_count then
+          if act_lane[i].ahead > 0 then act_lane[i].ahead := act_lane[i].ahead - 1; endif;
+        endif;
+      endfor;
+    endif;
+    if take_act then
+      if act_fifo_count = ACT_CREDITS then error "activation without a credit"; endif;
+      act_fifo[act_fifo_count] := act_lane[0].queue;
+      act_fifo_count := act_fifo_count + 1;
+      for i : 0..ACT_CREDITS-1 do
+        if i + 1 < act_lane_count then act_lane[i] := act_lane[i+1]; endif;
+      endfor;
+      undefine act_lane[act_lane_count-1];
+      act_lane_count := act_lane_count - 1;
+    endif;
+
+    -- Decision or change of scan word
+    host_cycle(hold, issued, swapped);
+
+    -- A port: sweep, then write-back, then activation
+    if phase = SW_APPLY & !stall then sweep_apply(port_used, hit); endif;
+    if FAULT = FAULT_DR07 then
+      apply_activation(false, port_used, hit);
+      if take_oc then apply_outcome(o, d_port_used); endif;
+    else
+      if take_oc then apply_outcome(o, d_port_used); endif;
+      apply_activation(false, port_used, hit);
+    endif;
+    pool_exit(port_used, hit, swapped);
+    apply_activation(true, port_used, hit);
+
+    -- D port: DEFER, then the sweep
+    if (phase = SW_FIND | phase = SW_CLEAR) & !stall then
+      if take_oc then
+        sweep_d_port(d_port_used, o.code = DEFER, o.queue, d_before);
+      else
+        sweep_d_port(d_port_used, false, 0, d_before);
+      endif;
+    endif;
+
+    -- Read data registered
+    if scan_reading & !issued then
+      for b : bit_t do
+        if read_data[b] then scan.data[b] := true; endif;
+      endfor;
+      scan_reading := false;
+      undefine read_data;
+    endif;
+  end;
+endruleset;
+endruleset;
+endruleset;
+endruleset;
+
+-- PROPERTIES
+
+invariant "no_lost_activation"
+  forall q : queue_t do
+    active[q] -> (a_view(q) | d_view(q) | activation_pending(q) | defer_in_flight(q))
+  endforall;
+
+invariant "one_copy"
+  forall w : word_t do
+    !(in_scan(w) & pool_slot(w) < POOL)
+    & forall s : slot_t do forall t : slot_t do
+        (s != t & pool[s].valid & pool[t].valid) -> pool[s].word != pool[t].word
+      endforall endforall
+  endforall;
+
+invariant "resident_has_summary"
+  forall w : word_t do resident(w) -> a_summary[w] endforall;
+
+invariant "d_summary_covers"
+  forall w : word_t do any(d_ram[w]) -> d_summary[w] endforall;
+
+invariant "no_stale_bit"
+  forall q : queue_t do a_view(q) -> logical_a[q] endforall;
+
+invariant "a_port_budget"
+  forall w : word_t do a_writes[w] <= WORD_BITS + 1 endforall;
+
+invariant "request_credits_conserved"
+  credits + dq_count + oc_count + requests = REQ_CREDITS;
+
+invariant "activation_credits_conserved"
+  bank_act_credits + act_lane_count + act_fifo_count = ACT_CREDITS;
+
+liveness "queues_drain"
+  forall q : queue_t do !active[q] endforall;
