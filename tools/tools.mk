@@ -1,0 +1,110 @@
+# TOOL COMMANDS
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PNR ?= laypnr -no_init -exit
+SIMULATOR ?= poppy
+
+# SYNTHESIS SETTINGS
+SYNTH_THREADS := 4
+SYNTH_LEVELS := txq_bank txq_sched liffey_txq
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Flops, clock gates and tie cells come from the regular threshold only.
+SYNTH_VT := RVT LVT
+SYNTH_SEQ_VT := RVT
+SYNTH_CELL_LIBS := \
+  $(foreach vt,$(SYNTH_VT),\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach vt,$(SYNTH_SEQ_VT),$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Scan insertion swaps each flop for its SDFH twin, so flops without one are barred.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+
+# LEVELS
+SYNTH_MACROS_txq_bank := fakeram_256x128 fakeram7_256x32 fakeram7_256x34
+SYNTH_MACROS_txq_sched := fakeregfile_64x64
+SYNTH_MACROS_liffey_txq :=
+SYNTH_BLACKBOXES_txq_bank :=
+SYNTH_BLACKBOXES_txq_sched :=
+SYNTH_BLACKBOXES_liffey_txq := txq_bank txq_sched
+SYNTH_ESTIMATE_txq_bank := 64000
+SYNTH_ESTIMATE_txq_sched := 15000
+SYNTH_ESTIMATE_liffey_txq := 35000
+SYNTH_CLOCKS_txq_bank := core_clk
+SYNTH_CLOCKS_txq_sched := core_clk
+SYNTH_CLOCKS_liffey_txq := core_clk ring_clk
+DESIGN_JSON_txq_bank ?= designs/txq_bank.json
+DESIGN_JSON_txq_sched ?= designs/txq_sched.json
+DESIGN_JSON_liffey_txq ?= design.json
+
+# Until a level has its design file, its sources are the shared wrappers and its own folder.
+RTL_DIR_txq_bank := rtl/bank
+RTL_DIR_txq_sched := rtl/sched
+RTL_DIR_liffey_txq := rtl/top rtl/bank rtl/sched
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+level_files = $(if $(wildcard $(DESIGN_JSON_$(1))),$(call design_files,$(DESIGN_JSON_$(1))),\
+  $(wildcard rtl/common/*.sv) $(foreach dir,$(RTL_DIR_$(1)),$(wildcard $(dir)/*.sv)))
+$(foreach level,$(SYNTH_LEVELS),$(eval SYNTH_FILES_$(level) ?= $(call level_files,$(level))))
+$(foreach level,$(SYNTH_LEVELS),$(eval LEVEL_DIR_$(level) ?= build/$(level)))
+
+macro_libs = $(foreach macro,$(SYNTH_MACROS_$(1)),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+# SYNTHESIS
+.PHONY: synth eqcheck $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+
+$(addprefix synth-,$(SYNTH_LEVELS)): synth-%:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LEVEL_DIR_$*)/synth/synth.v
+
+define synth_rule
+$(LEVEL_DIR_$(1))/synth/synth.v: $(SYNTH_FILES_$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
+	@rm -rf $(LEVEL_DIR_$(1))/synth
+	@mkdir -p $(LEVEL_DIR_$(1))/synth
+	@SYNTH_TOP=$(1) \
+	SYNTH_OUTPUT=$(LEVEL_DIR_$(1))/synth \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(call macro_libs,$(1))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_FILES="$(SYNTH_FILES_$(1))" \
+	SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_ESTIMATE=$(SYNTH_ESTIMATE_$(1)) \
+	$(GATESYN) tools/synth.tcl > $(LEVEL_DIR_$(1))/synth/synth.log 2>&1 || (tail -20 $(LEVEL_DIR_$(1))/synth/synth.log; exit 1)
+	@grep -A12 'FLOW-040' $(LEVEL_DIR_$(1))/synth/synth.log | head -12
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rule,$(level))))
+
+# EQUIVALENCE
+EQCHECK_WALL_S := 3600
+EQCHECK_CONTROL_RULE_txq_bank := on
+EQCHECK_CONTROL_RULE_txq_sched := on
+EQCHECK_CONTROL_RULE_liffey_txq := off
+comma := ,
+quoted_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
+
+$(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%: synth-%
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LEVEL_DIR_$*)/eqcheck/ref.v
+	sed -e "s|@TOP@|$*|" \
+	    -e "s|@LIBS@|$(call quoted_list,$(SYNTH_CELL_LIBS) $(call macro_libs,$*))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(SYNTH_CLOCKS_$*))|" \
+	    -e "s|@CONTROL_RULE@|$(EQCHECK_CONTROL_RULE_$*)|" \
+	    -e "s|@WALL_S@|$(EQCHECK_WALL_S)|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    tools/eqcheck.yaml.in > $(LEVEL_DIR_$*)/eqcheck/job.yaml
+	cd $$(realpath $(LEVEL_DIR_$*)) && $(EQCHECK) --config eqcheck/job.yaml
+
+define reference_rule
+$(LEVEL_DIR_$(1))/eqcheck/ref.v: $(SYNTH_FILES_$(1)) tools/tools.mk
+	@rm -rf $(LEVEL_DIR_$(1))/eqcheck
+	@mkdir -p $(LEVEL_DIR_$(1))/eqcheck
+	$(GATESYN) ref --top $(1) \
+	  $(foreach lib,$(SYNTH_CELL_LIBS) $(call macro_libs,$(1)),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES_$(1)),--blackbox $(box)) \
+	  --findings $(LEVEL_DIR_$(1))/eqcheck/findings.txt -o $$@ $(SYNTH_FILES_$(1)) \
+	  > $(LEVEL_DIR_$(1))/eqcheck/ref.log 2>&1 || (tail -20 $(LEVEL_DIR_$(1))/eqcheck/ref.log; exit 1)
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call reference_rule,$(level))))
