@@ -40,7 +40,7 @@ DESIGN_JSON_txq_bank ?= designs/txq_bank.json
 DESIGN_JSON_txq_sched ?= designs/txq_sched.json
 DESIGN_JSON_liffey_txq ?= design.json
 
-# Until a level has its design file, its sources are the shared wrappers and its own folder.
+# Until a level has its design file, its sources are the common wrappers and its own folder.
 RTL_DIR_txq_bank := rtl/bank
 RTL_DIR_txq_sched := rtl/sched
 RTL_DIR_liffey_txq := rtl/top rtl/bank rtl/sched
