@@ -823,7 +823,9 @@ Scan and test mode
 - There are 50 chains. Bank ``b`` uses ``scan_in`` and ``scan_out`` bits
   ``10b+9`` to ``10b``, the scheduler bits 41 and 40 and the top bits 49 to
   42. A chain holds at most about 1,000 flops. The scan flops have an
-  inverting output, so a chain of odd length inverts the shifted data.
-- The chains are stitched in the layout flow, and each chain's length and
-  inversion are recorded by the scan shift simulation. In the RTL the chains
-  are not stitched and ``scan_out`` is 0.
+  inverting output, and the layout flow adds an inverter at the end of a
+  chain with an odd number of inversions, so no chain inverts the shifted
+  data at ``scan_out``.
+- The chains are stitched in the layout flow, and each chain's length is
+  recorded by the scan shift simulation. In the RTL the chains are not
+  stitched and ``scan_out`` is 0.
