@@ -8,6 +8,7 @@ const
   REQ_CREDITS : 2;
   ACT_CREDITS : 1;
   POSTED_MAX  : 2;
+  RATE_LIMIT  : 1;      -- 0: every queue unlimited, so nothing is deferred
   OUTBOX      : 2;
 
   -- Fault switches: 0 is the design, each other value restores one old behaviour
@@ -88,11 +89,10 @@ var
   sweep_ptr  : 0..WORDS;
   sweep_word : word_t;
   sweep_data : bits_t;
-  sweep_late : bits_t;
 
   -- OBSERVERS
   logical_a  : array [queue_t] of boolean;
-  a_writes   : array [word_t] of 0..WORD_BITS+2;
+  written_back : array [word_t] of boolean;   -- a write-back since the last read
 
 -- QUEUE NUMBERING
 
@@ -118,13 +118,13 @@ end;
 
 function limited(q : queue_t) : boolean;
 begin
-  return q = 0;
+  return q = 0 & RATE_LIMIT = 1;
 end;
 
 function posted_cap(q : queue_t) : 0..POSTED_MAX;
 begin
-  if q = 2 then return 1; endif;
-  return POSTED_MAX;
+  if q = 0 then return POSTED_MAX; endif;
+  return 1;
 end;
 
 function any(x : bits_t) : boolean;
@@ -186,6 +186,11 @@ begin
        | (exists i : 0..ACT_CREDITS-1 do i < act_fifo_count & act_fifo[i] = q endexists);
 end;
 
+function sweep_holds(q : queue_t) : boolean;
+begin
+  return sweep_phase = SW_APPLY & sweep_word = word_of(q) & sweep_data[bit_of(q)];
+end;
+
 function defer_in_flight(q : queue_t) : boolean;
 begin
   return exists i : 0..REQ_CREDITS-1 do
@@ -194,11 +199,6 @@ begin
 end;
 
 -- A RAM WRITES
-
-procedure count_a_write(w : word_t);
-begin
-  if a_writes[w] < WORD_BITS + 2 then a_writes[w] := a_writes[w] + 1; endif;
-end;
 
 -- Where a set of A bits goes: false for the resident copy, true for the RAM
 function to_ram(w : word_t; from_sweep : boolean) : boolean;
@@ -236,7 +236,6 @@ begin
 
   if port_used then return false; endif;
   port_used := true;
-  if !from_sweep then count_a_write(w); endif;
   if a_summary[w] | (from_sweep & FAULT = FAULT_CASE3) then
     for b : bit_t do
       if x[b] then a_ram[w][b] := true; endif;
@@ -251,7 +250,7 @@ end;
 
 -- OUTCOME AT THE SCHEDULER
 
-procedure apply_outcome(o : outcome_t; var d_port_used : boolean);
+procedure apply_outcome(o : outcome_t);
 var w : word_t; b : bit_t; s : 0..POOL; clears : boolean;
 begin
   w := word_of(o.queue);
@@ -280,13 +279,15 @@ begin
 
   if clears then logical_a[o.queue] := false; endif;
 
+  -- D summary clear: the RAM word is stale (or being swept), so the whole word is written
   if o.code = DEFER then
-    d_port_used := true;
-    d_ram[w][b] := true;
-    d_summary[w] := true;
-    if (sweep_phase = SW_APPLY | sweep_phase = SW_CLEAR) & sweep_word = w then
-      sweep_late[b] := true;
+    if d_summary[w] then
+      d_ram[w][b] := true;
+    else
+      d_ram[w] := zero_bits();
+      d_ram[w][b] := true;
     endif;
+    d_summary[w] := true;
   endif;
 
   if o.released then
@@ -380,7 +381,17 @@ begin
   if n = WORDS then return; endif;
 
   if scan.valid & n = scan.word then
-    scan_ptr := 0;
+    if any(scan.data) then
+      scan_ptr := 0;
+      return;
+    endif;
+    -- An empty scan word goes to the pool, where it leaves
+    s := free_slot();
+    if s = POOL then return; endif;
+    pool[s] := scan;
+    swapped[s] := true;
+    undefine_entry(scan);
+    undefine scan_ptr;
     return;
   endif;
 
@@ -412,7 +423,7 @@ begin
   scan_ptr := 0;
   scan_reading := true;
   issued := true;
-  a_writes[n] := 0;
+  written_back[n] := false;
 end;
 
 -- POOL EXIT
@@ -432,7 +443,8 @@ begin
           return;
         elsif !port_used then
           port_used := true;
-          count_a_write(pool[s].word);
+          if written_back[pool[s].word] then error "second write-back in one visit"; endif;
+          written_back[pool[s].word] := true;
           a_ram[pool[s].word] := pool[s].data;
           undefine_entry(pool[s]);
           return;
@@ -444,52 +456,54 @@ end;
 
 -- SWEEP
 
--- A side: the deferred word is applied to A as an activation
+-- Read of the next deferred word; its D summary bit is cleared in the same cycle
+procedure sweep_read(d_before : words_t);
+begin
+  for i : 0..WORDS-1 do
+    if i >= sweep_ptr & d_summary[i] & sweep_phase = SW_FIND then
+      sweep_word := i;
+      sweep_data := d_before[i];
+      sweep_ptr := i + 1;
+      sweep_phase := SW_APPLY;
+      if FAULT != FAULT_CASE1 then d_summary[i] := false; endif;
+    endif;
+  endfor;
+  if sweep_phase = SW_FIND then
+    sweep_phase := SW_IDLE;
+    undefine sweep_ptr;
+  endif;
+end;
+
+-- The deferred word is applied to A as an activation of its bits
 procedure sweep_apply(var port_used : boolean; var hit : slot_flags_t);
 begin
   if apply_set(sweep_word, sweep_data, port_used, hit, true) then
     for b : bit_t do
       if sweep_data[b] then logical_a[queue_at(sweep_word, b)] := true; endif;
     endfor;
-    sweep_phase := SW_CLEAR;
+    if FAULT = FAULT_CASE1 then
+      sweep_phase := SW_CLEAR;
+    else
+      sweep_phase := SW_FIND;
+      undefine sweep_word;
+      undefine sweep_data;
+    endif;
   endif;
 end;
 
--- D side: read of the next deferred word, or the clear of the word applied
-procedure sweep_d_port(d_port_used : boolean; defer_now : boolean; defer_queue : queue_t;
-                       d_before : words_t);
-var cleared : bits_t; left : boolean; w : word_t;
+-- Old design: the bits read are cleared after the apply, whatever came since
+procedure sweep_clear();
+var left : boolean;
 begin
-  if sweep_phase = SW_FIND then
-    for i : 0..WORDS-1 do
-      if i >= sweep_ptr & d_summary[i] & sweep_phase = SW_FIND then
-        -- D data as at the start of the cycle, so a DEFER in this cycle is late
-        sweep_word := i;
-        sweep_data := d_before[i];
-        sweep_late := zero_bits();
-        if defer_now & word_of(defer_queue) = i then sweep_late[bit_of(defer_queue)] := true; endif;
-        sweep_phase := SW_APPLY;
-      endif;
-    endfor;
-    if sweep_phase = SW_FIND then
-      sweep_phase := SW_IDLE;
-      undefine sweep_ptr;
-    endif;
-  elsif sweep_phase = SW_CLEAR & !d_port_used then
-    w := sweep_word;
-    left := false;
-    for b : bit_t do
-      cleared[b] := sweep_data[b] & (!sweep_late[b] | FAULT = FAULT_CASE1);
-      if cleared[b] then d_ram[w][b] := false; endif;
-      if sweep_late[b] & !cleared[b] then left := true; endif;
-    endfor;
-    d_summary[w] := left;
-    sweep_ptr := w + 1;
-    sweep_phase := SW_FIND;
-    undefine sweep_word;
-    undefine sweep_data;
-    undefine sweep_late;
-  endif;
+  left := false;
+  for b : bit_t do
+    if sweep_data[b] then d_ram[sweep_word][b] := false; endif;
+    if d_ram[sweep_word][b] then left := true; endif;
+  endfor;
+  d_summary[sweep_word] := left;
+  sweep_phase := SW_FIND;
+  undefine sweep_word;
+  undefine sweep_data;
 end;
 
 -- INITIAL STATE
@@ -518,7 +532,7 @@ begin
     d_ram[w] := zero_bits();
     a_summary[w] := false;
     d_summary[w] := false;
-    a_writes[w] := 0;
+    written_back[w] := false;
   endfor;
   undefine_entry(scan);
   undefine scan_ptr;
@@ -532,7 +546,6 @@ begin
   undefine sweep_ptr;
   undefine sweep_word;
   undefine sweep_data;
-  undefine sweep_late;
 end;
 
 -- BANK AND TOP
@@ -616,7 +629,7 @@ begin
 end;
 
 rule "refill tick"
-  sweep_phase = SW_IDLE
+  sweep_phase = SW_IDLE & RATE_LIMIT = 1
 ==>
 begin
   for q : queue_t do
@@ -637,12 +650,11 @@ ruleset stall : boolean do
     & (take_act -> (act_lane_count > 0
                     & (act_lane[0].ahead = 0 | (take_oc & act_lane[0].ahead = 1))))
   ==>
-  var o : outcome_t; port_used : boolean; d_port_used : boolean;
+  var o : outcome_t; port_used : boolean;
       hit : slot_flags_t; swapped : slot_flags_t; issued : boolean;
       d_before : words_t; phase : sweep_phase_t;
   begin
     port_used := false;
-    d_port_used := false;
     d_before := d_ram;
     phase := sweep_phase;
     for s : slot_t do
@@ -678,26 +690,23 @@ ruleset stall : boolean do
     -- Decision or change of scan word
     host_cycle(hold, issued, swapped);
 
+    -- Sweep read on the D port before this cycle's DEFER
+    if phase = SW_FIND & !stall then sweep_read(d_before); endif;
+
     -- A port: sweep, then write-back, then activation
     if phase = SW_APPLY & !stall then sweep_apply(port_used, hit); endif;
     if FAULT = FAULT_DR07 then
       apply_activation(false, port_used, hit);
-      if take_oc then apply_outcome(o, d_port_used); endif;
+      if take_oc then apply_outcome(o); endif;
     else
-      if take_oc then apply_outcome(o, d_port_used); endif;
+      if take_oc then apply_outcome(o); endif;
       apply_activation(false, port_used, hit);
     endif;
     pool_exit(port_used, hit, swapped);
     apply_activation(true, port_used, hit);
 
-    -- D port: DEFER, then the sweep
-    if (phase = SW_FIND | phase = SW_CLEAR) & !stall then
-      if take_oc then
-        sweep_d_port(d_port_used, o.code = DEFER, o.queue, d_before);
-      else
-        sweep_d_port(d_port_used, false, 0, d_before);
-      endif;
-    endif;
+    -- Old design only: the D clear waits for a cycle without a DEFER
+    if phase = SW_CLEAR & !stall & !(take_oc & o.code = DEFER) then sweep_clear(); endif;
 
     -- Read data registered
     if scan_reading & !issued then
@@ -715,11 +724,6 @@ endruleset;
 
 -- PROPERTIES
 
-invariant "no_lost_activation"
-  forall q : queue_t do
-    active[q] -> (a_view(q) | d_view(q) | activation_pending(q) | defer_in_flight(q))
-  endforall;
-
 invariant "one_copy"
   forall w : word_t do
     !(in_scan(w) & pool_slot(w) < POOL)
@@ -728,17 +732,16 @@ invariant "one_copy"
       endforall endforall
   endforall;
 
+invariant "no_lost_activation"
+  forall q : queue_t do
+    active[q] -> (a_view(q) | d_view(q) | sweep_holds(q) | activation_pending(q) | defer_in_flight(q))
+  endforall;
+
 invariant "resident_has_summary"
   forall w : word_t do resident(w) -> a_summary[w] endforall;
 
-invariant "d_summary_covers"
-  forall w : word_t do any(d_ram[w]) -> d_summary[w] endforall;
-
 invariant "no_stale_bit"
   forall q : queue_t do a_view(q) -> logical_a[q] endforall;
-
-invariant "a_port_budget"
-  forall w : word_t do a_writes[w] <= WORD_BITS + 1 endforall;
 
 invariant "request_credits_conserved"
   credits + dq_count + oc_count + requests = REQ_CREDITS;
@@ -746,5 +749,4 @@ invariant "request_credits_conserved"
 invariant "activation_credits_conserved"
   bank_act_credits + act_lane_count + act_fifo_count = ACT_CREDITS;
 
-liveness "queues_drain"
-  forall q : queue_t do !active[q] endforall;
+liveness "queues_drain" forall q : queue_t do !active[q] endforall;
