@@ -431,15 +431,19 @@ with the queue:
      - leaves it in A
 
 Hosts share the decisions by weighted round robin. The grant stays with a
-host for ``weight`` consecutive decisions while it has queues in A, and then
-passes to the next host in the order 0, 1, 2, 3 that has queues in A and a
-weight above 0. Hosts with weight 0 are served, one decision each in the
-same order, only while no host with a weight above 0 has queues in A. While
-the hosts that have work stay busy, every window of ``W`` consecutive
-decisions, ``W`` being the sum of their weights, holds exactly ``weight``
-decisions of each of them. Within one host the scheduler takes its queues in
-increasing ``qid`` order and wraps around, so every queue of A is decided
-once in each pass over the host's queues. A queue stays in A while its
+host for at most ``weight`` consecutive decisions, and passes to the next
+host in the order 0, 1, 2, 3 that has queues in A and a weight above 0 when
+the host has used its weight, or when it has no queue ready to decide in
+that cycle. A host has no queue ready for a few cycles each time its scan
+moves to a new bitmap word, so its grant can end before ``weight``
+decisions. While several hosts have work, no host therefore receives more
+than ``weight`` consecutive decisions, and the shares follow the weights
+only roughly. Hosts with weight 0 are served, one decision each in the same
+order, only while no host with a weight above 0 has queues in A.
+
+Within one host the scheduler takes its queues in increasing ``qid`` order
+and wraps around, so every queue of A is decided once in each pass over the
+host's queues. A queue stays in A while its
 decisions are in flight, so it can be decided again before the outcome of
 its last decision is back. The extra decisions of a queue that has run empty
 return ``NULL`` and release nothing.
