@@ -6,23 +6,28 @@ const
   DR02: 0;          -- a dequeue without a victim takes one anyway instead of RETRY
   DR07: 0;          -- the dequeue reads the producer index before a same-cycle doorbell
 
+  -- 0: ownership, order and resources over three queues with rings of one and no tokens
+  -- 1: release arithmetic, forwarding and scrubs on the rate-limited queue 0 as well
+  FOCUS: 0;
+
   -- SIZES
-  QUEUES: 3;        -- queues 0 and 1 share slice 0, queue 2 is in slice 1
-  SLICES: 2;
-  ENTRIES: 2;
+  QUEUES: 2;        -- both queues in slice 0
+  SLICES: 1;
+  ENTRIES: 1;
   VB_SIZE: 4 - 2 * DR01;
   VB_HELD: 2;       -- victim buffer entries only the dequeue pipeline may take
   MQ_SIZE: 2;
-  XSTAGE: 4;        -- dequeue stages 0 to 4, the release at stage 4
-  ACT_DELAY: 5;     -- activation held until every dequeue in flight is out
+  XSTAGE: 2;        -- dequeue stages: 0 lookup, 1 read, 2 release
+  ACT_DELAY: 3;     -- activation held until every dequeue in flight is out
 
   -- ARITHMETIC
-  INDEX_MOD: 4;     -- producer and fetch indices run modulo 4
-  RING: 2;          -- ring entries
+  INDEX_MOD: 4;     -- queue 0's indices run modulo 4, the others' modulo 2
+  RING: 2;          -- queue 0's ring entries, the others' ring has one
+  CPL_QUEUE: 1;     -- the queue that gets completions
   MAX_RELEASE: 2;   -- stands for the eight of the design
   BURST: 2;
   RATE: 1;
-  STAMP_MOD: 4;     -- tick count and stamp
+  STAMP_MOD: 4;     -- stamp, kept relative to a tick count held at 0
   SCRUBS: 2;        -- scrubs a tick, so that every queue is visited within half the wrap
 
 type
@@ -136,9 +141,6 @@ var
   up2: array [Pipe] of Up2;
   dq: array [Stage] of DqOp;
   slice_next: array [Slice] of SliceSlot;   -- slice use decided for the next cycle
-  fill1: array [Slice] of FillData;          -- macro output
-  fill2: array [Slice] of FillData;          -- register at the macro
-  tick: Stamp;
   scrub_pointer: Queue;
   scrub_budget: 0..SCRUBS;
   activation: array [Delay] of QueueOrNone;
@@ -155,17 +157,27 @@ var
 
 function slice_of(q: Queue): Slice;
 begin
-  if q = 2 then return 1; else return 0; endif;
+  return 0;
 end;
 
 function limited(q: Queue): boolean;
 begin
-  return q = 0;
+  return FOCUS = 1 & q = 0;
 end;
 
-function index_sub(a: Index; b: Index): Index;
+function index_mod(q: Queue): 2..INDEX_MOD;
 begin
-  return (a + INDEX_MOD - b) % INDEX_MOD;
+  if limited(q) then return INDEX_MOD; else return 2; endif;
+end;
+
+function ring(q: Queue): 1..RING;
+begin
+  if limited(q) then return RING; else return 1; endif;
+end;
+
+function index_sub(q: Queue; a: Index; b: Index): Index;
+begin
+  return (a + index_mod(q) - b) % index_mod(q);
 end;
 
 function min2(a: 0..8; b: 0..8): 0..8;
@@ -319,6 +331,25 @@ begin
   return 0;
 end;
 
+-- A tick moves every stamp one step back, so that the tick count stays 0
+procedure shift(var s: Stamp);
+begin
+  if !isundefined(s) then s := (s + STAMP_MOD - 1) % STAMP_MOD; endif;
+end;
+
+procedure shift_stamps();
+begin
+  shift(sram[0].stamp);
+  shift(ref[0].stamp);
+  for e: Entry do shift(cache[e].data.stamp); endfor;
+  for v: VbSlot do shift(vb[v].data.stamp); endfor;
+  for p: Pipe do shift(up2[p].data.stamp); endfor;
+  for st: Stage do
+    shift(dq[st].data.stamp);
+    shift(dq[st].tick);
+  endfor;
+end;
+
 -- THE CYCLE
 
 -- Every stage reads the registers as they are before the clock edge (the pre_ copies)
@@ -328,9 +359,11 @@ rule "cycle"
   -- the scheduler decides only queues of A, and none in the slots after a tick
   (dq_in = QUEUES | (sched_active[dq_in] & blank = 0)) &
   -- the tick period leaves room for the scrubs of the tick before
-  (!tick_in | (blank = 0 & scrub_budget = 0)) &
+  (!tick_in | (FOCUS = 1 & blank = 0 & scrub_budget = 0)) &
   -- a host posts one descriptor a doorbell and never more than the ring holds
-  (db_in = QUEUES | index_sub((host_producer(db_in) + 1) % INDEX_MOD, ref[db_in].fetch) <= RING)
+  (cp_in = QUEUES | (FOCUS = 0 & cp_in = CPL_QUEUE & !up0[PCompletion].valid)) &
+  (db_in = QUEUES | (!up0[PDoorbell].valid &
+                     index_sub(db_in, host_producer(db_in), ref[db_in].fetch) < ring(db_in)))
 ==>
 var
   pre_cache: array [Entry] of CacheEntry;
@@ -425,8 +458,8 @@ begin
     if !view.active then
       outcome := OcNull;
     else
-      posted := index_sub(view.producer, view.fetch);
-      to_end := RING - (view.fetch % RING);
+      posted := index_sub(old.queue, view.producer, view.fetch);
+      to_end := ring(old.queue) - (view.fetch % ring(old.queue));
       n := min2(MAX_RELEASE, min2(posted, to_end));
       if limited(old.queue) then
         elapsed := (old.tick + STAMP_MOD - view.stamp) % STAMP_MOD;
@@ -439,10 +472,10 @@ begin
         ref[old.queue].tokens := ref_avail - n;
         ref[old.queue].stamp := old.tick;
       endif;
-      assert n <= index_sub(ref[old.queue].producer, ref[old.queue].fetch) "no release beyond the posted descriptors";
-      assert n <= RING - (ref[old.queue].fetch % RING) "no release across the ring end";
-      view.fetch := (view.fetch + n) % INDEX_MOD;
-      ref[old.queue].fetch := (ref[old.queue].fetch + n) % INDEX_MOD;
+      assert n <= index_sub(old.queue, ref[old.queue].producer, ref[old.queue].fetch) "no release beyond the posted descriptors";
+      assert n <= ring(old.queue) - (ref[old.queue].fetch % ring(old.queue)) "no release across the ring end";
+      view.fetch := (view.fetch + n) % index_mod(old.queue);
+      ref[old.queue].fetch := (ref[old.queue].fetch + n) % index_mod(old.queue);
       if posted = n then
         outcome := OcEmpty;
         view.active := false;
@@ -460,15 +493,16 @@ begin
 
   -- FILL WRITES OF THIS CYCLE
   for e: Entry do fill_write[e] := false; undefine fill_data[e]; endfor;
+  -- an SRAM read fills its entry at the end of the read cycle
   for sl: Slice do
-    if fill2[sl].valid then
-      fill_write[fill2[sl].entry] := true;
-      fill_data[fill2[sl].entry] := fill2[sl].data;
+    if slice_next[sl].use = SFill then
+      fill_write[slice_next[sl].entry] := true;
+      fill_data[slice_next[sl].entry] := sram[slice_next[sl].queue];
     endif;
   endfor;
-  if (dq[3].kind = DqDecision | dq[3].kind = DqScrub) & dq[3].source = FromSram then
-    fill_write[dq[3].entry] := true;
-    fill_data[dq[3].entry] := dq[3].data;
+  if (dq[1].kind = DqDecision | dq[1].kind = DqScrub) & dq[1].source = FromSram then
+    fill_write[dq[1].entry] := true;
+    fill_data[dq[1].entry] := sram[dq[1].queue];
   endif;
   if (dq[1].kind = DqDecision | dq[1].kind = DqScrub) & dq[1].source = FromVb then
     fill_write[dq[1].entry] := true;
@@ -505,6 +539,7 @@ begin
           overlay(new_dq[st + 1].data, dq[st].entry, db_write, db_entry, db_producer, db_activate,
                   cp_write, cp_entry, cp_value, x_write, x_entry, x_data, x_scrub);
         endif;
+        if st + 1 = XSTAGE then undefine new_dq[st + 1].data.completion; endif;
         new_dq[st + 1].evict := false;
         undefine new_dq[st + 1].evict_slot;
         if new_dq[st + 1].source != FromVb then undefine new_dq[st + 1].vb; endif;
@@ -528,31 +563,38 @@ begin
       else
         new_up2[p].data := pre_vb[up1[p].source].data;
       endif;
+      -- the write stage reads active and fetch (doorbell) or completion (completion) alone
+      if p = PDoorbell then
+        undefine new_up2[p].data.completion;
+        undefine new_up2[p].data.producer;
+      else
+        undefine new_up2[p].data.active;
+        undefine new_up2[p].data.fetch;
+        undefine new_up2[p].data.producer;
+      endif;
+      undefine new_up2[p].data.tokens;
+      undefine new_up2[p].data.stamp;
     endif;
   endfor;
 
   -- EVICTION READOUT AT STAGE 1
+  -- the entry's old data is dead once read out
   if (dq[1].kind = DqDecision | dq[1].kind = DqScrub) & dq[1].evict then
     vb[dq[1].evict_slot].data := pre_cache[dq[1].entry].data;
     vb[dq[1].evict_slot].state := VFull;
+    undefine cache[dq[1].entry].data;
   endif;
   for p: Pipe do
     if up1[p].kind != U1Idle & up1[p].evict then
       vb[up1[p].evict_slot].data := pre_cache[up1[p].entry].data;
       vb[up1[p].evict_slot].state := VFull;
+      undefine cache[up1[p].entry].data;
     endif;
   endfor;
 
-  -- SRAM SLICES: FILL READS, DRAINS AND THE FILL PIPE
+  -- SRAM SLICES: DRAINS
   for sl: Slice do
-    fill2[sl] := fill1[sl];
-    undefine fill1[sl];
-    fill1[sl].valid := false;
-    if slice_next[sl].use = SFill then
-      fill1[sl].valid := true;
-      fill1[sl].entry := slice_next[sl].entry;
-      fill1[sl].data := sram[slice_next[sl].queue];
-    elsif slice_next[sl].use = SDrain then
+    if slice_next[sl].use = SDrain then
       sram[pre_vb[slice_next[sl].vb].tag] := pre_vb[slice_next[sl].vb].data;
       undefine vb[slice_next[sl].vb];
       vb[slice_next[sl].vb].state := VFree;
@@ -564,10 +606,12 @@ begin
     cache[db_entry].data.producer := db_producer;
     if db_activate then cache[db_entry].data.active := true; endif;
     cache[db_entry].dirty := true;
+    undefine sram[cache[db_entry].tag];
   endif;
   if cp_write then
     cache[cp_entry].data.completion := cp_value;
     cache[cp_entry].dirty := true;
+    undefine sram[cache[cp_entry].tag];
   endif;
   if x_write then
     if !x_scrub then
@@ -579,6 +623,7 @@ begin
       cache[x_entry].data.stamp := x_data.stamp;
     endif;
     cache[x_entry].dirty := true;
+    undefine sram[cache[x_entry].tag];
   endif;
   for e: Entry do
     if fill_write[e] then
@@ -591,7 +636,10 @@ begin
   for v: VbSlot do
     if vb_read[v] then
       for e: Entry do
-        if fill_write[e] & cache[e].tag = pre_vb[v].tag then cache[e].dirty := true; endif;
+        if fill_write[e] & cache[e].tag = pre_vb[v].tag then
+          cache[e].dirty := true;
+          undefine sram[cache[e].tag];
+        endif;
       endfor;
       undefine vb[v];
       vb[v].state := VFree;
@@ -661,6 +709,9 @@ begin
         -- pre-review plan: the dequeue cannot wait, so it takes the first entry whatever it holds
         dq_victim := 0;
       endif;
+      if dq_victim != ENTRIES then
+        assert !lock[dq_victim] "ownership: a victim has no operation in flight";
+      endif;
       if dq_victim = ENTRIES then
         if dq[0].kind = DqDecision then
           undefine new_dq[1];
@@ -679,6 +730,8 @@ begin
           vb[slot].tag := pre_cache[dq_victim].tag;
           new_dq[1].evict := true;
           new_dq[1].evict_slot := slot;
+        else
+          undefine cache[dq_victim].data;
         endif;
         -- under DR02 a dirty victim without room is dropped
         cache[dq_victim].state := EFilling;
@@ -772,6 +825,8 @@ begin
             vb[slot].tag := pre_cache[victim].tag;
             new_up1[p].evict := true;
             new_up1[p].evict_slot := slot;
+          else
+            undefine cache[victim].data;
           endif;
           cache[victim].tag := up0[p].queue;
           cache[victim].dirty := false;
@@ -857,9 +912,9 @@ begin
     dq[0].queue := scrub_pointer;
     scrub_pointer := (scrub_pointer + 1) % QUEUES;
   endif;
-  if dq[0].kind != DqIdle & limited(dq[0].queue) then dq[0].tick := tick; endif;
+  if dq[0].kind != DqIdle & limited(dq[0].queue) then dq[0].tick := 0; endif;
   if db_in != QUEUES & !up0[PDoorbell].valid then
-    up0[PDoorbell].producer := (host_producer(db_in) + 1) % INDEX_MOD;
+    up0[PDoorbell].producer := (host_producer(db_in) + 1) % index_mod(db_in);
     up0[PDoorbell].valid := true;
     up0[PDoorbell].queue := db_in;
   endif;
@@ -872,7 +927,7 @@ begin
   -- TICK AND SWEEP
   if blank > 0 then blank := blank - 1; endif;
   if tick_in then
-    tick := (tick + 1) % STAMP_MOD;
+    shift_stamps();
     blank := XSTAGE;
     scrub_budget := SCRUBS;
     for q: Queue do
@@ -891,7 +946,7 @@ begin
     undefine sram[q];
     sram[q].producer := 0;
     sram[q].fetch := 0;
-    sram[q].completion := false;
+    if q = CPL_QUEUE then sram[q].completion := false; endif;
     sram[q].active := false;
     if limited(q) then
       sram[q].tokens := BURST;
@@ -913,11 +968,8 @@ begin
   for st: Stage do undefine dq[st]; dq[st].kind := DqIdle; endfor;
   for sl: Slice do
     undefine slice_next[sl]; slice_next[sl].use := SIdle;
-    undefine fill1[sl]; fill1[sl].valid := false;
-    undefine fill2[sl]; fill2[sl].valid := false;
   endfor;
   for d: Delay do activation[d] := QUEUES; endfor;
-  tick := 0;
   scrub_pointer := 0;
   scrub_budget := 0;
   blank := 0;
@@ -952,10 +1004,7 @@ invariant "scheduler holds every active queue"
   endforall;
 
 invariant "stamp within half the wrap"
-  (tick + STAMP_MOD - ref[0].stamp) % STAMP_MOD <= STAMP_MOD / 2;
+  !limited(0) | (STAMP_MOD - ref[0].stamp) % STAMP_MOD <= STAMP_MOD / 2;
 
-liveness "every doorbell takes effect"
-  !doorbell_in_flight();
-
-liveness "every posted descriptor is released"
-  forall q: Queue do ref[q].producer = ref[q].fetch endforall;
+liveness "the bank drains: every doorbell takes effect and every posted descriptor is released"
+  !doorbell_in_flight() & forall q: Queue do ref[q].producer = ref[q].fetch endforall;

@@ -1,0 +1,546 @@
+// Stage 0 of the three pipelines: tag match, victim choice and the SRAM slice schedule.
+module txq_bank_lookup
+  import txq_bank_pkg::*;
+#(
+  parameter int ENTRIES = 32,
+  parameter int ENTRY_BITS = 5,
+  parameter int LOCKS = 11
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          walking,
+
+  // Cache status
+  input  logic [ENTRIES-1:0][9:0]       tag,
+  input  logic [ENTRIES-1:0][1:0]       state,
+  input  logic [ENTRIES-1:0]            dirty,
+
+  // Victim buffer status
+  input  logic [3:0][1:0]               victim_state,
+  input  logic [3:0][9:0]               victim_tag,
+  input  logic [3:0]                    victim_moving,     // read back into the cache this cycle
+
+  // Miss queue
+  input  logic [2:0]                    miss_count,
+  input  logic [3:0]                    miss_valid,
+  input  logic                          miss_head_pipe,
+  input  logic [3:0][9:0]               miss_queue,
+  input  logic [3:0][ENTRY_BITS-1:0]    miss_entry,
+
+  // Entries of the operations in flight
+  input  logic [LOCKS-1:0]              lock_valid,
+  input  logic [LOCKS-1:0][ENTRY_BITS-1:0] lock_entry,
+
+  // DEQUEUE STAGE 0
+  input  logic                          dequeue_valid,
+  input  logic                          dequeue_scrub,
+  input  logic [9:0]                    dequeue_queue,
+  output logic [2:0]                    dequeue_result,
+  output logic [ENTRY_BITS-1:0]         dequeue_entry,
+  output logic                          dequeue_evict,
+  output logic [1:0]                    dequeue_evict_slot,
+  output logic [1:0]                    dequeue_source_slot,
+
+  // DOORBELL SLOT AND COMPLETION STAGE 0
+  input  logic [1:0]                    update_valid,
+  input  logic [1:0]                    update_lookup,     // needs the queue's context
+  input  logic [1:0][9:0]               update_queue,
+  output logic [1:0]                    update_advance,
+  output logic [1:0][1:0]               update_action,
+  output logic [1:0][ENTRY_BITS-1:0]    update_entry,
+  output logic [1:0]                    update_evict,
+  output logic [1:0][1:0]               update_evict_slot,
+  output logic [1:0][1:0]               update_source_slot,
+  output logic [1:0]                    miss_push,
+  output logic [1:0][ENTRY_BITS-1:0]    miss_push_entry,
+
+  // Replay of the miss queue head
+  output logic                          replay_valid,
+  output logic                          replay_pipe,
+
+  // Cache and victim buffer updates
+  output logic [1:0]                    allocate_valid,
+  output logic [1:0][ENTRY_BITS-1:0]    allocate_entry,
+  output logic [1:0][9:0]               allocate_tag,
+  output logic [1:0][1:0]               allocate_state,
+  output logic [1:0]                    issue_valid,
+  output logic [1:0][ENTRY_BITS-1:0]    issue_entry,
+  output logic [1:0]                    reserve_valid,
+  output logic [1:0][1:0]               reserve_slot,
+  output logic [1:0][9:0]               reserve_tag,
+  output logic [3:0]                    victim_release,
+
+  // Slice schedule, registered for the cycle that uses it
+  output logic [3:0][1:0]               slice_use,
+  output logic [3:0][7:0]               slice_row,
+  output logic [3:0][1:0]               slice_slot,
+  output logic [ENTRY_BITS-1:0]         fill_issue_entry,
+  output logic [1:0]                    fill_issue_slice
+);
+
+  // Dequeue stage 0 results
+  localparam logic [2:0] RESULT_HIT = 3'd0;
+  localparam logic [2:0] RESULT_WAIT = 3'd1;        // fill already on its way
+  localparam logic [2:0] RESULT_TAKEOVER = 3'd2;    // reads the SRAM for a waiting fill
+  localparam logic [2:0] RESULT_VICTIM = 3'd3;      // fills from the victim buffer
+  localparam logic [2:0] RESULT_SRAM = 3'd4;
+  localparam logic [2:0] RESULT_RETRY = 3'd5;
+  localparam logic [2:0] RESULT_DROP = 3'd6;        // scrub without a victim
+
+  // Update pipeline stage 1 actions
+  localparam logic [1:0] ACTION_PASS = 2'd0;        // read the entry, or no entry needed
+  localparam logic [1:0] ACTION_VICTIM = 2'd1;      // fill from the victim buffer
+  localparam logic [1:0] ACTION_EVICT = 2'd2;       // read out the victim alone
+  localparam logic [1:0] ACTION_NONE = 2'd3;
+
+  // Slice uses
+  localparam logic [1:0] USE_NONE = 2'd0;
+  localparam logic [1:0] USE_DEQUEUE = 2'd1;
+  localparam logic [1:0] USE_FILL = 2'd2;
+  localparam logic [1:0] USE_DRAIN = 2'd3;
+
+  // MATCHES
+  logic [ENTRIES-1:0]       dequeue_match;
+  logic [1:0][ENTRIES-1:0]  update_match;
+  logic [ENTRIES-1:0]       lock;
+  logic [3:0]               draining;
+  logic [2:0]               victim_free;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      dequeue_match[e] = dequeue_valid && (state[e] != ENTRY_INVALID) && (tag[e] == dequeue_queue);
+      for (int p = 0; p < 2; p++) begin
+        update_match[p][e] = update_valid[p] && update_lookup[p] && (state[e] != ENTRY_INVALID) && (tag[e] == update_queue[p]);
+      end
+    end
+  end
+
+  // Entries held by the operations in flight
+  always_comb begin
+    lock = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int l = 0; l < LOCKS; l++) begin
+        if (lock_valid[l] && (lock_entry[l] == ENTRY_BITS'(e))) begin
+          lock[e] = 1'b1;
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        if (miss_valid[m] && (miss_entry[m] == ENTRY_BITS'(e))) begin
+          lock[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    victim_free = 3'd0;
+    for (int v = 0; v < 4; v++) begin
+      draining[v] = 1'b0;
+      victim_free = victim_free + 3'((victim_state[v] == VICTIM_FREE));
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (slice_use[s] == USE_DRAIN) begin
+        draining[slice_slot[s]] = 1'b1;
+      end
+    end
+  end
+
+  assign victim_release = draining | victim_moving;
+
+  // Buffer entries drained this cycle count as gone, so that a miss reads the SRAM after the drain
+  function automatic logic [2:0] victim_lookup(logic [9:0] queue);
+    logic [2:0] found;
+    found = 3'd4;
+    for (int v = 0; v < 4; v++) begin
+      if ((victim_state[v] != VICTIM_FREE) && !draining[v] && (victim_tag[v] == queue)) begin
+        found = 3'(v);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode(logic [ENTRIES-1:0] onehot);
+    logic [ENTRY_BITS-1:0] index;
+    index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (onehot[e]) begin
+        index = index | ENTRY_BITS'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  // Victim choice over the free entries: an invalid entry first, then a clean one, then a dirty one
+  function automatic logic [ENTRY_BITS:0] pick(logic [ENTRIES-1:0] free, logic dirty_ok, logic from_top);
+    logic [ENTRIES-1:0] empty;
+    logic [ENTRIES-1:0] clean;
+    logic [ENTRIES-1:0] used;
+    logic [ENTRIES-1:0] choice;
+    logic [ENTRY_BITS:0] found;
+    for (int e = 0; e < ENTRIES; e++) begin
+      empty[e] = free[e] && (state[e] == ENTRY_INVALID);
+      clean[e] = free[e] && (state[e] == ENTRY_VALID) && !dirty[e];
+      used[e] = free[e] && (state[e] == ENTRY_VALID) && dirty[e] && dirty_ok;
+    end
+    if (empty != '0) begin
+      choice = empty;
+    end else if (clean != '0) begin
+      choice = clean;
+    end else begin
+      choice = used;
+    end
+    found = {1'b1, ENTRY_BITS'(0)};
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [ENTRY_BITS-1:0] e;
+      e = from_top ? ENTRY_BITS'(ENTRIES - 1 - i) : ENTRY_BITS'(i);
+      if (choice[e] && found[ENTRY_BITS]) begin
+        found = {1'b0, e};
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [1:0] free_slot(logic from_top);
+    logic [1:0] slot;
+    logic       found;
+    slot = 2'd0;
+    found = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] v;
+      v = from_top ? 2'(3 - i) : 2'(i);
+      if (!found && (victim_state[v] == VICTIM_FREE)) begin
+        slot = v;
+        found = 1'b1;
+      end
+    end
+    return slot;
+  endfunction
+
+  // DEQUEUE STAGE 0
+  logic                     dequeue_hit;
+  logic [ENTRY_BITS-1:0]    dequeue_hit_entry;
+  logic [2:0]               dequeue_victim_slot;
+  logic [ENTRY_BITS:0]      dequeue_pick;
+  logic                     dequeue_allocate;
+  logic                     dequeue_claim;
+  logic                     dequeue_dirty_victim;
+
+  // VICTIM CANDIDATES, CHOSEN A CYCLE AHEAD
+  // Stage 0 only checks that no lookup of this cycle matches a candidate's tag, which keeps the
+  // victim choice out of the tag-match path.
+  logic [ENTRY_BITS:0]     candidate_dequeue;
+  logic [ENTRY_BITS:0]     candidate_update;
+  logic [9:0]              candidate_dequeue_tag;
+  logic [9:0]              candidate_update_tag;
+  logic [ENTRIES-1:0]      taken_now;
+
+  // Compared directly, so that the check does not wait for the whole lock vector
+  function automatic logic held(logic [ENTRY_BITS-1:0] e);
+    logic found;
+    found = 1'b0;
+    for (int l = 0; l < LOCKS; l++) begin
+      if (lock_valid[l] && (lock_entry[l] == e)) begin
+        found = 1'b1;
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (miss_valid[m] && (miss_entry[m] == e)) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic candidate_usable(logic [ENTRY_BITS:0] candidate, logic [9:0] candidate_tag,
+                                            logic dirty_ok);
+    logic [ENTRY_BITS-1:0] e;
+    logic                  seen;
+    e = candidate[ENTRY_BITS-1:0];
+    seen = (state[e] != ENTRY_INVALID)
+           && ((dequeue_valid && (candidate_tag == dequeue_queue))
+               || (update_valid[0] && update_lookup[0] && (candidate_tag == update_queue[0]))
+               || (update_valid[1] && update_lookup[1] && (candidate_tag == update_queue[1])));
+    return !candidate[ENTRY_BITS] && !seen && !held(e)
+           && ((state[e] == ENTRY_INVALID) || ((state[e] == ENTRY_VALID) && (!dirty[e] || dirty_ok)));
+  endfunction
+
+  assign dequeue_hit = (dequeue_match != '0);
+  assign dequeue_hit_entry = encode(dequeue_match);
+  assign dequeue_victim_slot = victim_lookup(dequeue_queue);
+  assign dequeue_pick = candidate_usable(candidate_dequeue, candidate_dequeue_tag, victim_free != 3'd0)
+                        ? candidate_dequeue : {1'b1, ENTRY_BITS'(0)};
+  assign dequeue_dirty_victim = dirty[dequeue_pick[ENTRY_BITS-1:0]] && (state[dequeue_pick[ENTRY_BITS-1:0]] == ENTRY_VALID);
+
+  always_comb begin
+    dequeue_result = RESULT_HIT;
+    dequeue_entry = dequeue_hit_entry;
+    dequeue_allocate = 1'b0;
+    dequeue_claim = 1'b0;
+    if (walking) begin
+      dequeue_result = dequeue_scrub ? RESULT_DROP : RESULT_RETRY;
+    end else if (dequeue_hit) begin
+      case (state[dequeue_hit_entry])
+        ENTRY_VALID: dequeue_result = RESULT_HIT;
+        ENTRY_PENDING: begin
+          dequeue_result = RESULT_TAKEOVER;
+          dequeue_claim = 1'b1;
+        end
+        default: dequeue_result = RESULT_WAIT;
+      endcase
+    end else if (dequeue_pick[ENTRY_BITS]) begin
+      dequeue_result = dequeue_scrub ? RESULT_DROP : RESULT_RETRY;
+    end else begin
+      dequeue_entry = dequeue_pick[ENTRY_BITS-1:0];
+      dequeue_allocate = 1'b1;
+      if (dequeue_victim_slot[2]) begin
+        dequeue_result = RESULT_SRAM;
+        dequeue_claim = 1'b1;
+      end else begin
+        dequeue_result = RESULT_VICTIM;
+      end
+    end
+    if (!dequeue_valid) begin
+      dequeue_allocate = 1'b0;
+      dequeue_claim = 1'b0;
+    end
+  end
+
+  assign dequeue_evict = dequeue_allocate && dequeue_dirty_victim;
+  assign dequeue_evict_slot = free_slot(1'b0);
+  assign dequeue_source_slot = dequeue_victim_slot[1:0];
+
+  // UPDATE PIPELINES STAGE 0
+  logic [1:0]                    update_hit;
+  logic [1:0][ENTRY_BITS-1:0]    update_hit_entry;
+  logic [1:0][2:0]               update_victim_slot;
+  logic [1:0]                    update_waiting;
+  logic [ENTRY_BITS:0]           update_pick;
+  logic                          update_dirty_victim;
+  logic                          update_allocate;
+  logic                          update_allocate_pipe;
+  logic                          update_allocate_victim;
+  logic                          dequeue_brings;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      update_hit[p] = (update_match[p] != '0);
+      update_hit_entry[p] = encode(update_match[p]);
+      update_victim_slot[p] = victim_lookup(update_queue[p]);
+      update_waiting[p] = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        if (miss_valid[m] && (miss_queue[m] == update_queue[p])) begin
+          update_waiting[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The doorbell and completion pipelines leave the two buffer entries held for dequeues. With
+  // one free entry both candidates are the same, and the dequeue has it when its lookup misses.
+  assign update_pick = (candidate_usable(candidate_update, candidate_update_tag, victim_free > 3'd2)
+                        && ((candidate_update != candidate_dequeue) || !dequeue_brings))
+                       ? candidate_update : {1'b1, ENTRY_BITS'(0)};
+  assign update_dirty_victim = dirty[update_pick[ENTRY_BITS-1:0]] && (state[update_pick[ENTRY_BITS-1:0]] == ENTRY_VALID);
+
+  assign dequeue_brings = dequeue_valid && !walking && (!dequeue_hit || (state[dequeue_hit_entry] == ENTRY_PENDING));
+
+  // Replay of the head once its entry holds the data
+  assign replay_valid = miss_valid[0] && (state[miss_entry[0]] == ENTRY_VALID);
+  assign replay_pipe = miss_head_pipe;
+
+  always_comb begin
+    logic [2:0] pushed;
+    update_allocate = 1'b0;
+    update_allocate_pipe = 1'b0;
+    update_allocate_victim = 1'b0;
+    pushed = 3'd0;
+    for (int p = 0; p < 2; p++) begin
+      update_advance[p] = 1'b0;
+      update_action[p] = ACTION_NONE;
+      update_entry[p] = update_hit_entry[p];
+      update_source_slot[p] = update_victim_slot[p][1:0];
+      miss_push[p] = 1'b0;
+      miss_push_entry[p] = update_hit_entry[p];
+      if (!update_valid[p] || walking || (replay_valid && (replay_pipe == p[0]))) begin
+        update_advance[p] = 1'b0;
+      end else if (!update_lookup[p]) begin
+        update_advance[p] = 1'b1;
+        update_action[p] = ACTION_PASS;
+      end else if (dequeue_brings && (dequeue_queue == update_queue[p])) begin
+        // wait a cycle behind a dequeue that may bring the queue in
+        update_advance[p] = 1'b0;
+      end else if ((p == 1) && update_valid[0] && update_lookup[0] && (update_queue[0] == update_queue[1])) begin
+        update_advance[p] = 1'b0;
+      end else if (update_hit[p] && ((state[update_hit_entry[p]] != ENTRY_VALID) || update_waiting[p])) begin
+        // behind the fill or the operations already waiting for it
+        if ((miss_count + pushed) < 3'd4) begin
+          update_advance[p] = 1'b1;
+          miss_push[p] = 1'b1;
+          pushed = pushed + 3'd1;
+        end
+      end else if (update_hit[p]) begin
+        update_advance[p] = 1'b1;
+        update_action[p] = ACTION_PASS;
+      end else if (!update_allocate && !update_pick[ENTRY_BITS]
+                   && (!update_victim_slot[p][2] || ((miss_count + pushed) < 3'd4))) begin
+        update_allocate = 1'b1;
+        update_allocate_pipe = p[0];
+        update_allocate_victim = !update_victim_slot[p][2];
+        update_advance[p] = 1'b1;
+        update_entry[p] = update_pick[ENTRY_BITS-1:0];
+        miss_push_entry[p] = update_pick[ENTRY_BITS-1:0];
+        if (!update_victim_slot[p][2]) begin
+          update_action[p] = ACTION_VICTIM;
+        end else begin
+          update_action[p] = ACTION_EVICT;
+          miss_push[p] = 1'b1;
+          pushed = pushed + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      update_evict[p] = update_allocate && (update_allocate_pipe == p[0]) && update_dirty_victim;
+      update_evict_slot[p] = free_slot(1'b1);
+    end
+  end
+
+  // CACHE AND VICTIM BUFFER UPDATES
+  always_comb begin
+    allocate_valid[0] = dequeue_allocate;
+    allocate_entry[0] = dequeue_entry;
+    allocate_tag[0] = dequeue_queue;
+    allocate_state[0] = ENTRY_FILLING;
+    allocate_valid[1] = update_allocate;
+    allocate_entry[1] = update_pick[ENTRY_BITS-1:0];
+    allocate_tag[1] = update_queue[update_allocate_pipe];
+    allocate_state[1] = update_allocate_victim ? ENTRY_FILLING : ENTRY_PENDING;
+
+    reserve_valid[0] = dequeue_evict;
+    reserve_slot[0] = dequeue_evict_slot;
+    reserve_tag[0] = candidate_dequeue_tag;
+    reserve_valid[1] = update_evict[0] || update_evict[1];
+    reserve_slot[1] = free_slot(1'b1);
+    reserve_tag[1] = candidate_update_tag;
+  end
+
+  // SLICE SCHEDULE FOR THE NEXT CYCLE: DEQUEUE READ, THEN ONE FILL, THEN DRAINS
+  logic [3:0]            busy;
+  logic                  fill_found;
+  logic [1:0]            fill_slice;
+  logic [1:0]            fill_index;
+  logic [3:0][1:0]       use_next;
+  logic [3:0][7:0]       row_next;
+  logic [3:0][1:0]       slot_next;
+  logic [3:0]            victim_hit;
+
+  always_comb begin
+    victim_hit = 4'd0;
+    if (dequeue_valid && !dequeue_hit && !dequeue_victim_slot[2]) begin
+      victim_hit[dequeue_victim_slot[1:0]] = 1'b1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (update_valid[p] && update_lookup[p] && !update_victim_slot[p][2]) begin
+        victim_hit[update_victim_slot[p][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    busy = 4'd0;
+    use_next = '{default: USE_NONE};
+    row_next = '{default: 8'd0};
+    slot_next = '{default: 2'd0};
+    if (dequeue_claim) begin
+      busy[dequeue_queue[1:0]] = 1'b1;
+      use_next[dequeue_queue[1:0]] = USE_DEQUEUE;
+      row_next[dequeue_queue[1:0]] = dequeue_queue[9:2];
+    end
+
+    fill_found = 1'b0;
+    fill_slice = 2'd0;
+    fill_index = 2'd0;
+    for (int m = 0; m < 4; m++) begin
+      if (!fill_found && miss_valid[m] && (state[miss_entry[m]] == ENTRY_PENDING)
+          && !busy[miss_queue[m][1:0]]
+          && !(dequeue_claim && !dequeue_allocate && (dequeue_entry == miss_entry[m]))) begin
+        fill_found = 1'b1;
+        fill_slice = miss_queue[m][1:0];
+        fill_index = 2'(m);
+      end
+    end
+    if (fill_found) begin
+      busy[fill_slice] = 1'b1;
+      use_next[fill_slice] = USE_FILL;
+      row_next[fill_slice] = miss_queue[fill_index][9:2];
+    end
+
+    for (int v = 0; v < 4; v++) begin
+      if ((victim_state[v] == VICTIM_FULL) && !busy[victim_tag[v][1:0]] && !draining[v]
+          && !victim_moving[v] && !victim_hit[v]) begin
+        busy[victim_tag[v][1:0]] = 1'b1;
+        use_next[victim_tag[v][1:0]] = USE_DRAIN;
+        row_next[victim_tag[v][1:0]] = victim_tag[v][9:2];
+        slot_next[victim_tag[v][1:0]] = 2'(v);
+      end
+    end
+    if (walking) begin
+      use_next = '{default: USE_NONE};
+    end
+  end
+
+  always_comb begin
+    issue_valid[0] = dequeue_claim && !dequeue_allocate;
+    issue_entry[0] = dequeue_entry;
+    issue_valid[1] = fill_found && !walking;
+    issue_entry[1] = miss_entry[fill_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_use <= '{default: USE_NONE};
+    end else begin
+      slice_use <= use_next;
+    end
+  end
+
+  // The next candidates leave out this cycle's, which may be allocated now
+  always_comb begin
+    taken_now = lock;
+    if (!candidate_dequeue[ENTRY_BITS]) begin
+      taken_now[candidate_dequeue[ENTRY_BITS-1:0]] = 1'b1;
+    end
+    if (!candidate_update[ENTRY_BITS]) begin
+      taken_now[candidate_update[ENTRY_BITS-1:0]] = 1'b1;
+    end
+  end
+
+  logic [ENTRY_BITS:0] candidate_dequeue_next;
+  logic [ENTRY_BITS:0] candidate_update_next;
+
+  assign candidate_dequeue_next = pick(~taken_now, 1'b1, 1'b0);
+  assign candidate_update_next = pick(~taken_now, 1'b1, 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_dequeue <= {1'b1, ENTRY_BITS'(0)};
+      candidate_update <= {1'b1, ENTRY_BITS'(0)};
+    end else begin
+      candidate_dequeue <= candidate_dequeue_next;
+      candidate_update <= candidate_update_next;
+    end
+  end
+
+  assign candidate_dequeue_tag = tag[candidate_dequeue[ENTRY_BITS-1:0]];
+  assign candidate_update_tag = tag[candidate_update[ENTRY_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    slice_row <= row_next;
+    slice_slot <= slot_next;
+    fill_issue_entry <= miss_entry[fill_index];
+    fill_issue_slice <= fill_slice;
+  end
+
+endmodule
