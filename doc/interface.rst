@@ -480,7 +480,8 @@ The scheduler sends a refill tick every ``period`` cycles (register
 scheduler leaves reset, a few cycles after ``core_rst_n`` rises. A period of
 0 acts as 1, and with a period of 8 or less no decision is made. The tick
 travels to the banks with the decisions, so every decision made after a tick
-refills with the new tick count. Each bank counts ticks in an 8-bit tick
+refills with the new tick count. A decision in the tick's own slot still
+refills with the old count. Each bank counts ticks in an 8-bit tick
 count ``T``, 0 after reset.
 
 - Refill: ``tokens = min(burst, tokens + rate * ((T - stamp) mod 256))``,
@@ -490,12 +491,15 @@ count ``T``, 0 after reset.
 - A second refill within one tick adds nothing. A bucket above its burst
   (after a write of ``+5`` or of a smaller burst) is cut to the burst by its
   next refill.
-- The token scrubber keeps the stamp from wrapping. In the eight empty
-  decision slots after each tick, every bank applies the refill to the next
-  eight local indices, in increasing order from 0 after reset and wrapping
-  at 1,023, whatever their state. It releases nothing and sends no outcome.
-  Each queue is therefore refilled at least once every 128 ticks, less than
-  half the 256-tick wrap of the stamp.
+- The token scrubber keeps the stamp from wrapping. After each tick every
+  bank applies the refill to the next eight local indices, in increasing
+  order from 0 after reset and wrapping at 1,023, whatever their state. It
+  uses empty decision slots, first the eight after the tick. A scrub that
+  misses the cache and finds no free victim is tried again in a later empty
+  slot. It releases nothing, writes only tokens and stamp, and sends no
+  outcome. While a victim is free in the slots after a tick, each queue is
+  therefore refilled at least once every 128 ticks, less than half the
+  256-tick wrap of the stamp.
 - Since a refill over a longer time equals the refills over its parts,
   the scrubber never changes a queue's tokens at the moment they are
   spent. An idle queue gains ``rate`` tokens each tick up to its burst, as
@@ -588,6 +592,9 @@ Throughput
   other half of its decisions return ``RETRY``, which release nothing, leave
   the queue in A and are counted in the bank's ``0x2403``. No descriptor is
   lost or repeated.
+- ``RETRY`` also answers a decision that reaches a bank during its reset
+  walk, and a dequeue miss whose victim entry, chosen a cycle ahead, is in
+  use by another operation in the miss's cycle.
 
 Requests that meet
 ------------------
