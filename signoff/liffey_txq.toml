@@ -1,0 +1,88 @@
+include = "signoff/liffey_txq.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/liffey_txq/synth/synth.v"
+def = "build/liffey_txq/9_final.def"
+gds = "build/liffey_txq/liffey_txq.gds"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "db*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "ring_*_slot*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/liffey_txq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/liffey_txq.sdc"]
+
+[[macro]]
+name = "txq_bank"
+lef = "build/txq_bank/views/txq_bank.lef"
+gds = "build/txq_bank/txq_bank.gds"
+lib = { slow = "build/txq_bank/views/txq_bank_ss.lib", typical = "build/txq_bank/views/txq_bank_tt.lib", fast = "build/txq_bank/views/txq_bank_ff.lib" }
+
+[[macro]]
+name = "txq_sched"
+lef = "build/txq_sched/views/txq_sched.lef"
+gds = "build/txq_sched/txq_sched.gds"
+lib = { slow = "build/txq_sched/views/txq_sched_ss.lib", typical = "build/txq_sched/views/txq_sched_tt.lib", fast = "build/txq_sched/views/txq_sched_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"

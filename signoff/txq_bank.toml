@@ -1,0 +1,41 @@
+include = "signoff/txq_bank.limits.toml"
+design = "designs/txq_bank.json"
+
+[files]
+synth = "build/txq_bank/synth/synth.v"
+def = "build/txq_bank/9_final.def"
+gds = "build/txq_bank/txq_bank.gds"
+
+# Every partition port is registered on both sides; the top keeps 55% of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txq_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txq_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/macros/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"

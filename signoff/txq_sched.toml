@@ -1,0 +1,33 @@
+include = "signoff/txq_sched.limits.toml"
+design = "designs/txq_sched.json"
+
+[files]
+synth = "build/txq_sched/synth/synth.v"
+def = "build/txq_sched/9_final.def"
+gds = "build/txq_sched/txq_sched.gds"
+
+# Every partition port is registered on both sides; the top keeps 55% of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txq_sched.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txq_sched.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
