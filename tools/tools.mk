@@ -108,3 +108,7 @@ $(LEVEL_DIR_$(1))/eqcheck/ref.v: $(SYNTH_FILES_$(1)) tools/tools.mk
 	  > $(LEVEL_DIR_$(1))/eqcheck/ref.log 2>&1 || (tail -20 $(LEVEL_DIR_$(1))/eqcheck/ref.log; exit 1)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call reference_rule,$(level))))
+
+# Tool-neutral name of the equivalence targets
+.PHONY: $(addprefix equivalence-,$(SYNTH_LEVELS))
+$(addprefix equivalence-,$(SYNTH_LEVELS)): equivalence-%: eqcheck-%
