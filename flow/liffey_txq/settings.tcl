@@ -1,0 +1,52 @@
+# FLOORPLAN
+set macro_masters {}
+set partition_masters {txq_bank txq_sched}
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+set scheduler u_sched
+set core_margin 1.08
+set edge_margin 6.0                 ;# die edge to the outer banks
+set north_margin 4.0                ;# banks to the north edge, for the scan ports
+set bank_gap 12.0
+set pin_band 12.0                   ;# south pins to the scheduler
+set scheduler_gap 12.0              ;# scheduler to the banks
+set strip_min_height 40.0
+set partition_halo 1.0
+set tap_distance 25
+
+# STATIONS
+# Each flop that meets a partition pin directly stands under that pin, in at most this many rows.
+set station_rows 10
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_file south_pins.tcl
+set west_pins {ring_in_slot ring_out_slot ring_clk ring_rst_n core_clk core_rst_n}
+
+# POWER GRID
+set strap_pitch 2.7
+set m7_width 0.544
+set m7_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 25.0
+set bump_pitch 50.0
+
+# IR ESTIMATE
+# Until the partitions' own power runs exist, each counts with its SRAMs at the specification's
+# figures and its logic at the top's own power per cell, times the planned cell count.
+set sram_power_mw {txq_bank 18.0 txq_sched 1.8}
+set planned_cells {txq_bank 64000 txq_sched 15000}
+set ir_budget_pct 2.0
+
+# SCAN
+set scan_chains 8
+set first_scan_chain 42
+set scan_chain_limit 1000
+set sync_first_stage *first_stage*
+
+# PLACEMENT
+set place_density 0.55
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7

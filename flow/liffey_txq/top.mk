@@ -1,0 +1,76 @@
+# TOP LAYOUT
+TOP_DIR := build/liffey_txq
+NETLIST_liffey_txq ?= $(TOP_DIR)/synth/synth.v
+SDC_liffey_txq ?= constraints/liffey_txq.sdc
+VIEWS_txq_bank ?= build/txq_bank/views
+VIEWS_txq_sched ?= build/txq_sched/views
+
+# Each partition enters the top as its abstract and its timing view at each corner.
+top_views = $(foreach master,txq_bank txq_sched,$(VIEWS_$(master))/$(master).lef \
+  $(foreach corner,ss ff,$(VIEWS_$(master))/$(master)_$(corner).lib))
+top_common = flow/stages/load.tcl flow/liffey_txq/load.tcl flow/liffey_txq/settings.tcl $(top_views)
+
+run_top_stage = @mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports; \
+  echo "liffey_txq: $(1)"; start=$$(date +%s); \
+  $(call stage_env,liffey_txq) VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched)) \
+    $(PNR) $(FLOW_DIR)/liffey_txq/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+    || { tail -n 40 $(TOP_DIR)/logs/$(1).log; exit 1; }; \
+  echo "seconds $$(( $$(date +%s) - start ))" > $(TOP_DIR)/reports/$(1).time
+
+$(TOP_DIR)/1_floorplan.odb: $(NETLIST_liffey_txq) flow/liffey_txq/floorplan.tcl $(top_common)
+	$(call run_top_stage,floorplan)
+$(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb flow/liffey_txq/pins.tcl flow/liffey_txq/south_pins.tcl
+	$(call run_top_stage,pins)
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_pins.odb flow/liffey_txq/pdn.tcl
+	$(call run_top_stage,pdn)
+$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pdn.odb $(SDC_liffey_txq) flow/liffey_txq/scan.tcl flow/liffey_txq/stations.tcl \
+    flow/liffey_txq/stitch.tcl
+	$(call run_top_stage,scan)
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/4_scan.odb flow/liffey_txq/place.tcl
+	$(call run_top_stage,place)
+
+# The static drop of the top's grid, an estimate until the partitions have power runs of their own.
+$(TOP_DIR)/reports/ir.txt: $(TOP_DIR)/5_place.odb flow/liffey_txq/ir.tcl
+	$(call run_top_stage,ir)
+
+# PIN FILE
+# The south-edge pin file is committed; it is written again only on request, for the die of the
+# current floorplan, and the pin stage refuses a file written for another die.
+.PHONY: south-pins
+south-pins: $(TOP_DIR)/1_floorplan.odb
+	$(PYTHON) flow/liffey_txq/south_pins.py --rtl rtl/top/liffey_txq.sv \
+	  --die-width $$(sed -n 's/^die_width_um //p' $(TOP_DIR)/reports/1_floorplan.txt) \
+	  --margin $$(sed -n 's/^set edge_margin \([0-9.]*\).*/\1/p' flow/liffey_txq/settings.tcl) \
+	  --output flow/liffey_txq/south_pins.tcl
+
+# PICTURES
+top_picture = $(call stage_env,liffey_txq) VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched)) \
+  PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_MODE=$(3) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) flow/liffey_txq/picture.tcl > $(TOP_DIR)/logs/$(notdir $(2)).log 2>&1
+
+$(TOP_DIR)/3_pdn_grid.png: $(TOP_DIR)/3_pdn.odb flow/liffey_txq/picture.tcl
+	$(call top_picture,$(TOP_DIR)/3_pdn.def,$@,grid)
+$(TOP_DIR)/5_place_layout.png: $(TOP_DIR)/5_place.odb flow/liffey_txq/picture.tcl
+	$(call top_picture,$(TOP_DIR)/5_place.def,$@,layout)
+
+# FLAT TIMING
+# Both levels at once, on whatever stage each reached; the summary says which, and the run
+# fails unless every level is routed and timing is met at the corner.
+FLAT_DIR := $(TOP_DIR)/flat
+CLOCK_SKEW_LIMIT_PS := 120
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)" PNR_THREADS=$(PNR_THREADS) \
+  VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched))
+
+.PHONY: flat-timing clock-skew
+flat-timing:
+	@status=0; for corner in ss ff; do \
+	  $(flat_env) $(PYTHON) scripts/flat_timing.py --corner $$corner --output $(FLAT_DIR) || status=1; \
+	done; exit $$status
+clock-skew:
+	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched \
+	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv
+
+.PHONY: floorplan-liffey_txq place-liffey_txq
+floorplan-liffey_txq: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/3_pdn_grid.png
+place-liffey_txq: $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place_layout.png $(TOP_DIR)/reports/ir.txt
+place: place-liffey_txq

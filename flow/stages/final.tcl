@@ -1,0 +1,17 @@
+source $::env(FLOW_DIR)/stages/load.tcl
+load_stage 8_route {ss}
+
+# FILL
+# Fillers only: decaps added after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $results/9_final.odb
+write_def $results/9_final.def
+write_verilog $results/9_final.v
+write_verilog -include_pwr_gnd $results/9_final_power.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/9_final.spef

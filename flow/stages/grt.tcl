@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/stages/load.tcl
+load_stage 6_cts {ss ff}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Global route with its congestion markers, counted afresh: the report would otherwise
+# carry the markers of an earlier route.
+proc route_and_count {report} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $report
+  global_route -congestion_report_file $report -allow_congestion -congestion_iterations 100
+  if {![file exists $report]} {
+    return 0
+  }
+  return [regexp -all {violation type} [exec cat $report]]
+}
+
+# GLOBAL ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+route_and_count $reports/7_grt.congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# The repaired design is routed again in full: incremental rounds left overflow that a
+# whole route clears. Hold is not repaired again on the new routes: in crowded regions their
+# estimate moves, and padding there cost setup that the extracted wires did not bear out.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# OVERFLOW
+# The saved route keeps a reserve on every layer for the router, and its markers count the
+# edges that eat into it. Overflow proper is judged by a second route of the same placement
+# with no reserve, which is not kept.
+set reserve_places [route_and_count $reports/7_grt.congestion.rpt]
+estimate_parasitics -global_routing
+report_stage 7_grt [list reserve_places $reserve_places]
+write_db $results/7_grt.odb
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
+set overflow [route_and_count $reports/7_grt.overflow.rpt]
+set stream [open $reports/7_grt.txt a]
+puts $stream "overflow $overflow"
+close $stream
+puts "overflow $overflow"

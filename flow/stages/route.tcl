@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/stages/load.tcl
+load_stage 7_grt {ss ff}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# The router only starts on a global route without overflow.
+set figures [exec cat $reports/7_grt.txt]
+if {![regexp {\noverflow (\d+)} $figures -> overflow] || $overflow > 0} {
+  error "global route has overflow; detailed routing is not started"
+}
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $reports/8_route.drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+run_hook route_repair
+set violations 0
+if {[file exists $reports/8_route.drc.rpt]} {
+  set violations [regexp -all {violation type} [exec cat $reports/8_route.drc.rpt]]
+}
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $results/8_route.odb
+write_def $results/8_route.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/8_route.spef
+read_spef $results/8_route.spef
+report_stage 8_route [list drc_violations $violations]

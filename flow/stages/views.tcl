@@ -1,0 +1,15 @@
+source $::env(FLOW_DIR)/stages/load.tcl
+set corner $::env(CORNER)
+
+# One corner a session: with several loaded, the fast view takes the slow clock-to-output.
+read_libraries [list $corner]
+read_db $results/9_final.odb
+set_wire_values
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $results/9_final.spef
+write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
+if {$corner eq "ss"} {
+  write_abstract_lef $results/views/$level.lef
+}

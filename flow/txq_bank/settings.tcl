@@ -1,0 +1,36 @@
+# FLOORPLAN
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_256x34}
+set utilization 0.62
+set core_margin 1.08
+set core_height 229.5               ;# 850 rows, so the die is 231.66 um high
+set min_core_width 81.5             ;# two 16.72 um columns, the 43.65 um north row, halos
+set macro_halo 1.0
+set macro_gap 0.96
+set pin_channel 6.0
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER GRID
+set rail_layers {M1 M2}
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
+
+# SCAN
+set scan_chains 10
+set scan_chain_limit 1000
+set sync_first_stage *first_stage*
+
+# PLACEMENT
+set place_density 0.68
+
+# CLOCK TREE AND REPAIR
+set clock_port core_clk
+set hold_margin 10                  ;# ps, for the step from estimated to extracted wires
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set routing_adjustment 0.25

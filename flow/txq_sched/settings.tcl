@@ -1,0 +1,34 @@
+# FLOORPLAN
+set macro_masters {fakeregfile_64x64}
+set utilization 0.64
+set core_margin 0.54
+set core_height 42.12               ;# 156 rows: the register files and a third more for the horizontal buses
+set min_core_width 40.0             ;# both register files, halos and the ports between them
+set macro_halo 1.0
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER GRID
+set rail_layers {M1 M2}
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
+
+# SCAN
+set scan_chains 2
+set scan_chain_limit 1000
+set sync_first_stage *first_stage*
+
+# PLACEMENT
+set place_density 0.70
+
+# CLOCK TREE AND REPAIR
+set clock_port core_clk
+set hold_margin 10                  ;# ps, for the step from estimated to extracted wires
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set routing_adjustment 0.25
