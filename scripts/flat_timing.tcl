@@ -1,0 +1,160 @@
+set platform $::env(PLATFORM_DIR)
+set output $::env(FLAT_OUTPUT)
+set corner_libs(ss) SS
+set corner_libs(ff) FF
+
+proc read_cell_lefs {masters} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# LEVEL EXPORT
+# One level's netlist and parasitics from the last stage it reached: extracted once routed,
+# else estimated from the global routes or from the placement.
+if {$::env(FLAT_STEP) eq "export"} {
+  set level $::env(LEVEL)
+  set stage $::env(FLAT_STAGE)
+  set results $::env(RESULTS_DIR)
+  if {[file exists $::env(FLOW_DIR)/$level/load.tcl]} {
+    source $::env(FLOW_DIR)/$level/load.tcl
+  } else {
+    source $::env(FLOW_DIR)/stages/load.tcl
+  }
+  load_stage $stage {ss}
+  switch -glob -- $stage {
+    8_* - 9_* {
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $output/$level.spef
+      set parasitics extracted
+    }
+    7_* {
+      estimate_parasitics -global_routing -spef_file $output/$level.spef
+      set parasitics "estimated from global routes"
+    }
+    default {
+      estimate_parasitics -placement -spef_file $output/$level.spef
+      set parasitics "estimated from placement"
+    }
+  }
+  write_verilog $output/$level.v
+  set stream [open $output/$level.stage w]
+  puts $stream "stage $stage"
+  puts $stream "parasitics $parasitics"
+  puts $stream "clock_tree [expr {[string index $stage 0] >= 6 ? "built" : "none"}]"
+  close $stream
+  exit
+}
+
+# FLAT DESIGN
+# Each partition's netlist defines its module, so the top links through the partitions' own
+# cells; their timing views are not read.
+set corner $::env(CORNER)
+set_thread_count $::env(PNR_THREADS)
+set macros $::env(FLAT_MACROS)
+read_cell_lefs $macros
+foreach vt {RVT LVT SLVT} {
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_$corner_libs($corner)_nldm_2*.lib*]] {
+    read_liberty $file
+  }
+}
+foreach master $macros {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+foreach file $::env(FLAT_NETLISTS) {
+  read_verilog $file
+}
+link_design -hier $::env(FLAT_TOP)
+
+# CONSTRAINTS
+# The fakerams have a typical view only; the partitions' own constraints derate them 10%, and
+# the top's constraints, which time the whole design here, do not.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+read_sdc $::env(FLAT_SDC)
+set typical_only [get_lib_cells -quiet [lmap master $macros {string cat */ $master}]]
+if {[llength $typical_only]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+foreach {path file} $::env(FLAT_SPEFS) {
+  if {$path eq "."} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+}
+
+# REPORTS
+proc ps {value} {
+  return [format "%.1f" [sta::time_sta_ui $value]]
+}
+
+set stream [open $output/summary.txt w]
+puts $stream "corner $corner"
+puts $stream "mode $::env(SIGNOFF_MODE)"
+puts $stream "clocks $::env(FLAT_CLOCKS)"
+puts $stream "setup_wns_ps [ps [sta::worst_slack_cmd max]]"
+puts $stream "setup_tns_ps [ps [sta::total_negative_slack_cmd max]]"
+puts $stream "hold_wns_ps [ps [sta::worst_slack_cmd min]]"
+puts $stream "hold_tns_ps [ps [sta::total_negative_slack_cmd min]]"
+
+# Worst slack at the endpoints of each level instance, and the count of failing ones.
+set levels [concat liffey_txq $::env(FLAT_INSTANCES)]
+foreach check {max min} {
+  foreach level $levels {
+    set worst($level) {}
+    set failing($level) 0
+  }
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin [expr {$check eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack eq "" || $slack > 1e20} {
+      continue
+    }
+    set level [lindex [split [get_full_name $pin] /] 0]
+    if {$level ni $levels} {
+      set level liffey_txq
+    }
+    if {$worst($level) eq {} || $slack < $worst($level)} {
+      set worst($level) $slack
+    }
+    if {$slack < 0} {
+      incr failing($level)
+    }
+  }
+  set name [expr {$check eq "max" ? "setup" : "hold"}]
+  foreach level $levels {
+    set value [expr {$worst($level) eq {} ? "none" : [format "%.1f" $worst($level)]}]
+    puts $stream "${name}_register_wns_ps $level $value failing $failing($level)"
+  }
+}
+close $stream
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} \
+  -digits 1 > $output/setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $output/hold.txt
+report_checks -path_delay max -group_path_count 200 -format end > $output/setup_endpoints.txt
+report_checks -path_delay min -group_path_count 200 -format end > $output/hold_endpoints.txt
+check_setup -verbose > $output/check_setup.txt
+report_parasitic_annotation -report_unannotated > $output/parasitics.txt
+
+# CLOCK ARRIVALS
+# The core clock's rising arrival at every register clock pin, early and late, for the skew
+# across partitions.
+set stream [open $output/clock_arrival.tsv w]
+puts $stream "# clocks $::env(FLAT_CLOCKS) corner $corner"
+foreach pin [all_registers -clock_pins -rise_clock core_clk -edge_triggered] {
+  set name [get_full_name $pin]
+  puts $stream [format "%s\t%s\t%s" $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+close $stream
+puts [exec cat $output/summary.txt]
