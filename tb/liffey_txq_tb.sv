@@ -1,0 +1,1872 @@
+module liffey_txq_tb;
+  import liffey_txq_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SPECIFICATION FIGURES
+  localparam real RESET_MIN_NS = 64.0;
+  localparam int RESET_TO_READY_MIN = 256;
+  localparam int RESET_TO_READY_MAX = 300;
+  localparam int RESET_GRACE = 4;           // cycles of its own clock before a reset holds the ports
+  localparam int RING_RESPONSE_CYCLES = 200;
+
+  // BENCH BOUNDS
+
+  // RUN CONTROL
+
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  real period_ns = 0.909;
+  real core_high_ns = 0.455;
+  real core_low_ns = 0.454;
+
+  // DUT PORTS
+  logic         db_valid [HOSTS];
+  logic         db_ready [HOSTS];
+  logic [31:0]  db_data [HOSTS];
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [31:0]  cpl_data;
+  logic         req_valid;
+  logic         req_ready;
+  logic [127:0] req_data;
+  logic [63:0]  ring_in_slot;
+  logic [63:0]  ring_out_slot;
+  logic         scan_en;
+  logic         test_mode;
+  logic [49:0]  scan_in;
+  logic [49:0]  scan_out;
+
+  liffey_txq dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .db0_valid     (db_valid[0]),
+    .db0_ready     (db_ready[0]),
+    .db0_data      (db_data[0]),
+    .db1_valid     (db_valid[1]),
+    .db1_ready     (db_ready[1]),
+    .db1_data      (db_data[1]),
+    .db2_valid     (db_valid[2]),
+    .db2_ready     (db_ready[2]),
+    .db2_data      (db_data[2]),
+    .db3_valid     (db_valid[3]),
+    .db3_ready     (db_ready[3]),
+    .db3_data      (db_data[3]),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .ring_in_slot  (ring_in_slot),
+    .ring_out_slot (ring_out_slot),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+  liffey_txq_tb_bench tb = new();
+
+  // RESULT
+  string test_name = "workload";
+  string case_name = "all";
+  longint ring_cycle = 0;
+
+  // QUEUE MODEL
+
+  // RATE BOUND: released since the reference is at most tokens then plus rate times ticks since
+
+
+  // EXPECTED COUNTERS
+
+  // MEASURED WINDOW
+
+  // DOORBELL DRIVERS
+
+  // DMA SIDE
+
+
+  completion_job_t cpl_current;
+  logic        req_valid_before = 1'b0;
+  logic        req_ready_before = 1'b0;
+  logic [127:0] req_data_before = '0;
+
+  // TRAFFIC
+
+  // RESET STATE
+  int          core_reset_age = 0;
+  int          ring_reset_age = 0;
+  bit          core_ready_seen = 1'b0;
+  longint      core_release_cycle = 0;
+  int          last_ready_delay = 0;
+
+  // MODEL RESET
+  // SCOREBOARD: DOORBELLS
+  // SCOREBOARD: REQUESTS
+  // DMA SIDE: COMPLETIONS
+  function automatic bit completions_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      if (tb.cpl_lanes[lane].size() != 0)
+        return 1'b0;
+    return !cpl_valid;
+  endfunction
+
+  // HOSTS: POSTING DESCRIPTORS
+  function automatic bit doorbells_idle();
+    for (int h = 0; h < HOSTS; h++)
+      if (tb.db_jobs[h].size() != 0 || db_valid[h])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // BACKGROUND TRAFFIC
+  // CORE-SIDE DRIVERS AND MONITORS
+  function automatic bit core_refusing();
+    return !core_rst_n && core_reset_age >= RESET_GRACE;
+  endfunction
+
+  always @(posedge core_clk) begin
+    tb.core_cycle = tb.core_cycle + 1;
+    scan_in <= {tb.draw(STREAM_TEST), tb.draw(STREAM_TEST)};
+
+    if (!core_rst_n)
+      core_reset_age <= core_reset_age + 1;
+    else
+      core_reset_age <= 0;
+
+    // Reset and unknown checks
+    if (core_refusing()) begin
+      for (int h = 0; h < HOSTS; h++)
+        if (db_ready[h] !== 1'b0)
+          tb.fail($sformatf("db%0d_ready is %b while core_rst_n is low", h, db_ready[h]));
+      if (cpl_ready !== 1'b0)
+        tb.fail($sformatf("cpl_ready is %b while core_rst_n is low", cpl_ready));
+      if (req_valid !== 1'b0)
+        tb.fail($sformatf("req_valid is %b while core_rst_n is low", req_valid));
+    end
+    if (core_rst_n && core_ready_seen) begin
+      if ($isunknown({db_ready[0], db_ready[1], db_ready[2], db_ready[3], cpl_ready, req_valid}))
+        tb.fail("a ready or valid output is unknown after reset");
+      if (req_valid && $isunknown(req_data))
+        tb.fail("req_data is unknown while req_valid is high");
+    end
+    if (core_rst_n && !core_ready_seen && core_release_cycle != 0) begin
+      if (db_ready[0] && db_ready[1] && db_ready[2] && db_ready[3] && cpl_ready) begin
+        core_ready_seen <= 1'b1;
+        last_ready_delay <= int'(tb.core_cycle - core_release_cycle);
+      end
+    end
+
+    // Doorbell handshakes and drivers
+    for (int h = 0; h < HOSTS; h++) begin
+      if (db_valid[h] && db_ready[h] === 1'b1) begin
+        if (core_rst_n)
+          tb.doorbell_accepted(h, db_data[h]);
+        else if (core_refusing())
+          tb.fail($sformatf("doorbell accepted on host %0d while core_rst_n is low", h));
+      end
+      if (!db_valid[h] || db_ready[h] === 1'b1) begin
+        if (tb.db_jobs[h].size() != 0 && !tb.db_hold && (!tb.config_gate || tb.config_idle())
+            && !tb.chance(STREAM_DOORBELL, tb.db_gap_percent)) begin
+          db_valid[h] <= 1'b1;
+          db_data[h] <= tb.db_jobs[h].pop_front();
+        end else begin
+          db_valid[h] <= 1'b0;
+        end
+      end
+    end
+
+    // Requests
+    if (core_rst_n && req_valid_before && !req_ready_before) begin
+      if (req_valid !== 1'b1)
+        tb.fail("req_valid fell before the request was taken");
+      else if (req_data !== req_data_before)
+        tb.fail($sformatf("req_data changed while req_valid was held: %h to %h", req_data_before, req_data));
+    end
+    req_valid_before <= req_valid === 1'b1 && core_rst_n;
+    req_ready_before <= req_ready;
+    req_data_before <= req_data;
+    if (req_valid === 1'b1 && req_ready) begin
+      if (core_rst_n)
+        tb.request_seen(req_data);
+      else if (core_refusing())
+        tb.fail("request taken while core_rst_n is low");
+    end
+    req_ready <= tb.next_ready();
+
+    // Completions
+    if (cpl_valid && cpl_ready === 1'b1) begin
+      if (core_rst_n)
+        tb.completion_accepted(cpl_current);
+      else if (core_refusing())
+        tb.fail("completion accepted while core_rst_n is low");
+    end
+    if (!cpl_valid || cpl_ready === 1'b1) begin
+      bit found;
+      found = 1'b0;
+      if (!tb.cpl_hold) begin
+        for (int step = 0; step < LANES && !found; step++) begin
+          int lane;
+          lane = (tb.lane_next + step) % LANES;
+          if (tb.cpl_lanes[lane].size() != 0 && longint'(tb.cpl_lanes[lane][0].due) <= tb.core_cycle) begin
+            cpl_current <= tb.cpl_lanes[lane][0];
+            cpl_data <= tb.cpl_lanes[lane][0].word;
+            void'(tb.cpl_lanes[lane].pop_front());
+            found = 1'b1;
+            tb.lane_next = (lane + 1) % LANES;
+          end
+        end
+      end
+      cpl_valid <= found;
+    end
+
+    tb.traffic_step();
+  end
+
+  // RING MASTER
+  localparam int RING_IDLE = 0;
+  localparam int RING_SEND = 1;
+  localparam int RING_TAKE = 2;
+  localparam int RING_WAIT = 3;
+
+  logic [63:0] ring_sampled = '0;        // slot the node took in at the last ring edge
+  bit          ring_sampled_ours = 1'b0;
+  bit          ring_sampled_probe = 1'b0;
+  int          ring_state = RING_IDLE;
+  int          ring_gap = 0;
+  int          ring_wait = 0;
+  int          ring_retries = 0;
+  int          ring_request_id = 0;
+  int          ring_done_id = 0;
+  bit          ring_in_use = 1'b0;
+  bit          ring_cmd_write = 1'b0;
+  logic [23:0] ring_cmd_address = '0;
+  logic [31:0] ring_cmd_data = '0;
+  logic [31:0] ring_result = '0;
+  bit          ring_result_ok = 1'b0;
+  int          ring_timeout = RING_RESPONSE_CYCLES;
+  int          ring_wait_full = 0;
+  bit          ring_loss_allowed = 1'b0;      // a reset may drop the request in flight
+  int          ring_probes_sent = 0;
+  int          ring_foreign_percent = 10;
+  bit          ring_garbage_empty = 1'b0;
+  int          ring_probes = 0;
+  int          ring_probes_passed = 0;
+  longint      ring_taken_cycle = 0;      // core cycle at which the node took the current request
+  longint      ring_answer_cycle = 0;     // core cycle at which its response came back
+  int          ring_timeouts = 0;
+  int          ring_accesses = 0;
+  bit          ring_driving_ours = 1'b0;
+  bit          ring_driving_probe = 1'b0;
+  bit          ring_abort = 1'b0;
+  bit          ring_send_now = 1'b0;
+  logic [31:0] scratch_value = '0;
+
+  function automatic logic [63:0] foreign_slot();
+    logic [4:0] node;
+    node = 5'(tb.draw(STREAM_RING));
+    if (node == NODE_ID)
+      node = node + 5'd1;
+    case (tb.draw_below(STREAM_RING, 3))
+      0: return ring_slot(1'b1, 1'b0, tb.draw(STREAM_RING) & 1, node, 24'(tb.draw(STREAM_RING)), tb.draw(STREAM_RING));
+      1: return ring_slot(1'b1, 1'b1, tb.draw(STREAM_RING) & 1, node, 24'(tb.draw(STREAM_RING)), tb.draw(STREAM_RING));
+      default: return ring_slot(1'b1, 1'b1, 1'b0, 5'(tb.draw(STREAM_RING) % 31 + 2), 24'(tb.draw(STREAM_RING)), tb.draw(STREAM_RING));
+    endcase
+  endfunction
+
+  function automatic logic [63:0] empty_slot();
+    if (ring_garbage_empty && tb.chance(STREAM_RING, 30))
+      return {1'b0, 63'({tb.draw(STREAM_RING), tb.draw(STREAM_RING)})};
+    return '0;
+  endfunction
+
+  function automatic void ring_finish(bit ok, logic [31:0] data);
+    ring_result = data;
+    ring_result_ok = ok;
+    ring_state = RING_IDLE;
+    ring_done_id = ring_request_id;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    logic [63:0] observed;
+    logic [63:0] next_slot;
+    bit next_ours;
+    bit next_probe;
+    observed = ring_out_slot;
+    ring_cycle <= ring_cycle + 1;
+    if (!ring_rst_n)
+      ring_reset_age <= ring_reset_age + 1;
+    else
+      ring_reset_age <= 0;
+
+    // What came out of the node for the slot it took in at the last edge
+    if (!ring_rst_n && ring_reset_age >= RESET_GRACE) begin
+      if (observed !== ring_sampled)
+        tb.fail($sformatf("ring slot %h came out as %h while ring_rst_n is low", ring_sampled, observed));
+      else if (ring_sampled_probe)
+        ring_probes_passed++;
+    end else if ($isunknown(observed)) begin
+      if (ring_cycle > 8)
+        tb.fail($sformatf("ring_out_slot is unknown: %h", observed));
+    end else if (observed === ring_sampled) begin
+      if (ring_sampled_ours && ring_state == RING_TAKE) begin
+        ring_retries++;
+        if (ring_retries > 5000) begin
+          tb.fail($sformatf("ring request to %06h was passed on 5000 times", ring_cmd_address));
+          ring_finish(1'b0, '0);
+        end else begin
+          ring_state = RING_SEND;
+          ring_gap = 1 + tb.draw_below(STREAM_RING, 4);
+        end
+      end
+      if (ring_sampled_probe)
+        ring_probes_passed++;
+    end else if (slot_is_request_for_node(ring_sampled) && observed === '0) begin
+      if (ring_sampled_ours && ring_state == RING_TAKE) begin
+        ring_state = RING_WAIT;
+        ring_wait = 0;
+        ring_taken_cycle = tb.core_cycle;
+      end else if (ring_sampled_probe) begin
+        tb.fail("the node took a request that it had to pass on (busy, or its core side in reset)");
+      end else begin
+        tb.fail($sformatf("the node took a request it was not sent: %h", ring_sampled));
+      end
+    end else if (!ring_sampled[63] && observed[63] && observed[62] && observed[60:56] == NODE_ID) begin
+      if (ring_state != RING_WAIT) begin
+        tb.fail($sformatf("ring response %h with no request outstanding", observed));
+      end else begin
+        if (observed[61] != ring_cmd_write || observed[55:32] != ring_cmd_address)
+          tb.fail($sformatf("ring response %h does not match the request (write %0d, address %06h)", observed,
+                         ring_cmd_write, ring_cmd_address));
+        if (ring_cmd_write && observed[31:0] != ring_cmd_data)
+          tb.fail($sformatf("ring write response to %06h returns %h, written %h", ring_cmd_address, observed[31:0],
+                         ring_cmd_data));
+        ring_answer_cycle = tb.core_cycle;
+        ring_finish(1'b1, observed[31:0]);
+      end
+    end else begin
+      tb.fail($sformatf("ring slot %h came out of the node as %h", ring_sampled, observed));
+    end
+
+    // Time-out after the specification's bound, stretched by every slot that was not empty
+    if (ring_state == RING_WAIT) begin
+      ring_wait++;
+      if (ring_sampled[63])
+        ring_wait_full++;
+      if (ring_wait > ring_timeout + ring_wait_full) begin
+        ring_timeouts++;
+        if (!ring_loss_allowed)
+          tb.fail($sformatf("no response within %0d ring cycles to the request for %06h", ring_timeout,
+                         ring_cmd_address));
+        ring_finish(1'b0, '0);
+      end
+    end
+    if (ring_abort) begin
+      ring_abort = 1'b0;
+      if (ring_state != RING_IDLE)
+        ring_finish(1'b0, '0);
+    end
+    if (ring_state == RING_TAKE && !ring_sampled_ours && !ring_driving_ours) begin
+      ring_state = RING_SEND;
+      ring_gap = 1;
+    end
+
+    // Next slot
+    next_ours = 1'b0;
+    next_probe = 1'b0;
+    if (ring_state == RING_IDLE && ring_request_id != ring_done_id) begin
+      ring_state = RING_SEND;
+      ring_gap = ring_send_now ? 0 : tb.draw_below(STREAM_RING, 3);
+      ring_send_now = 1'b0;
+      ring_retries = 0;
+      ring_wait_full = 0;
+    end
+    if (ring_state == RING_SEND && ring_gap == 0 && ring_rst_n) begin
+      next_slot = ring_slot(1'b1, 1'b0, ring_cmd_write, NODE_ID, ring_cmd_address, ring_cmd_write ? ring_cmd_data : '0);
+      next_ours = 1'b1;
+      ring_state = RING_TAKE;
+    end else if ((ring_state == RING_WAIT && ring_probes > 0 && ring_wait == 1)
+                 || (!ring_rst_n && ring_reset_age >= RESET_GRACE && tb.chance(STREAM_RING, 30))
+                 || (core_refusing() && core_reset_age > 40 && ring_state != RING_TAKE && tb.chance(STREAM_RING, 30))) begin
+      next_slot = ring_slot(1'b1, 1'b0, tb.draw(STREAM_RING) & 1, NODE_ID, config_address(TARGET_TOP, int'(SCRATCH)),
+                            tb.draw(STREAM_RING));
+      next_probe = 1'b1;
+      if (ring_state == RING_WAIT && ring_wait == 1)
+        ring_probes--;
+      ring_probes_sent++;
+    end else if (tb.chance(STREAM_RING, ring_foreign_percent)) begin
+      next_slot = foreign_slot();
+    end else begin
+      next_slot = empty_slot();
+    end
+    if (ring_gap > 0)
+      ring_gap--;
+    ring_sampled <= ring_in_slot;
+    ring_sampled_ours <= ring_driving_ours;
+    ring_sampled_probe <= ring_driving_probe;
+    ring_driving_ours <= next_ours;
+    ring_driving_probe <= next_probe;
+    ring_in_slot <= next_slot;
+  end
+
+  task automatic ring_access(bit write, logic [23:0] address, logic [31:0] data, output logic [31:0] result,
+                             output bit ok);
+    wait (!ring_in_use);
+    ring_in_use = 1'b1;
+    ring_cmd_write = write;
+    ring_cmd_address = address;
+    ring_cmd_data = data;
+    ring_accesses++;
+    ring_request_id = ring_request_id + 1;
+    wait (ring_done_id == ring_request_id);
+    result = ring_result;
+    ok = ring_result_ok;
+    ring_in_use = 1'b0;
+  endtask
+
+  // A write that runs on while the sequence goes on to reset the design under it
+  bit          background_done = 1'b1;
+  bit          background_ok = 1'b0;
+  logic [31:0] background_result = '0;
+  logic [23:0] background_address = '0;
+  logic [31:0] background_data = '0;
+
+  task automatic background_write(logic [23:0] address, logic [31:0] data);
+    background_address = address;
+    background_data = data;
+    background_done = 1'b0;
+    fork
+      begin
+        ring_access(1'b1, background_address, background_data, background_result, background_ok);
+        background_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  // CONFIGURATION ACCESS
+  // Sequences queue their accesses, and one process carries them out over the ring in order. Reads are
+  // checked against the value expected when they were queued. New doorbells wait while accesses are queued,
+  // unless a test means to overlap the two.
+
+
+  initial begin : config_server
+    config_op_t op;
+    string what;
+    logic [31:0] result;
+    bit ok;
+    forever begin
+      while (tb.config_ops.size() == 0)
+        @(posedge core_clk);
+      tb.config_busy = 1'b1;
+      op = tb.config_ops.pop_front();
+      what = tb.config_whats.pop_front();
+      ring_access(op.write, op.address, op.data, result, ok);
+      if (!ok)
+        tb.fail($sformatf("configuration %s of %06h got no response", op.write ? "write" : "read", op.address));
+      else if (op.check && (result & op.mask) !== op.data)
+        tb.fail($sformatf("%s: read %h from %06h, expected %h", what, result, op.address, op.data));
+      tb.config_busy = 1'b0;
+    end
+  end
+
+  task automatic config_sync();
+    while (!tb.config_idle())
+      @(posedge core_clk);
+  endtask
+
+  task automatic config_read(logic [23:0] address, output logic [31:0] data);
+    bit ok;
+    config_sync();
+    ring_access(1'b0, address, '0, data, ok);
+    if (!ok)
+      tb.fail($sformatf("configuration read of %06h got no response", address));
+  endtask
+
+  // QUEUE AND PROFILE SET-UP
+  // WAITING
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_core_ready();
+    longint start;
+    start = tb.core_cycle;
+    while (!core_ready_seen && tb.core_cycle - start < 4 * RESET_TO_READY_MAX)
+      @(posedge core_clk);
+    if (!core_ready_seen)
+      tb.fail($sformatf("ports not ready %0d cycles after core reset", 4 * RESET_TO_READY_MAX));
+    else if (last_ready_delay > RESET_TO_READY_MAX + 1 || last_ready_delay < RESET_TO_READY_MIN - 1)
+      tb.fail($sformatf("reset to ready took %0d cycles, the specification gives %0d to %0d", last_ready_delay,
+                     RESET_TO_READY_MIN, RESET_TO_READY_MAX));
+  endtask
+
+  task automatic quiesce_doorbells(int limit);
+    longint start;
+    config_sync();
+    start = tb.core_cycle;
+    while (!doorbells_idle() && tb.core_cycle - start < limit)
+      @(posedge core_clk);
+    if (!doorbells_idle())
+      tb.fail($sformatf("doorbells still waiting %0d cycles after posting stopped", limit));
+    cycles(DOORBELL_SETTLE);
+  endtask
+
+  task automatic drain(int limit, string what);
+    longint start;
+    config_sync();
+    tb.traffic_on = 1'b0;
+    tb.saturate_on = 1'b0;
+    tb.workload_on = 1'b0;
+    quiesce_doorbells(4000);
+    if (tb.limited_drain_cycles() > limit)
+      limit = int'(tb.limited_drain_cycles());
+    start = tb.core_cycle;
+    while (tb.core_cycle - start < limit
+           && !(tb.pending_descriptors == 0 && doorbells_idle() && completions_idle() && req_valid !== 1'b1))
+      @(posedge core_clk);
+    if (tb.pending_descriptors != 0 || !doorbells_idle()) begin
+      tb.fail($sformatf("%s: %0d descriptors not fetched %0d cycles after posting stopped", what, tb.pending_descriptors,
+                     limit));
+      tb.report_stuck_queues();
+    end
+    start = tb.core_cycle;
+    while (!completions_idle() && tb.core_cycle - start < 4000)
+      @(posedge core_clk);
+    cycles(64);
+  endtask
+
+  // COUNTER READ-BACK
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    tb.config_expect(config_address(TARGET_TOP, int'(COUNT_DOORBELLS_ACCEPTED)), 32'(tb.doorbells_accepted),
+                  {what, ": doorbells accepted"});
+    tb.config_expect(config_address(TARGET_TOP, int'(COUNT_REQUESTS_SENT)), 32'(tb.requests_sent),
+                  {what, ": requests sent"});
+    for (int b = 0; b < BANKS; b++) begin
+      tb.config_expect(config_address(4'(b), int'(COUNT_DOORBELLS_DROPPED)), 32'(tb.expected_doorbells_dropped[b]),
+                    $sformatf("%s: bank %0d doorbells dropped", what, b));
+      tb.config_expect(config_address(4'(b), int'(COUNT_COMPLETIONS_DROPPED)), 32'(tb.expected_completions_dropped[b]),
+                    $sformatf("%s: bank %0d completions dropped", what, b));
+      tb.config_expect(config_address(4'(b), int'(COUNT_DMA_ERRORS)), 32'(tb.expected_dma_errors[b]),
+                    $sformatf("%s: bank %0d DMA errors", what, b));
+    end
+    tb.config_expect(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), REQUEST_CREDITS,
+                  {what, ": request credits free when idle"});
+    config_read(config_address(TARGET_SCHEDULER, int'(COUNT_DECISIONS)), data);
+    if (longint'(data) < tb.requests_sent)
+      tb.fail($sformatf("%s: %0d decisions counted for %0d requests", what, data, tb.requests_sent));
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    core_ready_seen = 1'b0;
+    tb.model_core_reset();
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    core_release_cycle = tb.core_cycle;
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    assert_core_reset();
+    #(length_ns);
+    release_core_reset();
+  endtask
+
+  task automatic ring_reset_pulse(real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets_pulse(real length_ns);
+    ring_rst_n = 1'b0;
+    assert_core_reset();
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    release_core_reset();
+  endtask
+
+  task automatic power_on();
+    #(100.0);
+    ring_rst_n = 1'b1;
+    #(13.7);
+    release_core_reset();
+    wait_core_ready();
+    tb.note($sformatf("ports ready %0d cycles after core reset", last_ready_delay));
+  endtask
+
+  // TESTS
+  // WATCHDOG
+  longint watchdog_cycles = 200000;
+
+  always @(posedge core_clk)
+    if (tb.core_cycle > watchdog_cycles && !tb.finished) begin
+      tb.fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
+      tb.finish_run();
+    end
+
+  // TEST ROUTINES
+  // Queues spread over hosts, banks and slices by an odd stride, each with its own base and ring size, and
+  // every fifth one rung by another host's port.
+  task automatic setup_spread_queues(int count, int first, int limited_every, int limited_profile);
+    tb.traffic_queues.delete();
+    for (int i = 0; i < count; i++) begin
+      int queue;
+      int profile;
+      int owner;
+      queue = ((first + i) * 1297 + 11) % QUEUES;
+      profile = (limited_every != 0 && i % limited_every == limited_every - 1) ? limited_profile : 0;
+      owner = i % 5 == 4 ? (host_of(queue) + 1) % HOSTS : host_of(queue);
+      tb.setup_queue_owned(queue, tb.random_base(), 2 + tb.draw_below(STREAM_TEST, 9), profile, 1'b1, owner, 1'b1,
+                        16'(tb.draw(STREAM_TEST)));
+      tb.traffic_queues.push_back(queue);
+    end
+  endtask
+
+  task automatic run_traffic(int length, int percent, int max_count);
+    config_sync();
+    tb.traffic_percent = percent;
+    tb.traffic_max_count = max_count;
+    tb.traffic_on = 1'b1;
+    cycles(length);
+    tb.traffic_on = 1'b0;
+  endtask
+
+  task automatic set_ready(int mode, int percent);
+    config_sync();
+    tb.ready_mode = mode;
+    tb.ready_percent = percent;
+    if (mode != READY_ALWAYS)
+      tb.rate_check_on = 1'b0;
+  endtask
+
+  // Rate checks start again from a full bucket once the DMA side takes every request at once.
+  task automatic restart_rate_checks();
+    config_sync();
+    cycles(REQUEST_LATENCY + REQUEST_CREDITS);
+    for (int q = 0; q < QUEUES; q++)
+      if (tb.q_enable[q] && tb.profile_mode[tb.q_profile[q]] != MODE_UNLIMITED)
+        tb.rate_reference(q, tb.core_cycle, tb.profile_burst[tb.q_profile[q]]);
+    tb.rate_check_on = tb.ready_mode == READY_ALWAYS;
+  endtask
+
+  task automatic print_figure(string name, real value);
+    if (!tb.finished)
+      $display("FIGURE %s %0.1f", name, value);
+  endtask
+
+  task automatic wait_fetched(int queue, int limit, string what);
+    longint start;
+    config_sync();
+    start = tb.core_cycle;
+    while (tb.q_fetch[queue] != tb.q_host_producer[queue] && tb.core_cycle - start < limit)
+      @(posedge core_clk);
+    if (tb.q_fetch[queue] != tb.q_host_producer[queue])
+      tb.fail($sformatf("%s: queue %0d still holds %0d posted descriptors after %0d cycles", what, queue,
+                     16'(tb.q_host_producer[queue] - tb.q_fetch[queue]), limit));
+  endtask
+
+  task automatic wait_requests_out(int limit);
+    longint start;
+    start = tb.core_cycle;
+    while (tb.pending_descriptors != 0 && tb.core_cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  task automatic read_decisions(output longint decisions);
+    logic [31:0] data;
+    config_read(config_address(TARGET_SCHEDULER, int'(COUNT_DECISIONS)), data);
+    decisions = longint'(data);
+  endtask
+
+  task automatic read_tokens(int queue, output int tokens, output int stamp);
+    logic [31:0] data;
+    config_read(context_address(queue, CONTEXT_TOKENS), data);
+    tokens = int'(data[15:0]);
+    stamp = int'(data[23:16]);
+    if (data[31:24] != 0)
+      tb.fail($sformatf("queue %0d token word reads %h", queue, data));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint window;
+    watchdog_cycles = 300000;
+    ring_foreign_percent = 5;
+    set_ready(READY_ALWAYS, 100);
+    for (int li = 0; li < LOCAL_QUEUES; li++)
+      tb.setup_local_all_banks(li, 3 + li % 8, 0, 1'b1);
+    config_sync();
+    tb.note($sformatf("all 4096 queues enabled by cycle %0d", tb.core_cycle));
+    tb.workload_on = 1'b1;
+    cycles(2000);
+    window = 10000;
+    tb.window_requests = 0;
+    tb.window_descriptors = 0;
+    tb.window_doorbells = 0;
+    tb.window_start = tb.core_cycle;
+    tb.measuring = 1'b1;
+    cycles(int'(window));
+    tb.measuring = 1'b0;
+    print_figure("decisions_per_kcycle", 1000.0 * tb.window_requests / window);
+    print_figure("descriptors_per_kcycle", 1000.0 * tb.window_descriptors / window);
+    print_figure("doorbells_per_kcycle", 1000.0 * tb.window_doorbells / window);
+    if (tb.workload_skipped != 0)
+      tb.note($sformatf("%0d workload doorbells skipped for want of ring room", tb.workload_skipped));
+    drain(4000, "workload");
+    check_counters("workload");
+  endtask
+
+  // RESETS
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      RESET_CORE: return "core reset";
+      RESET_RING: return "ring reset";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  task automatic pulse_reset(int kind, real length_ns);
+    case (kind)
+      RESET_CORE: core_reset_pulse(length_ns);
+      RESET_RING: ring_reset_pulse(length_ns);
+      default: both_resets_pulse(length_ns);
+    endcase
+  endtask
+
+  // Hold a doorbell on every host and a completion through the reset, so that each port has a transfer
+  // waiting in the first cycle after the reset ends, and during the walk.
+  task automatic hold_transfers_through_reset();
+    for (int h = 0; h < HOSTS; h++)
+      if (!db_valid[h])
+        tb.db_jobs[h].push_back(doorbell_word(queue_of_host(h, tb.draw_below(STREAM_TEST, 1024)), 16'd1, 4'd0));
+    tb.schedule_bad_completion(completion_word(tb.draw_below(STREAM_TEST, QUEUES), 1, 1'b0, 16'd0));
+  endtask
+
+  task automatic expect_scratch(logic [31:0] first, logic [31:0] second, string what);
+    logic [31:0] data;
+    config_read(config_address(TARGET_TOP, int'(SCRATCH)), data);
+    if (data !== first && data !== second)
+      tb.fail($sformatf("%s: scratch reads %h, expected %h or %h", what, data, first, second));
+    scratch_value = data;
+  endtask
+
+  // A reset hits a scratch write that is on its way. A request the node holds is answered or dropped; one
+  // taken after a core reset is carried out after the walk.
+  task automatic reset_during_write(int kind, logic [31:0] written, int offset, bit traffic, string what);
+    logic [31:0] previous;
+    longint taken;
+    config_sync();
+    previous = scratch_value;
+    ring_loss_allowed = 1'b1;
+    background_write(config_address(TARGET_TOP, int'(SCRATCH)), written);
+    if (offset >= 0) begin
+      wait (ring_state == RING_WAIT || background_done);
+      cycles(offset);
+    end else begin
+      cycles(tb.draw_below(STREAM_TEST, 60));
+    end
+    tb.traffic_on = 1'b0;
+    tb.saturate_on = 1'b0;
+    if (kind != RESET_RING)
+      hold_transfers_through_reset();
+    pulse_reset(kind, RESET_MIN_NS);
+    if (ring_state == RING_WAIT)
+      ring_abort = 1'b1;
+    wait (background_done);
+    taken = ring_taken_cycle;
+    ring_send_now = 1'b1;
+    if (kind == RESET_RING)
+      expect_scratch(background_ok ? written : previous, written, what);
+    else if (background_ok && taken > core_release_cycle)
+      expect_scratch(written, written, what);
+    else
+      expect_scratch('0, '0, what);
+    ring_loss_allowed = 1'b0;
+    if (kind != RESET_RING)
+      wait_core_ready();
+  endtask
+
+  // Queues active with work at the reset (DR-03) must be served again after the walk.
+  task automatic reset_in_traffic(int kind);
+    int queues [$];
+    tb.set_tick_period(300);
+    tb.setup_profile(1, 2, 8, MODE_LIMITED);
+    setup_spread_queues(24, tb.draw_below(STREAM_TEST, 4096), 5, 1);
+    queues = tb.traffic_queues;
+    set_ready(READY_RANDOM, 70);
+    run_traffic(500 + tb.draw_below(STREAM_TEST, 300), 50, 8);
+    set_ready(READY_NEVER, 0);
+    tb.traffic_on = 1'b1;
+    reset_during_write(kind, tb.draw(STREAM_TEST), -1, 1'b1, {reset_name(kind), " in mid-traffic"});
+    set_ready(READY_RANDOM, 80);
+    if (kind == RESET_RING) begin
+      drain(3000, "after a ring reset");
+      check_counters("after a ring reset");
+      return;
+    end
+    cycles(900);
+    if (!completions_idle())
+      tb.fail("completions from before the core reset still waiting");
+    check_counters({"after ", reset_name(kind)});
+    tb.clear_counters();
+
+    // The same queues again
+    tb.set_tick_period(300);
+    tb.setup_profile(1, 2, 8, MODE_LIMITED);
+    foreach (queues[i])
+      tb.setup_queue(queues[i], tb.random_base(), 4 + i % 6, i % 5 == 4 ? 1 : 0, 1'b1);
+    tb.traffic_queues = queues;
+    run_traffic(800, 50, 8);
+    set_ready(READY_ALWAYS, 100);
+    drain(3000, {"queues served after ", reset_name(kind)});
+    for (int i = 0; i < 4; i++)
+      tb.check_queue_state(queues[i], {"after ", reset_name(kind)});
+    check_counters({"traffic after ", reset_name(kind)});
+  endtask
+
+  // Measure one ring-to-core write, then reset in each core cycle of that transfer.
+  task automatic sweep_transfer(int kind, int step);
+    longint length;
+    tb.config_write(config_address(TARGET_TOP, int'(SCRATCH)), 32'h5a5a_0000);
+    scratch_value = 32'h5a5a_0000;
+    config_sync();
+    length = ring_answer_cycle - ring_taken_cycle;
+    for (int offset = 0; offset <= length + 8; offset += step) begin
+      reset_during_write(kind, 32'h5a5a_0000 | 32'(offset + 1) | (32'(kind) << 12), offset, 1'b0,
+                         $sformatf("%s %0d core cycles into a transfer", reset_name(kind), offset));
+      tb.config_write(config_address(TARGET_TOP, int'(SCRATCH)), scratch_value ^ 32'hffff_0000);
+      scratch_value = scratch_value ^ 32'hffff_0000;
+    end
+    tb.note($sformatf("%s swept over a transfer of %0d core cycles", reset_name(kind), length));
+  endtask
+
+  task automatic test_resets();
+    watchdog_cycles = 400000;
+    ring_foreign_percent = 20;
+    reset_in_traffic(RESET_CORE);
+    tb.note("core reset in mid-traffic done");
+    reset_in_traffic(RESET_RING);
+    tb.note("ring reset in mid-traffic done");
+    reset_in_traffic(RESET_BOTH);
+    tb.note("both resets in mid-traffic done");
+    sweep_transfer(RESET_RING, 1);
+    sweep_transfer(RESET_CORE, 1);
+    sweep_transfer(RESET_BOTH, 1);
+    cycles(1000);
+    check_counters("after the reset sweeps");
+    tb.clear_counters();
+    setup_spread_queues(32, 7, 0, 0);
+    set_ready(READY_ALWAYS, 100);
+    run_traffic(1000, 30, 8);
+    drain(3000, "after the reset sweeps");
+    check_counters("resets");
+    if (ring_probes_passed != ring_probes_sent)
+      tb.fail($sformatf("%0d of %0d requests sent to a node in reset passed on", ring_probes_passed, ring_probes_sent));
+  endtask
+
+  // DIRECTED CASES
+  function automatic bit case_selected(string name);
+    return case_name == "all" || case_name == name;
+  endfunction
+
+  // Every cache entry of bank 0 dirty, then doorbells to further new queues.
+  task automatic case_dr01_dirty_victim();
+    int queues [$];
+    set_ready(READY_NEVER, 0);
+    for (int i = 0; i < 56; i++) begin
+      queues.push_back(queue_of(0, 512 + i * 5));
+      tb.setup_queue(queues[i], tb.random_base(), 6, 0, 1'b1);
+    end
+    for (int i = 0; i < 48; i++)
+      void'(tb.post(queues[i], 4));
+    quiesce_doorbells(2000);
+    for (int i = 48; i < 56; i++)
+      void'(tb.post(queues[i], 2));
+    quiesce_doorbells(2000);
+    set_ready(READY_ALWAYS, 100);
+    drain(4000, "dr01_dirty_victim");
+    tb.check_queues(queues[0:3], "dr01_dirty_victim");
+  endtask
+
+  // A rate-limited queue deferred while its word stays resident through busy neighbours.
+  task automatic case_dr05_defer_resident();
+    int deferred;
+    tb.set_tick_period(500);
+    tb.setup_profile(11, 1, 1, MODE_LIMITED);
+    tb.saturate_queues.delete();
+    for (int i = 0; i < 16; i++)
+      if (i != 5) begin
+        tb.setup_queue(queue_of_host(1, 128 + i), tb.random_base(), 9, 0, 1'b1);
+        tb.saturate_queues.push_back(queue_of_host(1, 128 + i));
+      end
+    deferred = queue_of_host(1, 133);
+    tb.setup_queue(deferred, tb.random_base(), 5, 11, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    restart_rate_checks();
+    tb.saturate_on = 1'b1;
+    void'(tb.post(deferred, 12));
+    cycles(16 * 500);
+    tb.saturate_on = 1'b0;
+    drain(8 * 500, "dr05_defer_resident");
+    tb.check_queue_state(deferred, "dr05_defer_resident");
+  endtask
+
+  // Short bursts on the queues of one word, so that the scan comes back to it while activations arrive.
+  task automatic case_dr06_rescan();
+    tb.traffic_queues.delete();
+    for (int i = 0; i < 24; i++) begin
+      tb.setup_queue(queue_of_host(2, 192 + 2 * i), tb.random_base(), 6, 0, 1'b1);
+      tb.traffic_queues.push_back(queue_of_host(2, 192 + 2 * i));
+    end
+    set_ready(READY_ALWAYS, 100);
+    run_traffic(3000, 90, 3);
+    drain(3000, "dr06_rescan");
+    tb.check_queues(tb.traffic_queues[0:3], "dr06_rescan");
+  endtask
+
+  // A second activation of a word placed in each cycle around the read of that word.
+  task automatic case_dr06_read_window();
+    int first;
+    int second;
+    first = queue_of_host(1, 256 + 0);
+    second = queue_of_host(1, 256 + 9);
+    tb.setup_queue(first, tb.random_base(), 6, 0, 1'b1);
+    tb.setup_queue(second, tb.random_base(), 6, 0, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    for (int offset = 0; offset <= 24; offset++) begin
+      void'(tb.post(first, 1));
+      cycles(offset);
+      void'(tb.post(second, 1));
+      wait_fetched(second, 300, $sformatf("dr06_read_window offset %0d", offset));
+      wait_fetched(first, 300, $sformatf("dr06_read_window offset %0d", offset));
+      cycles(40);
+    end
+    drain(1000, "dr06_read_window");
+    tb.check_queue_state(first, "dr06_read_window");
+    tb.check_queue_state(second, "dr06_read_window");
+  endtask
+
+  // A doorbell in every cycle around the dequeue that empties the queue.
+  task automatic case_dr07_same_cycle();
+    int queue;
+    queue = queue_of_host(0, 777);
+    tb.setup_queue(queue, tb.random_base(), 8, 0, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    for (int gap = 0; gap < 40; gap++) begin
+      void'(tb.post(queue, 1 + gap % 3));
+      cycles(gap);
+      void'(tb.post(queue, 1));
+      wait_fetched(queue, 400, $sformatf("dr07_same_cycle gap %0d", gap));
+    end
+    drain(1000, "dr07_same_cycle");
+    tb.check_queue_state(queue, "dr07_same_cycle");
+  endtask
+
+  // One queue alone, decided every cycle, with its fetch index just before the ring end and the 16-bit wrap.
+  task automatic case_dr08_ring_end();
+    int queue;
+    queue = queue_of_host(3, 515);
+    set_ready(READY_ALWAYS, 100);
+    for (int size = 1; size <= 5; size++) begin
+      tb.setup_queue_at(queue, tb.random_base(), size, 0, 16'hfffe - 16'(size));
+      for (int round = 0; round < 6; round++) begin
+        void'(tb.post(queue, tb.room(queue)));
+        wait_fetched(queue, 400, $sformatf("dr08_ring_end size %0d", size));
+        cycles(tb.draw_below(STREAM_TEST, 3) * 64);
+      end
+      drain(1000, $sformatf("dr08_ring_end size %0d", size));
+      tb.check_queue_state(queue, "dr08_ring_end");
+    end
+  endtask
+
+  // A rate-limited queue after an idle time: its bucket holds its burst, and back-to-back decisions do not
+  // refill it twice.
+  task automatic case_dr08_idle_refill();
+    int queue;
+    longint previous;
+    queue = queue_of_host(3, 600);
+    tb.set_tick_period(300);
+    tb.setup_profile(12, 2, 16, MODE_LIMITED);
+    tb.setup_queue(queue, tb.random_base(), 8, 12, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    restart_rate_checks();
+    void'(tb.post(queue, 40));
+    drain(20 * 300, "dr08_idle_refill before the idle time");
+    for (int round = 0; round < 3; round++) begin
+      cycles(10 * 300);
+      previous = tb.q_released[queue];
+      void'(tb.post(queue, 64));
+      cycles(300 / 2);
+      if (tb.q_released[queue] - previous < 16)
+        tb.fail($sformatf("dr08_idle_refill: queue %0d fetched %0d descriptors after an idle time, its burst is 16",
+                       queue, tb.q_released[queue] - previous));
+      drain(40 * 300, "dr08_idle_refill");
+    end
+    tb.check_queue_state(queue, "dr08_idle_refill");
+  endtask
+
+  // A queue idle for more than one wrap of the 8-bit stamp gets its whole burst at once.
+  task automatic case_dr13_stamp_wrap();
+    int queue;
+    longint previous;
+    tb.set_tick_period(64);
+    tb.setup_profile(7, 1, 32, MODE_LIMITED);
+    queue = queue_of(2, 77);
+    tb.setup_queue(queue, tb.random_base(), 8, 7, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    restart_rate_checks();
+    void'(tb.post(queue, 40));
+    drain(20 * 64, "dr13_stamp_wrap before the idle time");
+    cycles(260 * 64);
+    previous = tb.q_released[queue];
+    void'(tb.post(queue, 64));
+    cycles(64 + 40);
+    if (tb.q_released[queue] - previous < 32)
+      tb.fail($sformatf("dr13_stamp_wrap: queue %0d idle for 260 ticks fetched %0d descriptors, its burst is 32",
+                     queue, tb.q_released[queue] - previous));
+    drain(50 * 64, "dr13_stamp_wrap");
+    tb.check_queue_state(queue, "dr13_stamp_wrap");
+  endtask
+
+  // Many rate-limited queues deferred at each tick while other hosts keep decisions in flight, so that
+  // DEFER outcomes arrive while the sweep is working.
+  task automatic case_sr1_sweep_defer();
+    tb.set_tick_period(200);
+    tb.setup_profile(13, 1, 1, MODE_LIMITED);
+    for (int i = 0; i < 32; i++) begin
+      tb.setup_queue(queue_of_host(0, 320 + i), tb.random_base(), 6, 13, 1'b1);
+      void'(tb.post(queue_of_host(0, 320 + i), 10));
+    end
+    tb.saturate_queues.delete();
+    for (int i = 0; i < 8; i++) begin
+      tb.setup_queue(queue_of_host(1, 900 + i), tb.random_base(), 9, 0, 1'b1);
+      tb.saturate_queues.push_back(queue_of_host(1, 900 + i));
+    end
+    set_ready(READY_ALWAYS, 100);
+    restart_rate_checks();
+    tb.saturate_on = 1'b1;
+    cycles(8 * 200);
+    drain(20 * 200, "sr1_sweep_defer");
+    tb.check_queue_state(queue_of_host(0, 320), "sr1_sweep_defer");
+  endtask
+
+  // The A word of 63 emptied queues keeps stale bits, and a deferred queue in it is swept at each tick.
+  // One deferred queue takes at most about one decision a cycle of its loop each tick; stale bits brought
+  // back by a masked write would add 63 decisions at every tick.
+  task automatic case_sr3_whole_word();
+    int deferred;
+    longint previous;
+    longint after;
+    tb.set_tick_period(800);
+    tb.setup_profile(15, 1, 1, MODE_LIMITED);
+    set_ready(READY_ALWAYS, 100);
+    for (int i = 0; i < 63; i++)
+      tb.setup_queue(queue_of_host(2, 640 + i), tb.random_base(), 6, 0, 1'b1);
+    for (int i = 0; i < 4; i++)
+      tb.setup_queue(queue_of_host(2, 704 + 16 * i), tb.random_base(), 6, 0, 1'b1);
+    deferred = queue_of_host(2, 703);
+    tb.setup_queue(deferred, tb.random_base(), 6, 15, 1'b1);
+    restart_rate_checks();
+    for (int i = 0; i < 63; i++)
+      void'(tb.post(queue_of_host(2, 640 + i), 24));
+    for (int i = 0; i < 4; i++)
+      void'(tb.post(queue_of_host(2, 704 + 16 * i), 48));
+    void'(tb.post(deferred, 20));
+    wait_requests_out(4000);
+    cycles(400);
+    read_decisions(previous);
+    cycles(3 * 800);
+    read_decisions(after);
+    if (after - previous > 3 * 40)
+      tb.fail($sformatf("sr3_whole_word: %0d decisions in three ticks with one deferred queue active", after - previous));
+    drain(30 * 800, "sr3_whole_word");
+    tb.check_queue_state(deferred, "sr3_whole_word");
+  endtask
+
+  // Idle buckets read back exactly the normal refill after the scrubber has visited them.
+  task automatic case_sr4_scrub_refill();
+    int clock_queue;
+    int queues [$];
+    int tokens [$];
+    int stamps [$];
+    int now;
+    int visited;
+    int t;
+    int s;
+    tb.set_tick_period(1000);
+    tb.setup_profile(16, 2, 1000, MODE_LIMITED);
+    set_ready(READY_ALWAYS, 100);
+    clock_queue = queue_of(1, 1);
+    tb.setup_queue(clock_queue, tb.random_base(), 6, 16, 1'b1);
+    void'(tb.post(clock_queue, 1));
+    drain(2000, "sr4_scrub_refill clock");
+    read_tokens(clock_queue, t, now);
+
+    // Queues whose local index the scrubber reaches a few ticks from now, set up within about three ticks
+    for (int k = 0; k < 16; k++) begin
+      int local_index;
+      local_index = (8 * ((now + 5 + k) % 128) + k % 8) & 1023;
+      if (local_index == 1)
+        local_index = 2;
+      queues.push_back(queue_of(1, local_index));
+      tb.setup_queue(queues[k], tb.random_base(), 6, 16, 1'b1);
+      void'(tb.post(queues[k], 3));
+    end
+    drain(4000, "sr4_scrub_refill");
+    foreach (queues[k]) begin
+      read_tokens(queues[k], t, s);
+      tokens.push_back(t);
+      stamps.push_back(s);
+    end
+    tb.set_tick_period(100);
+    cycles(1000 + 30 * 100);
+    visited = 0;
+    foreach (queues[k]) begin
+      int expected;
+      read_tokens(queues[k], t, s);
+      expected = tokens[k] + 2 * ((s - stamps[k]) & 255);
+      if (expected > 1000)
+        expected = 1000;
+      if (s != stamps[k])
+        visited++;
+      if (t != expected)
+        tb.fail($sformatf("sr4_scrub_refill: queue %0d reads %0d tokens at stamp %0d, %0d at stamp %0d before, rate 2",
+                       queues[k], t, s, tokens[k], stamps[k]));
+    end
+    if (visited < 12)
+      tb.fail($sformatf("sr4_scrub_refill: the scrubber refilled %0d of 16 idle queues in 30 ticks", visited));
+    tb.check_queues(queues[0:1], "sr4_scrub_refill");
+  endtask
+
+  // MODEL COUNTEREXAMPLES
+  // q0 = 0x000 (rate 1, burst 1), q1 = 0x001 and q2 = 0x040 (unlimited), tick period 64.
+  task automatic setup_model_queues();
+    tb.set_tick_period(64);
+    tb.setup_profile(20, 1, 1, MODE_LIMITED);
+    tb.setup_queue(12'h000, tb.random_base(), 7, 20, 1'b1);
+    tb.setup_queue(12'h001, tb.random_base(), 7, 0, 1'b1);
+    tb.setup_queue(12'h040, tb.random_base(), 7, 0, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    restart_rate_checks();
+  endtask
+
+  task automatic finish_model_case(string what);
+    drain(4000, what);
+    tb.check_queue_state(12'h000, what);
+    tb.check_queue_state(12'h001, what);
+    tb.check_queue_state(12'h040, what);
+  endtask
+
+  task automatic case_mc_dr05_sweep_resident();
+    setup_model_queues();
+    for (int round = 0; round < 4; round++) begin
+      void'(tb.post(12'h001, 64));
+      void'(tb.post(12'h000, 2));
+      cycles(round * 16);
+      wait_fetched(12'h000, 6 * 64, "mc_dr05_sweep_resident");
+      wait_fetched(12'h001, 2000, "mc_dr05_sweep_resident");
+    end
+    finish_model_case("mc_dr05_sweep_resident");
+  endtask
+
+  task automatic case_mc_dr06_window();
+    setup_model_queues();
+    for (int offset = 0; offset <= 20; offset++) begin
+      void'(tb.post(12'h000, 1));
+      cycles(offset);
+      void'(tb.post(12'h001, 1));
+      wait_fetched(12'h001, 400, $sformatf("mc_dr06_window offset %0d", offset));
+      wait_fetched(12'h000, 400, $sformatf("mc_dr06_window offset %0d", offset));
+      cycles(64);
+    end
+    finish_model_case("mc_dr06_window");
+  endtask
+
+  task automatic case_mc_dr06_reread();
+    longint previous;
+    longint after;
+    setup_model_queues();
+    for (int offset = 0; offset <= 20; offset++) begin
+      longint requests;
+      requests = tb.requests_sent;
+      void'(tb.post(12'h000, 1));
+      while (tb.requests_sent == requests)
+        @(posedge core_clk);
+      cycles(offset);
+      void'(tb.post(12'h001, 1));
+      wait_fetched(12'h001, 400, $sformatf("mc_dr06_reread offset %0d", offset));
+      cycles(64);
+    end
+    cycles(200);
+    read_decisions(previous);
+    cycles(300);
+    read_decisions(after);
+    if (after != previous)
+      tb.fail($sformatf("mc_dr06_reread: %0d decisions with every queue idle", after - previous));
+    finish_model_case("mc_dr06_reread");
+  endtask
+
+  task automatic case_mc_dr07_same_cycle();
+    setup_model_queues();
+    for (int offset = 0; offset <= 16; offset++) begin
+      longint requests;
+      requests = tb.requests_sent;
+      void'(tb.post(12'h001, 1));
+      while (tb.requests_sent == requests)
+        @(posedge core_clk);
+      cycles(offset);
+      void'(tb.post(12'h001, 1));
+      wait_fetched(12'h001, 400, $sformatf("mc_dr07_same_cycle offset %0d", offset));
+      cycles(40);
+    end
+    finish_model_case("mc_dr07_same_cycle");
+  endtask
+
+  // 32 other deferred queues, one in each of 32 words, stretch the sweep so that q0's second DEFER comes
+  // before the sweep clears q0's D word.
+  task automatic case_mc_case1_late_defer();
+    setup_model_queues();
+    for (int k = 0; k < 32; k++)
+      tb.setup_queue(128 + 64 * k, tb.random_base(), 5, 20, 1'b1);
+    restart_rate_checks();
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 32; k++)
+        void'(tb.post(128 + 64 * k, 2));
+      cycles(round * 7);
+      void'(tb.post(12'h000, 2));
+      wait_fetched(12'h000, 8 * 64, $sformatf("mc_case1_late_defer round %0d", round));
+      drain(8 * 64, "mc_case1_late_defer");
+    end
+    finish_model_case("mc_case1_late_defer");
+  endtask
+
+  // q1 emptied while q0 is deferred, then the sweep applies q0 to word 0. One stale bit costs one NULL
+  // decision, below what the counter can separate from q0's own decisions; sr3_whole_word shows 63.
+  task automatic case_mc_case3_stale_bit();
+    longint previous;
+    longint after;
+    setup_model_queues();
+    for (int round = 0; round < 4; round++) begin
+      void'(tb.post(12'h000, 3));
+      void'(tb.post(12'h001, 1));
+      wait_fetched(12'h001, 400, "mc_case3_stale_bit");
+      read_decisions(previous);
+      wait_fetched(12'h000, 8 * 64, "mc_case3_stale_bit");
+      cycles(2 * 64);
+      read_decisions(after);
+      if (after - previous > 2 * 3 * 24)
+        tb.fail($sformatf("mc_case3_stale_bit: %0d decisions for two descriptors of q0", after - previous));
+    end
+    finish_model_case("mc_case3_stale_bit");
+  endtask
+
+  task automatic test_directed();
+    watchdog_cycles = 600000;
+    if (case_selected("dr01_dirty_victim")) case_dr01_dirty_victim();
+    if (case_selected("dr05_defer_resident")) case_dr05_defer_resident();
+    if (case_selected("dr06_rescan")) case_dr06_rescan();
+    if (case_selected("dr06_read_window")) case_dr06_read_window();
+    if (case_selected("dr07_same_cycle")) case_dr07_same_cycle();
+    if (case_selected("dr08_ring_end")) case_dr08_ring_end();
+    if (case_selected("dr08_idle_refill")) case_dr08_idle_refill();
+    if (case_selected("dr13_stamp_wrap")) case_dr13_stamp_wrap();
+    if (case_selected("sr1_sweep_defer")) case_sr1_sweep_defer();
+    if (case_selected("sr3_whole_word")) case_sr3_whole_word();
+    if (case_selected("sr4_scrub_refill")) case_sr4_scrub_refill();
+    if (case_selected("mc_dr05_sweep_resident")) case_mc_dr05_sweep_resident();
+    if (case_selected("mc_dr06_window")) case_mc_dr06_window();
+    if (case_selected("mc_dr06_reread")) case_mc_dr06_reread();
+    if (case_selected("mc_dr07_same_cycle")) case_mc_dr07_same_cycle();
+    if (case_selected("mc_case1_late_defer")) case_mc_case1_late_defer();
+    if (case_selected("mc_case3_stale_bit")) case_mc_case3_stale_bit();
+    tb.set_tick_period(TICK_PERIOD_RESET);
+    check_counters("directed");
+  endtask
+
+  // DMA BACKPRESSURE
+  task automatic test_dma_stall();
+    logic [31:0] credits;
+    watchdog_cycles = 200000;
+    tb.set_tick_period(800);
+    tb.setup_profile(1, 4, 16, MODE_LIMITED);
+    tb.setup_profile(2, 1, 4, MODE_LIMITED);
+    setup_spread_queues(64, 100, 4, 1);
+    for (int i = 0; i < 8; i++)
+      tb.setup_queue(tb.traffic_queues[8 * i + 1], tb.q_base[tb.traffic_queues[8 * i + 1]], 6, 2, 1'b1);
+    tb.stall_open = 40;
+    tb.stall_closed = 300;
+    set_ready(READY_STALLS, 0);
+    run_traffic(5000, 60, 8);
+
+    // A long stall with work on many queues spends every request credit, and nothing is lost.
+    set_ready(READY_NEVER, 0);
+    run_traffic(300, 80, 8);
+    cycles(300);
+    config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+    if (credits != 0)
+      tb.fail($sformatf("%0d request credits free during a long DMA stall with work posted", credits));
+    set_ready(READY_RANDOM, 25);
+    run_traffic(3000, 40, 8);
+    set_ready(READY_RANDOM, 90);
+    run_traffic(2000, 60, 8);
+    set_ready(READY_ALWAYS, 100);
+    drain(20000, "dma_stall");
+    check_counters("dma_stall");
+  endtask
+
+  // RATE LIMITS
+  task automatic test_rate_limit();
+    int limited [$];
+    int slow [$];
+    longint released [$];
+    longint start;
+    longint ticks;
+    longint decisions_before;
+    longint decisions_after;
+    longint requests_before;
+    int queue;
+    watchdog_cycles = 300000;
+    tb.set_tick_period(400);
+    tb.setup_profile(1, 1, 4, MODE_LIMITED);
+    tb.setup_profile(2, 3, 8, MODE_LIMITED);
+    tb.setup_profile(3, 8, 32, MODE_LIMITED);
+    tb.setup_profile(4, 0, 2, MODE_LIMITED);
+    tb.setup_profile(5, 5, 5, 2);
+    tb.setup_profile(6, 2, 64, 3);
+
+    // Hosts 0 to 2 saturate the decisions while host 3's queues are rate-limited (DR-04).
+    tb.saturate_queues.delete();
+    for (int h = 0; h < 3; h++)
+      for (int i = 0; i < 8; i++) begin
+        queue = queue_of_host(h, 37 * i + 5 * h);
+        tb.setup_queue(queue, tb.random_base(), 10, 0, 1'b1);
+        tb.saturate_queues.push_back(queue);
+      end
+    for (int i = 0; i < 18; i++) begin
+      queue = queue_of_host(3, 100 + 53 * i);
+      tb.setup_queue(queue, tb.random_base(), 9, 1 + i % 6, 1'b1);
+      limited.push_back(queue);
+    end
+    set_ready(READY_ALWAYS, 100);
+    restart_rate_checks();
+    tb.saturate_on = 1'b1;
+    foreach (limited[i])
+      void'(tb.post(limited[i], tb.profile_burst[tb.q_profile[limited[i]]] + 16 * tb.effective_rate(int'(tb.q_profile[limited[i]]))));
+    cycles(2 * 400);
+    foreach (limited[i])
+      released.push_back(tb.q_released[limited[i]]);
+    start = tb.core_cycle;
+    cycles(12 * 400);
+    ticks = (tb.core_cycle - start) / 400;
+    foreach (limited[i]) begin
+      int profile;
+      profile = int'(tb.q_profile[limited[i]]);
+      if (tb.q_released[limited[i]] - released[i] < tb.effective_rate(profile) * (ticks - 2))
+        tb.fail($sformatf("queue %0d (rate %0d) got %0d descriptors in %0d ticks beside saturated hosts", limited[i],
+                       tb.profile_rate[profile], tb.q_released[limited[i]] - released[i], ticks));
+    end
+    tb.saturate_on = 1'b0;
+    drain(4000, "rate_limit");
+
+    // Many slow queues: every sweep retry releases, so decisions stay level with requests (SR-2).
+    tb.set_tick_period(600);
+    tb.setup_profile(8, 1, 1, MODE_LIMITED);
+    for (int li = 0; li < 128; li++) begin
+      tb.setup_local_all_banks(li * 2 + 1, 5, 8, 1'b1);
+      for (int b = 0; b < BANKS; b++)
+        slow.push_back(queue_of(b, li * 2 + 1));
+    end
+    restart_rate_checks();
+    foreach (slow[i])
+      void'(tb.post(slow[i], 6));
+    cycles(2 * 600);
+    read_decisions(decisions_before);
+    requests_before = tb.requests_sent;
+    cycles(3 * 600);
+    read_decisions(decisions_after);
+    if ((decisions_after - decisions_before) - (tb.requests_sent - requests_before) > 64)
+      tb.fail($sformatf("rate_limit: %0d decisions for %0d requests from 512 queues at one descriptor a tick",
+                     decisions_after - decisions_before, tb.requests_sent - requests_before));
+    drain(12 * 600, "rate_limit, slow queues");
+    tb.check_queues(limited[0:5], "rate_limit");
+    tb.set_tick_period(TICK_PERIOD_RESET);
+    check_counters("rate_limit");
+  endtask
+
+  // SINGLE SLICE
+  task automatic test_single_slice();
+    longint start;
+    longint requests_before;
+    longint descriptors_before;
+    logic [31:0] retries;
+    watchdog_cycles = 200000;
+    for (int k = 0; k < 256; k++)
+      tb.setup_local_all_banks(4 * k, 8, 0, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    tb.saturate_queues.delete();
+    for (int k = 0; k < 256; k++)
+      tb.saturate_queues.push_back(queue_of(0, 4 * k));
+    tb.saturate_on = 1'b1;
+    cycles(3000);
+    requests_before = tb.requests_sent;
+    descriptors_before = tb.descriptors_sent;
+    start = tb.core_cycle;
+    cycles(5000);
+    print_figure("single_slice_decisions_per_kcycle", 1000.0 * (tb.requests_sent - requests_before) / (tb.core_cycle - start));
+    print_figure("single_slice_descriptors_per_kcycle",
+                 1000.0 * (tb.descriptors_sent - descriptors_before) / (tb.core_cycle - start));
+    drain(20000, "single_slice");
+    config_read(config_address(4'd0, int'(COUNT_RETRIES)), retries);
+    print_figure("single_slice_retries", real'(retries));
+    if (retries == 0)
+      tb.fail("single_slice: no RETRY outcome counted with 256 active queues on one slice");
+
+    // The same slice with fewer active queues than cache entries
+    tb.saturate_queues.delete();
+    for (int k = 0; k < 16; k++)
+      tb.saturate_queues.push_back(queue_of(0, 4 * k));
+    tb.saturate_on = 1'b1;
+    cycles(1000);
+    requests_before = tb.requests_sent;
+    start = tb.core_cycle;
+    cycles(3000);
+    print_figure("single_slice_16_queues_decisions_per_kcycle",
+                 1000.0 * (tb.requests_sent - requests_before) / (tb.core_cycle - start));
+    drain(20000, "single_slice with 16 queues");
+    tb.check_queue_state(queue_of(0, 0), "single_slice");
+    tb.check_queue_state(queue_of(0, 1020), "single_slice");
+    tb.config_write(config_address(4'd0, int'(COUNT_RETRIES)), '0);
+    check_counters("single_slice");
+  endtask
+
+  // RING AND CONFIGURATION
+
+  // Requests of each host over a window, and the cycles in which a host had no posted work on its queues.
+  task automatic measure_shares(int length, output longint got [HOSTS], output longint dry [HOSTS]);
+    longint first [HOSTS];
+    for (int h = 0; h < HOSTS; h++) begin
+      first[h] = tb.requests_of_host[h];
+      dry[h] = 0;
+    end
+    repeat (length) begin
+      @(posedge core_clk);
+      for (int h = 0; h < HOSTS; h++) begin
+        bit work;
+        work = 1'b0;
+        foreach (tb.saturate_queues[i])
+          if (host_of(tb.saturate_queues[i]) == h
+              && tb.q_producer[tb.saturate_queues[i]] != tb.q_fetch[tb.saturate_queues[i]])
+            work = 1'b1;
+        if (!work)
+          dry[h]++;
+      end
+    end
+    for (int h = 0; h < HOSTS; h++)
+      got[h] = tb.requests_of_host[h] - first[h];
+  endtask
+
+  task automatic test_ring_config();
+    int queue;
+    logic [31:0] value;
+    longint got [HOSTS];
+    longint dry [HOSTS];
+    longint start;
+    longint fetched;
+    watchdog_cycles = 300000;
+    ring_foreign_percent = 30;
+    ring_garbage_empty = 1'b1;
+
+    // Top registers and unmapped addresses
+    tb.check_register(config_address(TARGET_TOP, int'(SCRATCH)), 32'hffff_ffff, 32'hffff_ffff, "scratch");
+    tb.check_register(config_address(TARGET_TOP, int'(SCRATCH)), 32'h0000_0000, 32'hffff_ffff, "scratch");
+    for (int bit_index = 0; bit_index < 32; bit_index += 5)
+      tb.check_register(config_address(TARGET_TOP, int'(SCRATCH)), 32'h1 << bit_index, 32'hffff_ffff, "scratch");
+    tb.check_register(config_address(TARGET_TOP, int'(SCRATCH)), 32'hc3a5_5a3c, 32'hffff_ffff, "scratch");
+    for (int target = 7; target < 16; target++)
+      tb.check_register(config_address(4'(target), tb.draw_below(STREAM_TEST, 1 << 20)), tb.draw(STREAM_TEST), '0,
+                     $sformatf("unmapped target %0d", target));
+    tb.check_register(config_address(TARGET_TOP, 3), 32'h1234_5678, '0, "unmapped top address");
+    tb.check_register(config_address(TARGET_TOP, 32'h1_0002), 32'h1234_5678, '0, "unmapped top address");
+    tb.check_register(config_address(TARGET_SCHEDULER, 5), 32'h1234_5678, '0, "unmapped scheduler address");
+    tb.check_register(config_address(TARGET_SCHEDULER, 32'h0_0012), 32'h1234_5678, '0, "unmapped scheduler address");
+    tb.check_register(config_address(TARGET_SCHEDULER, 32'h1_0004), 32'h1234_5678, '0, "unmapped scheduler address");
+    tb.check_register(config_address(4'd2, 32'h2404), 32'h1234_5678, '0, "unmapped bank address");
+    tb.check_register(config_address(4'd2, 32'h2200), 32'h1234_5678, '0, "unmapped bank address");
+    tb.check_register(config_address(4'd3, 32'hffff), 32'h1234_5678, '0, "unmapped bank address");
+    tb.check_register(config_address(4'd1, 32'h1_2000 + 2 * 9), 32'h1234_5678, '0, "bank address above 0xFFFF");
+    tb.config_expect(profile_address(4'd1, 9, 0), '0, "profile 9 after a write above 0xFFFF");
+    tb.check_register(config_address(4'd1, 32'h1_0000 + 8 * 3 + 2), 32'h8000_0301, '0, "bank address above 0xFFFF");
+    tb.config_expect(context_address(queue_of(1, 3), CONTEXT_CONTROL), '0, "queue after a write above 0xFFFF");
+    tb.config_expect(config_address(TARGET_TOP, int'(SCRATCH)), 32'hc3a5_5a3c, "scratch after unmapped writes");
+
+    // Context fields of a queue in each bank and slice, written while disabled
+    for (int i = 0; i < 8; i++) begin
+      queue = (i * 1297 + 600) % QUEUES;
+      tb.check_register(context_address(queue, CONTEXT_BASE_LOW), tb.draw(STREAM_TEST), 32'hffff_f000, "context base low");
+      tb.check_register(context_address(queue, CONTEXT_BASE_HIGH), tb.draw(STREAM_TEST), 32'hffff_ffff, "context base high");
+      tb.check_register(context_address(queue, CONTEXT_CONTROL), tb.draw(STREAM_TEST) & 32'h00ff_030f, 32'h00ff_030f,
+                     "context control");
+      tb.check_register(context_address(queue, CONTEXT_CONTROL), 32'h4000_0000, 32'h80ff_030f, "context active bit");
+      tb.check_register(context_address(queue, CONTEXT_INDICES), tb.draw(STREAM_TEST), 32'hffff_ffff, "context indices");
+      tb.check_register(context_address(queue, CONTEXT_COMPLETION), tb.draw(STREAM_TEST), 32'h0000_ffff,
+                     "context completion");
+      tb.check_register(context_address(queue, CONTEXT_TOKENS), tb.draw(STREAM_TEST), 32'h00ff_ffff, "context tokens");
+      tb.check_register(context_address(queue, 6), tb.draw(STREAM_TEST), 32'h0, "context offset 6");
+      tb.check_register(context_address(queue, 7), tb.draw(STREAM_TEST), 32'h0, "context offset 7");
+      tb.check_register(context_address(queue, CONTEXT_CONTROL), 32'h8000_0000 | (tb.draw(STREAM_TEST) & 32'h00ff_030f),
+                     32'h80ff_030f, "context enable");
+      tb.config_write(context_address(queue, CONTEXT_CONTROL), '0);
+      tb.config_write(context_address(queue, CONTEXT_INDICES), '0);
+      tb.config_write(context_address(queue, CONTEXT_COMPLETION), '0);
+      tb.config_write(context_address(queue, CONTEXT_TOKENS), '0);
+      tb.config_write(context_address(queue, CONTEXT_BASE_LOW), '0);
+      tb.config_write(context_address(queue, CONTEXT_BASE_HIGH), '0);
+    end
+
+    // Broadcast writes reach every bank; a broadcast read answers from bank 0
+    for (int b = 0; b < BANKS; b++)
+      tb.config_write(config_address(4'(b), 20 * 8 + CONTEXT_BASE_HIGH), 32'h1111_1111 * (b + 1));
+    tb.config_expect(config_address(TARGET_ALL_BANKS, 20 * 8 + CONTEXT_BASE_HIGH), 32'h1111_1111, "broadcast read");
+    tb.config_write(config_address(TARGET_ALL_BANKS, 20 * 8 + CONTEXT_BASE_HIGH), 32'hbeef_0001);
+    for (int b = 0; b < BANKS; b++) begin
+      tb.config_expect(config_address(4'(b), 20 * 8 + CONTEXT_BASE_HIGH), 32'hbeef_0001, "broadcast write");
+      tb.config_write(config_address(4'(b), 20 * 8 + CONTEXT_BASE_HIGH), '0);
+    end
+    for (int b = 0; b < BANKS; b++)
+      tb.config_write(config_address(4'(b), int'(COUNT_DOORBELLS_DROPPED)), '0);
+
+    // Profiles: the mode is staged, the rate and burst write commits the row
+    for (int p = 1; p < PROFILES; p += 37) begin
+      tb.setup_profile(p, tb.draw_below(STREAM_TEST, 65536), tb.draw_below(STREAM_TEST, 65536), p % 4);
+      for (int b = 0; b < BANKS; b++) begin
+        tb.config_expect(profile_address(4'(b), p, 0), {16'(tb.profile_burst[p]), 16'(tb.profile_rate[p])},
+                      $sformatf("profile %0d rate and burst", p));
+        tb.config_expect(profile_address(4'(b), p, 1), 32'(tb.profile_mode[p]), $sformatf("profile %0d mode", p));
+      end
+    end
+
+    // Each bank stages its own mode, and a write to one bank changes that copy alone
+    tb.config_write(profile_address(TARGET_ALL_BANKS, 40, 1), 32'd2);
+    tb.config_write(profile_address(4'd1, 41, 1), 32'hffff_fff3);
+    tb.config_write(profile_address(TARGET_ALL_BANKS, 42, 0), 32'h0010_0004);
+    for (int b = 0; b < BANKS; b++)
+      tb.config_expect(profile_address(4'(b), 42, 1), b == 1 ? 32'd3 : 32'd2, "staged mode of each bank");
+    tb.config_write(profile_address(4'd3, 42, 0), 32'h0020_0005);
+    for (int b = 0; b < BANKS; b++)
+      tb.config_expect(profile_address(4'(b), 42, 0), b == 3 ? 32'h0020_0005 : 32'h0010_0004, "profile of one bank");
+    tb.config_write(profile_address(TARGET_ALL_BANKS, 42, 1), '0);
+    tb.config_write(profile_address(TARGET_ALL_BANKS, 42, 0), '0);
+    tb.profile_mode[42] = MODE_UNLIMITED;
+
+    // Scheduler registers
+    for (int h = 0; h < HOSTS; h++)
+      tb.check_register(config_address(TARGET_SCHEDULER, int'(HOST_WEIGHT) + h), tb.draw(STREAM_TEST), 32'h0000_00ff,
+                     "host weight");
+    tb.check_register(config_address(TARGET_SCHEDULER, int'(TICK_PERIOD)), 32'h0001_2345, 32'h0000_ffff, "tick period");
+    tb.set_tick_period(TICK_PERIOD_RESET);
+    for (int h = 0; h < HOSTS; h++)
+      tb.set_weight(h, 1);
+    tb.config_write(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), '0);
+    tb.config_expect(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), REQUEST_CREDITS, "credits free is read only");
+
+    // A tick period of 8 or less stops decisions
+    queue = queue_of_host(1, 99);
+    tb.setup_queue(queue, tb.random_base(), 5, 0, 1'b1);
+    set_ready(READY_ALWAYS, 100);
+    tb.set_tick_period(5);
+    cycles(50);
+    fetched = tb.q_released[queue];
+    void'(tb.post(queue, 4));
+    cycles(500);
+    if (tb.q_released[queue] != fetched)
+      tb.fail("a decision was made with a tick period of 5");
+    tb.set_tick_period(TICK_PERIOD_RESET);
+    wait_fetched(queue, 500, "tick period back to 6400");
+
+    // Profile writes under full decision load (DR-12)
+    tb.saturate_queues.delete();
+    for (int i = 0; i < 16; i++) begin
+      queue = queue_of_host(i % 4, 50 + 67 * i);
+      tb.setup_queue(queue, tb.random_base(), 10, 0, 1'b1);
+      tb.saturate_queues.push_back(queue);
+    end
+    tb.saturate_on = 1'b1;
+    config_sync();
+    cycles(500);
+    tb.config_gate = 1'b0;
+    for (int p = 100; p < 132; p++)
+      tb.setup_profile(p, p, 2 * p, p % 4);
+    config_sync();
+    tb.config_gate = 1'b1;
+    for (int p = 100; p < 132; p += 7)
+      for (int b = 0; b < BANKS; b++)
+        tb.config_expect(profile_address(4'(b), p, 0), {16'(2 * p), 16'(p)}, "profile written under load");
+
+    // Weighted round robin over saturated hosts: shares of the requests follow the weights while every host
+    // has posted work.
+    for (int h = 0; h < HOSTS; h++)
+      tb.set_weight(h, h + 1);
+    config_sync();
+    cycles(300);
+    measure_shares(4000, got, dry);
+    for (int h = 0; h < HOSTS; h++) begin
+      real fraction;
+      fraction = real'(got[h]) / real'(got[0] + got[1] + got[2] + got[3]);
+      if (fraction < 0.95 * (h + 1) / 10.0 || fraction > 1.05 * (h + 1) / 10.0)
+        tb.fail($sformatf("host %0d with weight %0d got %0.3f of %0d requests, expected %0.3f (host without posted work in %0d cycles)",
+                          h, h + 1, fraction, got[0] + got[1] + got[2] + got[3], (h + 1) / 10.0, dry[h]));
+    end
+    tb.set_weight(2, 0);
+    config_sync();
+    cycles(300);
+    measure_shares(2000, got, dry);
+    if (got[2] != 0)
+      tb.fail($sformatf("host 2 with weight 0 got %0d requests while others had work (hosts 0, 1 and 3 without posted work in %0d, %0d and %0d cycles)",
+                        got[2], dry[0], dry[1], dry[3]));
+    for (int h = 0; h < HOSTS; h++)
+      tb.set_weight(h, 1);
+
+    // A request to a busy node passes on
+    config_sync();
+    ring_probes = 4;
+    value = ring_probes_passed;
+    for (int i = 0; i < 4; i++)
+      tb.config_expect(config_address(TARGET_TOP, int'(SCRATCH)), 32'hc3a5_5a3c, "scratch with probes");
+    config_sync();
+    if (ring_probes_passed - value != 4)
+      tb.fail($sformatf("%0d of 4 requests sent to the busy node passed on", ring_probes_passed - value));
+    drain(20000, "ring_config");
+    check_counters("ring_config");
+    tb.note($sformatf("%0d ring accesses, %0d time-outs", ring_accesses, ring_timeouts));
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    int queue;
+    int other;
+    int held;
+    logic [15:0] index;
+    watchdog_cycles = 200000;
+    setup_spread_queues(32, 300, 0, 0);
+    set_ready(READY_RANDOM, 70);
+    tb.dma_error_percent = 20;
+    run_traffic(3000, 50, 8);
+    drain(5000, "errors, DMA errors");
+    tb.dma_error_percent = 0;
+
+    // Wrong owner and disabled queue
+    queue = tb.traffic_queues[3];
+    for (int h = 0; h < HOSTS; h++)
+      if (h != tb.q_owner[queue])
+        tb.post_from(h, queue, 5);
+    tb.q_host_producer[queue] = tb.q_producer[queue];
+    quiesce_doorbells(1000);
+    tb.disable_queue(queue);
+    void'(tb.post(queue, 3));
+    tb.q_host_producer[queue] = tb.q_producer[queue];
+    quiesce_doorbells(1000);
+
+    // Completions with nothing outstanding and to a disabled queue
+    other = tb.traffic_queues[5];
+    tb.schedule_bad_completion(completion_word(other, 2, 1'b0, tb.q_completion[other]));
+    tb.schedule_bad_completion(completion_word(queue, 1, 1'b0, tb.q_completion[queue]));
+
+    // With completions held: a wrong first index, more than outstanding, and a producer behind the fetch index
+    held = tb.traffic_queues[9];
+    tb.cpl_hold = 1'b1;
+    void'(tb.post(held, 6));
+    quiesce_doorbells(1000);
+    wait_fetched(held, 500, "errors, held completions");
+    cycles(50);
+    index = tb.q_completion[held];
+    tb.schedule_bad_completion(completion_word(held, 6, 1'b0, index + 16'd1));
+    tb.schedule_bad_completion(completion_word(held, 3, 1'b0, index - 16'd3));
+    tb.schedule_bad_completion(completion_word(held, 7, 1'b0, index));
+    tb.post_from(int'(tb.q_owner[held]), held, 0);
+    tb.db_jobs[tb.q_owner[held]].pop_back();
+    tb.db_jobs[tb.q_owner[held]].push_back(doorbell_word(held, tb.q_fetch[held] - 16'd2, 4'd0));
+    cycles(50);
+    tb.cpl_hold = 1'b0;
+    drain(3000, "errors");
+    tb.config_expect(context_address(held, CONTEXT_COMPLETION), {16'h0, tb.q_completion[held]},
+                  "completion index after dropped completions");
+    tb.check_queue_state(held, "errors");
+
+    // A doorbell posting more than the ring holds
+    other = tb.traffic_queues[11];
+    tb.post_from(int'(tb.q_owner[other]), other, ring_entries(tb.q_size[other]) + 1);
+    tb.q_host_producer[other] = tb.q_producer[other];
+    quiesce_doorbells(1000);
+    tb.check_queue_state(other, "errors, ring overrun");
+
+    // A producer index that moves backwards but stays ahead of the fetch index is taken as given
+    set_ready(READY_NEVER, 0);
+    for (int i = 12; i < 32; i++)
+      void'(tb.post(tb.traffic_queues[i], 16));
+    quiesce_doorbells(1000);
+    cycles(100);
+    other = tb.traffic_queues[2];
+    void'(tb.post(other, 10));
+    quiesce_doorbells(1000);
+    tb.db_jobs[tb.q_owner[other]].push_back(doorbell_word(other, tb.q_host_producer[other] - 16'd6, 4'd0));
+    tb.q_host_producer[other] = tb.q_host_producer[other] - 16'd6;
+    quiesce_doorbells(1000);
+
+    // Enabling a queue with posted work does not activate it; the next doorbell does
+    queue = tb.traffic_queues[1];
+    void'(tb.post(queue, 4));
+    quiesce_doorbells(1000);
+    tb.disable_queue(queue);
+    set_ready(READY_ALWAYS, 100);
+    cycles(1000);
+    tb.setup_queue_owned(queue, tb.q_base[queue], tb.q_size[queue], 0, 1'b1, tb.q_owner[queue], 1'b0, '0);
+    index = tb.q_fetch[queue];
+    cycles(500);
+    if (tb.q_fetch[queue] != index)
+      tb.fail($sformatf("queue %0d fetched work after being enabled again with no doorbell", queue));
+    void'(tb.post(queue, 1));
+    drain(3000, "errors, re-enabled queue");
+    tb.check_queue_state(queue, "errors, re-enabled queue");
+    tb.check_queue_state(tb.traffic_queues[2], "errors, producer moved back");
+    check_counters("errors");
+
+    // A write clears each counter
+    for (int b = 0; b < BANKS; b++)
+      for (int c = 0; c < 4; c++) begin
+        tb.config_write(config_address(4'(b), int'(COUNT_DOORBELLS_DROPPED) + c), 32'hffff_ffff);
+        tb.config_expect(config_address(4'(b), int'(COUNT_DOORBELLS_DROPPED) + c), '0, "counter after a write");
+      end
+    tb.config_write(config_address(TARGET_TOP, int'(COUNT_REQUESTS_SENT)), 32'h1);
+    tb.config_expect(config_address(TARGET_TOP, int'(COUNT_REQUESTS_SENT)), '0, "requests sent after a write");
+    tb.config_write(config_address(TARGET_SCHEDULER, int'(COUNT_DECISIONS)), 32'h1);
+    tb.config_expect(config_address(TARGET_SCHEDULER, int'(COUNT_DECISIONS)), '0, "decisions after a write");
+    tb.config_write(config_address(TARGET_TOP, int'(COUNT_DOORBELLS_ACCEPTED)), 32'h1);
+    tb.config_expect(config_address(TARGET_TOP, int'(COUNT_DOORBELLS_ACCEPTED)), '0, "doorbells accepted after a write");
+    tb.doorbells_accepted = 0;
+    tb.requests_sent = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      tb.expected_doorbells_dropped[b] = 0;
+      tb.expected_completions_dropped[b] = 0;
+      tb.expected_dma_errors[b] = 0;
+    end
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    watchdog_cycles = 200000;
+    tb.set_tick_period(700);
+    tb.setup_profile(1, 2, 12, MODE_LIMITED);
+    tb.setup_profile(2, 6, 24, MODE_LIMITED);
+    setup_spread_queues(96, tb.draw_below(STREAM_TEST, 4096), 3, 1 + tb.draw_below(STREAM_TEST, 2));
+    for (int phase = 0; phase < 6; phase++) begin
+      case (tb.draw_below(STREAM_TEST, 4))
+        0: set_ready(READY_ALWAYS, 100);
+        1: set_ready(READY_RANDOM, 30 + tb.draw_below(STREAM_TEST, 70));
+        2: begin
+          tb.stall_open = 20 + tb.draw_below(STREAM_TEST, 100);
+          tb.stall_closed = 20 + tb.draw_below(STREAM_TEST, 300);
+          set_ready(READY_STALLS, 0);
+        end
+        default: set_ready(READY_NEVER, 0);
+      endcase
+      tb.db_gap_percent = tb.draw_below(STREAM_TEST, 50);
+      run_traffic(1500, 20 + tb.draw_below(STREAM_TEST, 80), 1 + tb.draw_below(STREAM_TEST, 16));
+    end
+    tb.db_gap_percent = 0;
+    set_ready(READY_ALWAYS, 100);
+    drain(30000, "random");
+    check_counters("random");
+  endtask
+
+  task automatic run_test();
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "directed": test_directed();
+      "dma_stall": test_dma_stall();
+      "rate_limit": test_rate_limit();
+      "single_slice": test_single_slice();
+      "ring_config": test_ring_config();
+      "errors": test_errors();
+      "random": test_random();
+      default: tb.fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+  // START
+  initial begin
+    for (int h = 0; h < HOSTS; h++) begin
+      db_valid[h] = 1'b0;
+      db_data[h] = '0;
+      tb.workload_step[h] = 0;
+    end
+    cpl_valid = 1'b0;
+    cpl_data = '0;
+    cpl_current = '0;
+    req_ready = 1'b0;
+    ring_in_slot = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tb.lane_delay[lane] = 8 << (2 * lane);
+      tb.lane_due[lane] = 0;
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_high_ns = $itor($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+      core_low_ns = period_ns - core_high_ns;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", tb.seed));
+    for (int s = 0; s < STREAMS; s++)
+      tb.random_state[s] = 32'h9e3779b9 * (tb.seed + 1) + 32'h7f4a7c15 * (s + 1);
+    tb.model_core_reset();
+  end
+
+  initial begin
+    #(core_low_ns);
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  // The ring clock starts at an unrelated phase, and 5 ns against the core period walks through every phase.
+  initial begin
+    #(1.372);
+    forever begin
+      ring_clk = 1'b1;
+      #(2.5);
+      ring_clk = 1'b0;
+      #(2.5);
+    end
+  end
+
+  initial begin
+    #(0.001);
+    run_test();
+    tb.finish_run();
+  end
+
+endmodule
