@@ -161,6 +161,7 @@ module txq_bank
   logic [GROUPS-1:0]               doorbell_write_groups;
   context_t                        doorbell_write_data;
   logic                            doorbell_activation;
+  logic                            doorbell_activation_if_accepted;
   logic [9:0]                      doorbell_activation_queue;
   logic                            completion_write;
   logic [ENTRY_BITS-1:0]           completion_write_entry;
@@ -275,6 +276,8 @@ module txq_bank
   logic                          dequeue_lookup_valid;
   logic                          dequeue_lookup_scrub;
   logic [9:0]                    dequeue_lookup_queue;
+  logic [9:0]                    dequeue_decision_queue;
+  logic [9:0]                    dequeue_scrub_queue;
   logic [2:0]                    dequeue_result;
   logic [ENTRY_BITS-1:0]         dequeue_entry;
   logic                          dequeue_evict;
@@ -320,6 +323,8 @@ module txq_bank
     .dequeue_valid       (dequeue_lookup_valid),
     .dequeue_scrub       (dequeue_lookup_scrub),
     .dequeue_queue       (dequeue_lookup_queue),
+    .dequeue_decision_queue (dequeue_decision_queue),
+    .dequeue_scrub_queue (dequeue_scrub_queue),
     .dequeue_result      (dequeue_result),
     .dequeue_entry       (dequeue_entry),
     .dequeue_evict       (dequeue_evict),
@@ -443,6 +448,7 @@ module txq_bank
     .write_bypass           (doorbell_write_bypass),
     .next_producer          (doorbell_next_producer),
     .activation             (doorbell_activation),
+    .activation_if_accepted (doorbell_activation_if_accepted),
     .activation_queue       (doorbell_activation_queue),
     .completion_dropped     (completion_dropped),
     .completion_error       (completion_error),
@@ -561,6 +567,8 @@ module txq_bank
     .lookup_valid             (dequeue_lookup_valid),
     .lookup_scrub             (dequeue_lookup_scrub),
     .lookup_queue             (dequeue_lookup_queue),
+    .lookup_decision_queue    (dequeue_decision_queue),
+    .lookup_scrub_queue       (dequeue_scrub_queue),
     .lookup_result            (dequeue_result),
     .lookup_entry             (dequeue_entry),
     .lookup_evict             (dequeue_evict),
@@ -593,7 +601,7 @@ module txq_bank
     .doorbell_write_entry     (doorbell_write_entry),
     .doorbell_write_groups    (doorbell_write_groups),
     .doorbell_write_data      (doorbell_write_data),
-    .doorbell_write_activates (doorbell_activation),
+    .doorbell_write_activates (doorbell_activation_if_accepted),
     .completion_write         (completion_write),
     .completion_write_entry   (completion_write_entry),
     .completion_write_value   (completion_write_value),

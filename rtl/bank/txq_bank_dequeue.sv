@@ -19,6 +19,8 @@ module txq_bank_dequeue
   output logic                          lookup_valid,
   output logic                          lookup_scrub,
   output logic [9:0]                    lookup_queue,
+  output logic [9:0]                    lookup_decision_queue,
+  output logic [9:0]                    lookup_scrub_queue,
   input  logic [2:0]                    lookup_result,
   input  logic [ENTRY_BITS-1:0]         lookup_entry,
   input  logic                          lookup_evict,
@@ -59,7 +61,7 @@ module txq_bank_dequeue
   input  logic [ENTRY_BITS-1:0]         doorbell_write_entry,
   input  logic [GROUPS-1:0]             doorbell_write_groups,
   input  context_t                      doorbell_write_data,
-  input  logic                          doorbell_write_activates,
+  input  logic                          doorbell_write_activates,   // if the doorbell is accepted
   input  logic                          completion_write,
   input  logic [ENTRY_BITS-1:0]         completion_write_entry,
   input  logic [15:0]                   completion_write_value,
@@ -103,7 +105,7 @@ module txq_bank_dequeue
   logic                   x_decision;
   logic [ENTRY_BITS-1:0]  x_entry;
   logic [15:0]            x_fetch_in;
-  logic [3:0]             x_count;
+  logic [15:0]            x_doorbell_posted;     // posted with the next doorbell, after the release
   logic [15:0]            x_fetch;
   logic [15:0]            x_posted;
   logic [16:0]            x_to_end;
@@ -136,6 +138,8 @@ module txq_bank_dequeue
   assign lookup_valid = dq_valid || scrub_issue;
   assign lookup_scrub = !dq_valid;
   assign lookup_queue = dq_valid ? dq_queue : scrub_pointer;
+  assign lookup_decision_queue = dq_queue;
+  assign lookup_scrub_queue = scrub_pointer;
   assign scrub_taken = scrub_issue && (lookup_result != RESULT_DROP);
 
   // Eight scrubs a tick; one that finds no victim is tried again in the next empty slot
@@ -493,7 +497,7 @@ module txq_bank_dequeue
       s7_data.active <= x_active;
       s7_posted <= x_posted;
       s7_to_end <= x_to_end;
-      s7_posted_doorbell <= s7_doorbell_gap - {12'd0, x_count};
+      s7_posted_doorbell <= x_doorbell_posted;
     end else begin
       s7_posted <= s6_doorbell_same ? (doorbell_write_data.producer - s6_data.fetch) : s6_posted;
       s7_to_end <= s6_to_end;
@@ -512,18 +516,26 @@ module txq_bank_dequeue
     end
   end
 
-  // The dequeue sees this cycle's doorbell, which comes first in the cycle
+  // The dequeue sees this cycle's doorbell, which comes first in the cycle. The doorbell's
+  // acceptance is known late, so the release is worked out both without it (case 0) and with
+  // it (case 1), and the acceptance only selects between the two.
   logic        s7_doorbell_now;
-  logic [15:0] posted;
-  logic        active;
-  logic        null_outcome;
-  logic [3:0]  limit_posted;
+  logic [1:0][15:0] case_posted;
+  logic [1:0]       case_active;
+  logic [1:0]       case_null;
+  logic [1:0][3:0]  case_count;
+  logic [1:0][15:0] case_fetch;
+  logic [1:0][15:0] case_posted_after;
+  logic [1:0][16:0] case_to_end;
+  logic [1:0][15:0] case_tokens;
+  logic [1:0][2:0]  case_outcome;
+  logic [1:0][15:0] case_doorbell_posted;
   logic [3:0]  limit_end;
   logic [3:0]  limit_tokens;
-  logic [3:0]  count;
-  logic [16:0] end_after;
   logic [16:0] scrub_sum;
   logic [15:0] scrub_tokens;
+  logic        null_outcome;
+  logic [3:0]  count;
   logic [2:0]  outcome;
 
   function automatic logic [3:0] cap8(logic [16:0] value);
@@ -531,41 +543,74 @@ module txq_bank_dequeue
   endfunction
 
   assign s7_doorbell_now = doorbell_write && doorbell_write_bypass && (doorbell_write_entry == s7_entry);
-  assign posted = s7_doorbell_now ? s7_posted_doorbell : s7_posted;
-  assign active = s7_data.active || (s7_doorbell_now && doorbell_write_activates);
-  assign null_outcome = !s7_data.enable || !active;
 
-  assign limit_posted = cap8({1'b0, posted});
   assign limit_end = cap8(s7_to_end);
   assign limit_tokens = s7_limited ? cap8({1'b0, s7_available}) : 4'd8;
+  assign scrub_sum = {1'b0, s7_scrub_base} + {1'b0, s7_scrub_increment};
+  assign scrub_tokens = (scrub_sum > {1'b0, s7_burst}) ? s7_burst : scrub_sum[15:0];
 
-  always_comb begin
-    count = limit_posted;
-    if (limit_end < count) begin
-      count = limit_end;
+  assign case_posted[0] = s7_posted;
+  assign case_posted[1] = s7_posted_doorbell;
+  assign case_active[0] = s7_data.active;
+  assign case_active[1] = s7_data.active || doorbell_write_activates;
+
+  for (genvar c = 0; c < 2; c++) begin : g_case
+    logic [3:0]  limit_posted;
+    logic [16:0] end_after;
+
+    assign case_null[c] = !s7_data.enable || !case_active[c];
+    assign limit_posted = cap8({1'b0, case_posted[c]});
+
+    always_comb begin
+      case_count[c] = limit_posted;
+      if (limit_end < case_count[c]) begin
+        case_count[c] = limit_end;
+      end
+      if (limit_tokens < case_count[c]) begin
+        case_count[c] = limit_tokens;
+      end
+      if (case_null[c] || (s7_kind != KIND_DECISION)) begin
+        case_count[c] = 4'd0;
+      end
     end
-    if (limit_tokens < count) begin
-      count = limit_tokens;
-    end
-    if (null_outcome || (s7_kind != KIND_DECISION)) begin
-      count = 4'd0;
+
+    assign end_after = s7_to_end - {13'd0, case_count[c]};
+    assign case_fetch[c] = s7_data.fetch + {12'd0, case_count[c]};
+    assign case_posted_after[c] = case_posted[c] - {12'd0, case_count[c]};
+    assign case_to_end[c] = (end_after == 17'd0) ? (17'd1 << s7_data.size) : end_after;
+    assign case_tokens[c] = x_decision ? (s7_limited ? (s7_available - {12'd0, case_count[c]}) : s7_available)
+                                       : scrub_tokens;
+    assign case_doorbell_posted[c] = s7_doorbell_gap - {12'd0, case_count[c]};
+
+    always_comb begin
+      if (s7_kind == KIND_RETRY) begin
+        case_outcome[c] = OUTCOME_RETRY;
+      end else if (case_null[c]) begin
+        case_outcome[c] = OUTCOME_NULL;
+      end else if (case_posted_after[c] == 16'd0) begin
+        case_outcome[c] = OUTCOME_EMPTY;
+      end else if (s7_limited && (case_tokens[c] == 16'd0)) begin
+        case_outcome[c] = OUTCOME_DEFER;
+      end else begin
+        case_outcome[c] = OUTCOME_KEEP;
+      end
     end
   end
 
-  assign end_after = s7_to_end - {13'd0, count};
-  assign scrub_sum = {1'b0, s7_scrub_base} + {1'b0, s7_scrub_increment};
-  assign scrub_tokens = (scrub_sum > {1'b0, s7_burst}) ? s7_burst : scrub_sum[15:0];
+  assign null_outcome = case_null[s7_doorbell_now];
+  assign count = case_count[s7_doorbell_now];
+  assign outcome = case_outcome[s7_doorbell_now];
 
   assign x_decision = (s7_kind == KIND_DECISION);
   assign x_write = ((s7_kind == KIND_DECISION) && !null_outcome) || (s7_kind == KIND_SCRUB);
   assign x_entry = s7_entry;
-  assign x_count = count;
+  assign x_doorbell_posted = case_doorbell_posted[s7_doorbell_now];
   assign x_fetch_in = s7_data.fetch;
-  assign x_fetch = s7_data.fetch + {12'd0, count};
-  assign x_posted = posted - {12'd0, count};
-  assign x_to_end = (end_after == 17'd0) ? (17'd1 << s7_data.size) : end_after;
+  assign x_fetch = case_fetch[s7_doorbell_now];
+  assign x_posted = case_posted_after[s7_doorbell_now];
+  assign x_to_end = case_to_end[s7_doorbell_now];
   assign x_active = (x_posted != 16'd0);
-  assign x_tokens = x_decision ? (s7_limited ? (s7_available - {12'd0, count}) : s7_available) : scrub_tokens;
+  assign x_tokens = case_tokens[s7_doorbell_now];
   assign x_stamp = s7_tick;
 
   always_comb begin
@@ -579,20 +624,6 @@ module txq_bank_dequeue
   assign release_write = x_write;
   assign release_write_entry = s7_entry;
   assign release_write_scrub = !x_decision;
-
-  always_comb begin
-    if (s7_kind == KIND_RETRY) begin
-      outcome = OUTCOME_RETRY;
-    end else if (null_outcome) begin
-      outcome = OUTCOME_NULL;
-    end else if (x_posted == 16'd0) begin
-      outcome = OUTCOME_EMPTY;
-    end else if (s7_limited && (x_tokens == 16'd0)) begin
-      outcome = OUTCOME_DEFER;
-    end else begin
-      outcome = OUTCOME_KEEP;
-    end
-  end
 
   assign retry_outcome = (s7_kind == KIND_RETRY);
 

@@ -74,6 +74,7 @@ module txq_bank_doorbell
   output logic                      write_bypass,       // a doorbell, which a same-cycle dequeue sees
   output logic [15:0]               next_producer,      // of the operation at stage 1
   output logic                      activation,
+  output logic                      activation_if_accepted,
   output logic [9:0]                activation_queue,
 
   // Counters kept in this slot
@@ -319,7 +320,8 @@ module txq_bank_doorbell
   assign ring_entries = 17'd1 << stage2_data.size;
   assign doorbell_ok = stage2_data.enable && (stage2_data.owner == stage2_op.host)
                        && ({1'b0, posted_new} <= ring_entries);
-  assign doorbell_activates = doorbell_ok && !stage2_data.active && (posted_new != 16'd0);
+  assign activation_if_accepted = !stage2_data.active && (stage2_op.producer != stage2_data.fetch);
+  assign doorbell_activates = doorbell_ok && activation_if_accepted;
 
   // CONFIGURATION WRITES OF A CONTEXT
   context_t          config_data;

@@ -35,6 +35,8 @@ module txq_bank_lookup
   input  logic                          dequeue_valid,
   input  logic                          dequeue_scrub,
   input  logic [9:0]                    dequeue_queue,
+  input  logic [9:0]                    dequeue_decision_queue,
+  input  logic [9:0]                    dequeue_scrub_queue,
   output logic [2:0]                    dequeue_result,
   output logic [ENTRY_BITS-1:0]         dequeue_entry,
   output logic                          dequeue_evict,
@@ -100,17 +102,39 @@ module txq_bank_lookup
   localparam logic [1:0] USE_DRAIN = 2'd3;
 
   // MATCHES
+  // The dequeue's tags are compared with the decision and the scrub queue apart, so that the
+  // choice between them comes after the comparators.
+  function automatic logic same_as_dequeue(logic [9:0] queue);
+    return dequeue_scrub ? (queue == dequeue_scrub_queue) : (queue == dequeue_decision_queue);
+  endfunction
+
   logic [ENTRIES-1:0]       dequeue_match;
   logic [1:0][ENTRIES-1:0]  update_match;
+  logic                     dequeue_hit_valid;     // state of the matching entry, taken from the one-hot match
+  logic                     dequeue_hit_pending;
+  logic [1:0]               update_hit_valid;
   logic [ENTRIES-1:0]       lock;
   logic [3:0]               draining;
   logic [2:0]               victim_free;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      dequeue_match[e] = dequeue_valid && (state[e] != ENTRY_INVALID) && (tag[e] == dequeue_queue);
+      dequeue_match[e] = dequeue_valid && (state[e] != ENTRY_INVALID) && same_as_dequeue(tag[e]);
       for (int p = 0; p < 2; p++) begin
         update_match[p][e] = update_valid[p] && update_lookup[p] && (state[e] != ENTRY_INVALID) && (tag[e] == update_queue[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    dequeue_hit_valid = 1'b0;
+    dequeue_hit_pending = 1'b0;
+    update_hit_valid = 2'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      dequeue_hit_valid = dequeue_hit_valid || (dequeue_match[e] && (state[e] == ENTRY_VALID));
+      dequeue_hit_pending = dequeue_hit_pending || (dequeue_match[e] && (state[e] == ENTRY_PENDING));
+      for (int p = 0; p < 2; p++) begin
+        update_hit_valid[p] = update_hit_valid[p] || (update_match[p][e] && (state[e] == ENTRY_VALID));
       end
     end
   end
@@ -257,7 +281,7 @@ module txq_bank_lookup
     logic                  seen;
     e = candidate[ENTRY_BITS-1:0];
     seen = (state[e] != ENTRY_INVALID)
-           && ((dequeue_valid && (candidate_tag == dequeue_queue))
+           && ((dequeue_valid && same_as_dequeue(candidate_tag))
                || (update_valid[0] && update_lookup[0] && (candidate_tag == update_queue[0]))
                || (update_valid[1] && update_lookup[1] && (candidate_tag == update_queue[1])));
     return !candidate[ENTRY_BITS] && !seen && !held(e)
@@ -266,7 +290,7 @@ module txq_bank_lookup
 
   assign dequeue_hit = (dequeue_match != '0);
   assign dequeue_hit_entry = encode(dequeue_match);
-  assign dequeue_victim_slot = victim_lookup(dequeue_queue);
+  assign dequeue_victim_slot = dequeue_scrub ? victim_lookup(dequeue_scrub_queue) : victim_lookup(dequeue_decision_queue);
   assign dequeue_pick = candidate_usable(candidate_dequeue, candidate_dequeue_tag, victim_free != 3'd0)
                         ? candidate_dequeue : {1'b1, ENTRY_BITS'(0)};
   assign dequeue_dirty_victim = dirty[dequeue_pick[ENTRY_BITS-1:0]] && (state[dequeue_pick[ENTRY_BITS-1:0]] == ENTRY_VALID);
@@ -279,14 +303,14 @@ module txq_bank_lookup
     if (walking) begin
       dequeue_result = dequeue_scrub ? RESULT_DROP : RESULT_RETRY;
     end else if (dequeue_hit) begin
-      case (state[dequeue_hit_entry])
-        ENTRY_VALID: dequeue_result = RESULT_HIT;
-        ENTRY_PENDING: begin
-          dequeue_result = RESULT_TAKEOVER;
-          dequeue_claim = 1'b1;
-        end
-        default: dequeue_result = RESULT_WAIT;
-      endcase
+      if (dequeue_hit_valid) begin
+        dequeue_result = RESULT_HIT;
+      end else if (dequeue_hit_pending) begin
+        dequeue_result = RESULT_TAKEOVER;
+        dequeue_claim = 1'b1;
+      end else begin
+        dequeue_result = RESULT_WAIT;
+      end
     end else if (dequeue_pick[ENTRY_BITS]) begin
       dequeue_result = dequeue_scrub ? RESULT_DROP : RESULT_RETRY;
     end else begin
@@ -342,7 +366,7 @@ module txq_bank_lookup
                        ? candidate_update : {1'b1, ENTRY_BITS'(0)};
   assign update_dirty_victim = dirty[update_pick[ENTRY_BITS-1:0]] && (state[update_pick[ENTRY_BITS-1:0]] == ENTRY_VALID);
 
-  assign dequeue_brings = dequeue_valid && !walking && (!dequeue_hit || (state[dequeue_hit_entry] == ENTRY_PENDING));
+  assign dequeue_brings = dequeue_valid && !walking && (!dequeue_hit || dequeue_hit_pending);
 
   // Replay of the head once its entry holds the data
   assign replay_valid = miss_valid[0] && (state[miss_entry[0]] == ENTRY_VALID);
@@ -366,12 +390,12 @@ module txq_bank_lookup
       end else if (!update_lookup[p]) begin
         update_advance[p] = 1'b1;
         update_action[p] = ACTION_PASS;
-      end else if (dequeue_brings && (dequeue_queue == update_queue[p])) begin
+      end else if (dequeue_brings && same_as_dequeue(update_queue[p])) begin
         // wait a cycle behind a dequeue that may bring the queue in
         update_advance[p] = 1'b0;
       end else if ((p == 1) && update_valid[0] && update_lookup[0] && (update_queue[0] == update_queue[1])) begin
         update_advance[p] = 1'b0;
-      end else if (update_hit[p] && ((state[update_hit_entry[p]] != ENTRY_VALID) || update_waiting[p])) begin
+      end else if (update_hit[p] && (!update_hit_valid[p] || update_waiting[p])) begin
         // behind the fill or the operations already waiting for it
         if ((miss_count + pushed) < 3'd4) begin
           update_advance[p] = 1'b1;
@@ -410,7 +434,7 @@ module txq_bank_lookup
   // CACHE AND VICTIM BUFFER UPDATES
   always_comb begin
     allocate_valid[0] = dequeue_allocate;
-    allocate_entry[0] = dequeue_entry;
+    allocate_entry[0] = dequeue_pick[ENTRY_BITS-1:0];
     allocate_tag[0] = dequeue_queue;
     allocate_state[0] = ENTRY_FILLING;
     allocate_valid[1] = update_allocate;
@@ -493,7 +517,7 @@ module txq_bank_lookup
 
   always_comb begin
     issue_valid[0] = dequeue_claim && !dequeue_allocate;
-    issue_entry[0] = dequeue_entry;
+    issue_entry[0] = dequeue_hit_entry;
     issue_valid[1] = fill_found && !walking;
     issue_entry[1] = miss_entry[fill_index];
   end
