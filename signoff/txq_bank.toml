@@ -34,6 +34,10 @@ model = ["sim/macros/fakeram7_256x32.v"]
 name = "fakeram7_256x34"
 model = ["sim/macros/fakeram7_256x34.v"]
 
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

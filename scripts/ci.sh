@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs the checks of every landing and ends with a count of passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name"
+  if "$@" > build/ci/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "ok   $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+    tail -n 30 build/ci/$name.log
+  fi
+}
+
+# REFERENCE MODEL
+step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
+
+# SPECIFICATION CHECKS
+for level in txq_bank txq_sched liffey_txq; do
+  step signoff_function_$level signoff run signoff/$level.toml --only lock,design,bench --out build/ci/signoff_$level
+done
+
+# SYNTHESIS AND EQUIVALENCE
+for level in txq_bank txq_sched liffey_txq; do
+  step synth_$level make synth-$level
+done
+for level in txq_bank txq_sched liffey_txq; do
+  step equivalence_$level make equivalence-$level
+done
+
+# PARTITION LAYOUT TO PLACEMENT
+for level in txq_bank txq_sched; do
+  step place_$level make place-$level
+  step slack_$level python3 scripts/flow_gate.py --level $level --stage 5_place --pending signoff/pending
+  step early_$level signoff run signoff/$level.toml --early build/$level/5_place.def --out build/ci/early_$level
+done
+
+# TOP CONSTRAINTS ON ITS NETLIST
+step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_txq/synth/synth.v --out build/ci/early_liffey_txq
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
