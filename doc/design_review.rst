@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through
 it, and every fault below was shown with its failing case. The fixes are in
 the plan and the interface specification. A second review of the refill
 sweep and the token scrubber followed (rows SR-1 to SR-4). No bench run or
-model named below has run yet, so every entry in the last column is planned.
+model named below had run when the table was written. Both models now pass
+``make model``, and every bench run named below passes on the RTL except
+``test=ring_config``, whose share check is listed as open. Entries still
+marked planned have not run.
 Bench runs are named ``test=<run>``, cases inside a run ``case=<name>``, and
 the Murphi models run with ``make model``.
 
@@ -27,7 +30,7 @@ the Murphi models run with ``make model``.
      - Victim buffer of four entries, two of them kept for dequeue misses,
        draining in any cycle that the dequeue pipeline leaves its SRAM free.
      - ``make model`` (``bank_pipeline``), ``test=directed
-       case=dr01_dirty_victim`` (planned)
+       case=dr01_dirty_victim``
    * - DR-02
      - 256 active queues on one SRAM slice (bank 0, ``qid[3:2]`` = 0) at one
        decision a cycle miss on every dequeue. Each needs a read and a
@@ -39,7 +42,7 @@ the Murphi models run with ``make model``.
        The single-slice rate, about half a decision a cycle, is stated in
        the interface specification.
      - ``make model`` (``bank_pipeline``), ``test=single_slice``: no
-       descriptor lost or repeated, rate recorded (planned)
+       descriptor lost or repeated, rate recorded
    * - DR-03
      - A core reset clears flops only. Contexts in SRAM still say active
        while the scheduler's sets are empty, so the next doorbell sends no
@@ -51,7 +54,7 @@ the Murphi models run with ``make model``.
        the reset are dropped and counted. The reset-to-ready time is
        specified.
      - ``test=resets``: core reset alone with active queues, a doorbell
-       during the walk refused, an access in the first ready cycle (planned)
+       during the walk refused, an access in the first ready cycle
    * - DR-04
      - The refill sweep used only idle A write cycles. With three hosts
        saturating the decisions the A port is busy every cycle, so a
@@ -70,7 +73,7 @@ the Murphi models run with ``make model``.
        resident copy when there is one, and clears in D only the bits it
        read.
      - ``make model`` (``status``), ``test=directed
-       case=dr05_defer_resident`` (planned)
+       case=dr05_defer_resident``
    * - DR-06
      - A word could be read from A while a copy of it was resident, or while
        its own read was in flight. An activation sent to the other copy, or
@@ -81,7 +84,7 @@ the Murphi models run with ``make model``.
        merge into the arriving data, and a summary set wins over a clear in
        the same cycle.
      - ``make model`` (``status``), ``test=directed case=dr06_rescan`` and
-       ``case=dr06_read_window`` (planned)
+       ``case=dr06_read_window``
    * - DR-07
      - A doorbell and an emptying dequeue of one queue in one cycle. The
        doorbell found the queue active and sent nothing, the dequeue counted
@@ -92,7 +95,7 @@ the Murphi models run with ``make model``.
        in the same cycle. At the scheduler an outcome is applied before an
        activation of the same queue in the same cycle.
      - ``make model`` (``bank_pipeline``, ``status``), ``test=directed
-       case=dr07_same_cycle`` (planned)
+       case=dr07_same_cycle``
    * - DR-08
      - Back-to-back dequeues of one queue used a ring-end distance and a
        refill increment prepared before the first one's write. A request ran
@@ -103,7 +106,7 @@ the Murphi models run with ``make model``.
        release count and stamp into the prepared figures (distance less the
        earlier release, no refill within one tick).
      - ``make model`` (``bank_pipeline``), ``test=directed
-       case=dr08_ring_end`` and ``case=dr08_idle_refill`` (planned)
+       case=dr08_ring_end`` and ``case=dr08_idle_refill``
    * - DR-09
      - Doorbell and completion misses stalled their pipelines for three
        cycles or more. Over many queues nearly every doorbell misses, so a
@@ -114,7 +117,7 @@ the Murphi models run with ``make model``.
        pipelined fills. An operation on a queue whose fill is pending waits
        behind it.
      - ``test=workload`` over all 4,096 queues, doorbells per kcycle at
-       least 990 (planned)
+       least 990: it reaches about 885, listed as open
    * - DR-10
      - A bank's macros need 546 um of pin edge. Two 232 um edge columns
        hold 420 um, and the rest did not fit inside the 1.6 to 1 outline.
@@ -122,8 +125,10 @@ the Murphi models run with ``make model``.
      - Two 256x128 and one 256x32 at each of the west and east edges, and
        the other three small macros in a row at the north end of the logic
        region with 6 um pin channels.
-     - The bank floorplan and placement, and the floorplan check in CI
-       (planned)
+     - The bank floorplan and placement, and the floorplan check in CI.
+       The placed bank puts both 256x128 of each edge in the side columns
+       and all five small macros in one row across the north end, which
+       differs from this fix and still needs its own review
    * - DR-11
      - A partial release reported as ``DEFER`` returned its request credit
        with the outcome and again when the request left. After 24 of them a

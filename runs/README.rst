@@ -1,0 +1,66 @@
+Runs
+====
+
+One row a run that decided something. Slack in ps at the SS corner with 5%
+OCV and the specification's uncertainty, from the flow's own timer with
+estimated or global-route parasitics (no extraction yet). Area is standard
+cell area in um2. Every figure rests on the fakerams' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 9 10 8 9 8 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - txq_bank
+     - placement
+     - +4.2
+     - 0
+     - +15.3
+     - --
+     - --
+     - 9,950
+   * - 001
+     - txq_sched
+     - placement
+     - +21.6
+     - 0
+     - +18.5
+     - --
+     - --
+     - 2,847
+   * - 001
+     - liffey_txq
+     - placement
+     - +57.5
+     - 0
+     - -11.0
+     - --
+     - --
+     - 3,148
+   * - 002
+     - txq_sched
+     - detailed route, GDS
+     - +1.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,972
+   * - 003
+     - txq_bank
+     - global route
+     - -151.6
+     - -30,251
+     - -21.9
+     - 0
+     - --
+     - 10,800
