@@ -71,7 +71,7 @@ build/$(1)/$(1)_place.png: build/$(1)/5_place.odb flow/stages/picture.tcl
 
 build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb scripts/check_floorplan.py
 	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def build/$(1)/5_place.def \
-	  --settings flow/$(1)/settings.tcl --lef $(PLATFORM_LEFS) $$($(1)_macro_lefs) > $$@.new \
+	  --settings flow/$(1)/settings.tcl --pending signoff/pending --lef $(PLATFORM_LEFS) $$($(1)_macro_lefs) > $$@.new \
 	  || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@

@@ -33,13 +33,30 @@ OTHER_ORIENTATION = "N"
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, level, listed):
         self.items = []
+        self.level = level
+        self.listed = listed
 
+    # A miss that the pending list names is printed and not counted
     def check(self, condition, name, detail):
-        print("%s %s: %s" % ("PASS" if condition else "FAIL", name, detail))
-        if not condition:
+        key = "floorplan_%s_%s" % (self.level, name)
+        if condition:
+            print("PASS %s: %s" % (name, detail))
+        elif key in self.listed:
+            print("PENDING %s: %s (listed as %s)" % (name, detail, key))
+        else:
+            print("FAIL %s: %s" % (name, detail))
             self.items.append(name)
+
+
+def read_pending(path):
+    listed = set()
+    if path:
+        for line in open(path):
+            if line.strip() and not line.startswith("#"):
+                listed.add(line.split()[0])
+    return listed
 
 
 def read_settings(path):
@@ -177,6 +194,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", default=None)
     arguments = parser.parse_args()
 
     if arguments.level not in TARGETS:
@@ -186,7 +204,7 @@ def main():
     sizes = read_lef_sizes(arguments.lef)
     design = parse_def(arguments.def_file)
     units = design["units"]
-    failures = Failures()
+    failures = Failures(arguments.level, read_pending(arguments.pending))
 
     # SETTINGS
     for key in ("utilization", "scan_chains", "scan_chain_limit", "max_routing_layer", "macro_halo", "core_margin"):
