@@ -45,3 +45,8 @@ with the scan flops swapped in and the clock gates present.
   50 um grid (an estimate with partition powers from the plan).
 
 Not run: extraction, the partitions' clock trees at the top, flat timing.
+
+Repeated from a clean checkout by the CI script, the bank placed at
++17.9 ps setup and +15.2 ps hold: the placement figures move by some 10 ps
+between netlists of the same RTL series, so a placed slack this close to
+zero is no margin.
