@@ -55,6 +55,7 @@ module txq_bank
   localparam int PAYLOAD = 55;
   localparam int FILLS = 4;
   localparam int LOCKS = 11;
+  localparam int LOCKS_MOVING = 4;   // dequeue stage 1, the first of the stages 1 to 7 in the lock list
 
   logic clk;
 
@@ -75,6 +76,7 @@ module txq_bank
   logic         cpl_error_q;
   logic [15:0]  cpl_index_q;
   logic         dq_valid_q;
+  logic         dq_select_q;     // copy of dq_valid_q for the tag comparators
   logic [9:0]   dq_queue_q;
   logic         dq_tick_q;
   logic         act_credit_q;
@@ -92,6 +94,7 @@ module txq_bank
       db_valid_q <= 1'b0;
       cpl_valid_q <= 1'b0;
       dq_valid_q <= 1'b0;
+      dq_select_q <= 1'b0;
       dq_tick_q <= 1'b0;
       act_credit_q <= 1'b0;
       cfg_valid_q <= 1'b0;
@@ -99,6 +102,7 @@ module txq_bank
       db_valid_q <= db_valid;
       cpl_valid_q <= cpl_valid;
       dq_valid_q <= dq_valid;
+      dq_select_q <= dq_valid;
       dq_tick_q <= dq_tick;
       act_credit_q <= act_credit;
       cfg_valid_q <= cfg_valid;
@@ -249,6 +253,7 @@ module txq_bank
   logic [1:0]                    miss_push;
   logic [1:0][ENTRY_BITS-1:0]    miss_push_entry;
   logic [1:0][9:0]               update_queue;
+  logic [1:0][9:0]               update_match_queue;
   logic [1:0][PAYLOAD-1:0]       update_payload;
   logic                          replay_valid;
   logic                          replay_pipe;
@@ -299,10 +304,13 @@ module txq_bank
   logic [ENTRY_BITS-1:0]         fill_issue_entry;
   logic [1:0]                    fill_issue_slice;
 
+  assign dequeue_lookup_scrub = !dq_select_q;
+
   txq_bank_lookup #(
-    .ENTRIES    (CACHE_ENTRIES),
-    .ENTRY_BITS (ENTRY_BITS),
-    .LOCKS      (LOCKS)
+    .ENTRIES      (CACHE_ENTRIES),
+    .ENTRY_BITS   (ENTRY_BITS),
+    .LOCKS        (LOCKS),
+    .LOCKS_MOVING (LOCKS_MOVING)
   ) u_lookup (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -333,6 +341,7 @@ module txq_bank
     .update_valid        (update_valid),
     .update_lookup       (update_lookup),
     .update_queue        (update_queue),
+    .update_match_queue  (update_match_queue),
     .update_advance      (update_advance),
     .update_action       (update_action),
     .update_entry        (update_entry),
@@ -385,6 +394,9 @@ module txq_bank
   logic                    profile_done;
   logic [33:0]             profile_data;
   logic                    doorbell_write_bypass;
+  logic [15:0]             doorbell_write_producer;
+  logic                    doorbell_write_tokens;
+  logic [23:0]             doorbell_write_tokens_value;
   logic [15:0]             doorbell_next_producer;
 
   txq_bank_doorbell #(
@@ -408,6 +420,7 @@ module txq_bank
     .lookup_valid           (update_valid[0]),
     .lookup_needed          (update_lookup[0]),
     .lookup_queue           (update_queue[0]),
+    .lookup_match_queue     (update_match_queue[0]),
     .lookup_payload         (update_payload[0]),
     .advance                (update_advance[0]),
     .action                 (update_action[0]),
@@ -446,6 +459,9 @@ module txq_bank
     .write_groups           (doorbell_write_groups),
     .write_data             (doorbell_write_data),
     .write_bypass           (doorbell_write_bypass),
+    .write_producer         (doorbell_write_producer),
+    .write_tokens           (doorbell_write_tokens),
+    .write_tokens_value     (doorbell_write_tokens_value),
     .next_producer          (doorbell_next_producer),
     .activation             (doorbell_activation),
     .activation_if_accepted (doorbell_activation_if_accepted),
@@ -491,6 +507,7 @@ module txq_bank
     .cpl_credit_pulse      (cpl_credit),
     .lookup_valid          (update_valid[1]),
     .lookup_queue          (update_queue[1]),
+    .lookup_match_queue    (update_match_queue[1]),
     .lookup_payload        (update_payload[1]),
     .advance               (update_advance[1]),
     .action                (update_action[1]),
@@ -565,7 +582,6 @@ module txq_bank
     .dq_tick                  (dq_tick_q),
     .profile_request          (profile_request),
     .lookup_valid             (dequeue_lookup_valid),
-    .lookup_scrub             (dequeue_lookup_scrub),
     .lookup_queue             (dequeue_lookup_queue),
     .lookup_decision_queue    (dequeue_decision_queue),
     .lookup_scrub_queue       (dequeue_scrub_queue),
@@ -601,6 +617,9 @@ module txq_bank
     .doorbell_write_entry     (doorbell_write_entry),
     .doorbell_write_groups    (doorbell_write_groups),
     .doorbell_write_data      (doorbell_write_data),
+    .doorbell_write_producer  (doorbell_write_producer),
+    .doorbell_write_tokens    (doorbell_write_tokens),
+    .doorbell_write_tokens_value (doorbell_write_tokens_value),
     .doorbell_write_activates (doorbell_activation_if_accepted),
     .completion_write         (completion_write),
     .completion_write_entry   (completion_write_entry),

@@ -20,6 +20,7 @@ module txq_bank_completion
   // Stage 0 to the lookup
   output logic                      lookup_valid,
   output logic [9:0]                lookup_queue,
+  output logic [9:0]                lookup_match_queue,   // copy for the tag comparators
   output logic [PAYLOAD-1:0]        lookup_payload,
   input  logic                      advance,
   input  logic [1:0]                action,
@@ -114,6 +115,7 @@ module txq_bank_completion
   // STAGE 0
   logic        stage0_valid;
   logic [9:0]  stage0_queue;
+  logic [9:0]  stage0_match_queue;
   operation_t  stage0_op;
 
   assign fifo_pop = (!stage0_valid || advance) && fifo_not_empty && !walking;
@@ -129,12 +131,14 @@ module txq_bank_completion
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       stage0_queue <= fifo_head[29:20];
+      stage0_match_queue <= fifo_head[29:20];
       stage0_op <= fifo_head[19:0];
     end
   end
 
   assign lookup_valid = stage0_valid;
   assign lookup_queue = stage0_queue;
+  assign lookup_match_queue = stage0_match_queue;
   assign lookup_payload = PAYLOAD'(stage0_op);
 
   // STAGE 1

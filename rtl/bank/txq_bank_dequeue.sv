@@ -17,7 +17,6 @@ module txq_bank_dequeue
 
   // Stage 0 to the lookup
   output logic                          lookup_valid,
-  output logic                          lookup_scrub,
   output logic [9:0]                    lookup_queue,
   output logic [9:0]                    lookup_decision_queue,
   output logic [9:0]                    lookup_scrub_queue,
@@ -61,6 +60,9 @@ module txq_bank_dequeue
   input  logic [ENTRY_BITS-1:0]         doorbell_write_entry,
   input  logic [GROUPS-1:0]             doorbell_write_groups,
   input  context_t                      doorbell_write_data,
+  input  logic [15:0]                   doorbell_write_producer,       // with the producer group
+  input  logic                          doorbell_write_tokens,
+  input  logic [23:0]                   doorbell_write_tokens_value,   // stamp and tokens
   input  logic                          doorbell_write_activates,   // if the doorbell is accepted
   input  logic                          completion_write,
   input  logic [ENTRY_BITS-1:0]         completion_write_entry,
@@ -111,6 +113,7 @@ module txq_bank_dequeue
   logic [16:0]            x_to_end;
   logic                   x_active;
   logic [15:0]            x_tokens;
+  logic [16:0]            x_room;
   logic [7:0]             x_stamp;
 
   // Merge of this cycle's doorbell-slot and completion writes (the release is forwarded apart)
@@ -136,7 +139,6 @@ module txq_bank_dequeue
 
   assign scrub_issue = !dq_valid && (scrub_budget != 8'd0) && !walking && !profile_request;
   assign lookup_valid = dq_valid || scrub_issue;
-  assign lookup_scrub = !dq_valid;
   assign lookup_queue = dq_valid ? dq_queue : scrub_pointer;
   assign lookup_decision_queue = dq_queue;
   assign lookup_scrub_queue = scrub_pointer;
@@ -363,6 +365,10 @@ module txq_bank_dequeue
   logic [7:0]             s5_tick;
   logic [ENTRY_BITS-1:0]  s5_entry;
   context_t               s5_data;
+  logic [7:0]             s5_elapsed;     // ticks since the stamp, taken a stage early
+  context_t               s4_merged;
+
+  assign s4_merged = merge_all(s4_data, s4_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,7 +382,14 @@ module txq_bank_dequeue
     s5_queue <= s4_queue;
     s5_tick <= s4_tick;
     s5_entry <= s4_entry;
-    s5_data <= merge_all(s4_data, s4_entry);
+    s5_data <= s4_merged;
+    if (x_write && (x_entry == s4_entry)) begin
+      s5_elapsed <= s4_tick - x_stamp;
+    end else if (doorbell_write_tokens && (doorbell_write_entry == s4_entry)) begin
+      s5_elapsed <= s4_tick - doorbell_write_tokens_value[23:16];
+    end else begin
+      s5_elapsed <= s4_tick - s4_data.stamp;
+    end
   end
 
   logic        s5_limited;
@@ -385,15 +398,33 @@ module txq_bank_dequeue
   logic        s5_x_same;
   logic        s5_xd_same;
   logic [23:0] s5_increment;
-  logic [7:0]  s5_elapsed;
+  logic [23:0] s5_increment_written;
+  logic        s5_doorbell_tokens;
+  logic        s5_doorbell_hit;
+  logic [15:0] s5_doorbell_producer;
+  logic [15:0] s5_doorbell_fetch;
+  logic [3:0]  s5_doorbell_size;
+  logic [15:0] s5_doorbell_posted;
+  logic [7:0]  s5_elapsed_written;
 
   assign s5_limited = (profile_data[33:32] != 2'd0);
   assign s5_rate = (s5_limited && (profile_data[15:0] == 16'd0)) ? 16'd1 : profile_data[15:0];
   assign s5_view = merge(s5_data, s5_entry);
   assign s5_x_same = x_write && (x_entry == s5_entry);
   assign s5_xd_same = s5_x_same && x_decision;
-  assign s5_elapsed = s5_tick - s5_view.stamp;
+  // Posted work with a same-cycle doorbell-slot write, selected after the subtraction
+  assign s5_doorbell_hit = doorbell_write && (doorbell_write_entry == s5_entry);
+  assign s5_doorbell_producer = doorbell_write_groups[GROUP_PRODUCER] ? doorbell_write_producer : s5_data.producer;
+  assign s5_doorbell_fetch = doorbell_write_groups[GROUP_FETCH] ? doorbell_write_data.fetch : s5_data.fetch;
+  assign s5_doorbell_posted = s5_doorbell_producer - s5_doorbell_fetch;
+  assign s5_doorbell_size = doorbell_write_groups[GROUP_SETUP] ? doorbell_write_data.size : s5_data.size;
+
+  // A same-cycle configuration write of the stamp has a product of its own, chosen in stage 6,
+  // so that the multiplier does not wait for the entry comparison.
+  assign s5_doorbell_tokens = doorbell_write_tokens && (doorbell_write_entry == s5_entry);
+  assign s5_elapsed_written = s5_tick - doorbell_write_tokens_value[23:16];
   assign s5_increment = s5_rate * s5_elapsed;
+  assign s5_increment_written = s5_rate * s5_elapsed_written;
 
   // STAGE 6: REFILL
   logic [1:0]             s6_kind;
@@ -403,7 +434,10 @@ module txq_bank_dequeue
   context_t               s6_data;
   logic [15:0]            s6_posted;
   logic [16:0]            s6_to_end;
-  logic [23:0]            s6_increment;
+  logic [16:0]            s6_increment;   // held at 2^16, beyond which every burst is reached
+  logic [16:0]            s6_increment_written;
+  logic                   s6_written;
+  logic [16:0]            s6_room;        // burst less tokens, negative above the burst
   logic                   s6_limited;
   logic [15:0]            s6_rate;
   logic [15:0]            s6_burst;
@@ -416,8 +450,18 @@ module txq_bank_dequeue
     end
   end
 
+  function automatic logic [16:0] to_end(logic [3:0] size, logic [15:0] fetch);
+    return (17'd1 << size) - {1'b0, fetch & ((16'd1 << size) - 16'd1)};
+  endfunction
+
+  function automatic logic [16:0] held(logic [23:0] increment);
+    return (increment[23:16] != 8'd0) ? 17'h10000 : {1'b0, increment[15:0]};
+  endfunction
+
   always_ff @(posedge clk) begin
     s6_queue <= s5_queue;
+    s6_increment_written <= held(s5_increment_written);
+    s6_written <= s5_doorbell_tokens && !s5_x_same;
     s6_tick <= s5_tick;
     s6_entry <= s5_entry;
     s6_limited <= s5_limited;
@@ -430,28 +474,34 @@ module txq_bank_dequeue
       s6_posted <= x_posted;
       s6_to_end <= x_to_end;
     end else begin
-      s6_posted <= s5_view.producer - s5_view.fetch;
-      s6_to_end <= (17'd1 << s5_view.size) - {1'b0, s5_view.fetch & ((16'd1 << s5_view.size) - 16'd1)};
+      s6_posted <= s5_doorbell_hit ? s5_doorbell_posted : (s5_data.producer - s5_data.fetch);
+      s6_to_end <= s5_doorbell_hit ? to_end(s5_doorbell_size, s5_doorbell_fetch) : to_end(s5_data.size, s5_data.fetch);
     end
     if (s5_x_same) begin
       // no refill within a tick, one tick's refill behind an older release
       s6_data.tokens <= x_tokens;
       s6_data.stamp <= x_stamp;
-      s6_increment <= (s5_tick != x_stamp) ? {8'd0, s5_rate} : 24'd0;
+      s6_increment <= (s5_tick != x_stamp) ? {1'b0, s5_rate} : 17'd0;
+      s6_room <= x_room;
     end else begin
-      s6_increment <= s5_increment;
+      s6_increment <= held(s5_increment);
+      s6_room <= s5_doorbell_tokens ? ({1'b0, profile_data[31:16]} - {1'b0, doorbell_write_tokens_value[15:0]})
+                                   : ({1'b0, profile_data[31:16]} - {1'b0, s5_data.tokens});
     end
   end
 
-  logic [24:0] s6_sum;
+  logic [16:0] s6_refill;
+  logic        s6_capped;
   logic [15:0] s6_available;
   context_t    s6_view;
   logic        s6_x_same;
   logic        s6_xd_same;
   logic        s6_doorbell_same;
 
-  assign s6_sum = {9'd0, s6_data.tokens} + {1'b0, s6_increment};
-  assign s6_available = (s6_sum > {9'd0, s6_burst}) ? s6_burst : s6_sum[15:0];
+  // The cap is decided on the room left below the burst, beside the sum and not after it
+  assign s6_refill = s6_written ? s6_increment_written : s6_increment;
+  assign s6_capped = s6_room[16] || (s6_refill > {1'b0, s6_room[15:0]});
+  assign s6_available = s6_capped ? s6_burst : (s6_data.tokens + s6_refill[15:0]);
   assign s6_view = merge(s6_data, s6_entry);
   assign s6_x_same = x_write && (x_entry == s6_entry);
   assign s6_xd_same = s6_x_same && x_decision;
@@ -499,7 +549,7 @@ module txq_bank_dequeue
       s7_to_end <= x_to_end;
       s7_posted_doorbell <= x_doorbell_posted;
     end else begin
-      s7_posted <= s6_doorbell_same ? (doorbell_write_data.producer - s6_data.fetch) : s6_posted;
+      s7_posted <= s6_doorbell_same ? (doorbell_write_producer - s6_data.fetch) : s6_posted;
       s7_to_end <= s6_to_end;
       s7_posted_doorbell <= doorbell_next_producer - s6_data.fetch;
     end
@@ -528,6 +578,9 @@ module txq_bank_dequeue
   logic [1:0][15:0] case_posted_after;
   logic [1:0][16:0] case_to_end;
   logic [1:0][15:0] case_tokens;
+  logic [1:0][16:0] case_room;
+  logic [16:0] room_before;
+  logic [16:0] room_scrub;
   logic [1:0][2:0]  case_outcome;
   logic [1:0][15:0] case_doorbell_posted;
   logic [3:0]  limit_end;
@@ -548,6 +601,11 @@ module txq_bank_dequeue
   assign limit_tokens = s7_limited ? cap8({1'b0, s7_available}) : 4'd8;
   assign scrub_sum = {1'b0, s7_scrub_base} + {1'b0, s7_scrub_increment};
   assign scrub_tokens = (scrub_sum > {1'b0, s7_burst}) ? s7_burst : scrub_sum[15:0];
+
+  // Room below the burst of the operation at stage 5, for forwarding the tokens to it. A release
+  // adds its count back to the room, so that the subtraction does not wait for the count.
+  assign room_before = {1'b0, profile_data[31:16]} - {1'b0, s7_available};
+  assign room_scrub = {1'b0, profile_data[31:16]} - {1'b0, scrub_tokens};
 
   assign case_posted[0] = s7_posted;
   assign case_posted[1] = s7_posted_doorbell;
@@ -580,6 +638,8 @@ module txq_bank_dequeue
     assign case_to_end[c] = (end_after == 17'd0) ? (17'd1 << s7_data.size) : end_after;
     assign case_tokens[c] = x_decision ? (s7_limited ? (s7_available - {12'd0, case_count[c]}) : s7_available)
                                        : scrub_tokens;
+    assign case_room[c] = x_decision ? (s7_limited ? (room_before + {13'd0, case_count[c]}) : room_before)
+                                     : room_scrub;
     assign case_doorbell_posted[c] = s7_doorbell_gap - {12'd0, case_count[c]};
 
     always_comb begin
@@ -611,6 +671,7 @@ module txq_bank_dequeue
   assign x_to_end = case_to_end[s7_doorbell_now];
   assign x_active = (x_posted != 16'd0);
   assign x_tokens = case_tokens[s7_doorbell_now];
+  assign x_room = case_room[s7_doorbell_now];
   assign x_stamp = s7_tick;
 
   always_comb begin

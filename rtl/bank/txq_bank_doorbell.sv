@@ -26,6 +26,7 @@ module txq_bank_doorbell
   output logic                      lookup_valid,
   output logic                      lookup_needed,
   output logic [9:0]                lookup_queue,
+  output logic [9:0]                lookup_match_queue,   // copy for the tag comparators
   output logic [PAYLOAD-1:0]        lookup_payload,
   input  logic                      advance,
   input  logic [1:0]                action,
@@ -72,6 +73,9 @@ module txq_bank_doorbell
   output logic [GROUPS-1:0]         write_groups,
   output context_t                  write_data,
   output logic                      write_bypass,       // a doorbell, which a same-cycle dequeue sees
+  output logic [15:0]               write_producer,     // producer of a write of that group, registered apart
+  output logic                      write_tokens,       // a configuration write of tokens and stamp
+  output logic [23:0]               write_tokens_value,
   output logic [15:0]               next_producer,      // of the operation at stage 1
   output logic                      activation,
   output logic                      activation_if_accepted,
@@ -170,6 +174,7 @@ module txq_bank_doorbell
   logic           stage0_valid;
   logic           stage0_needed;
   logic [9:0]     stage0_queue;
+  logic [9:0]     stage0_match_queue;
   operation_t     stage0_op;
   logic [1:0]     stage0_class;
   logic           stage0_free;
@@ -190,6 +195,7 @@ module txq_bank_doorbell
   always_ff @(posedge clk) begin
     if (load_config) begin
       stage0_queue <= cfg_hold_address[12:3];
+      stage0_match_queue <= cfg_hold_address[12:3];
       stage0_needed <= (cfg_class == CLASS_CONTEXT);
       stage0_class <= cfg_class;
       stage0_op.config_access <= 1'b1;
@@ -200,6 +206,7 @@ module txq_bank_doorbell
       stage0_op.wdata <= cfg_hold_wdata;
     end else if (fifo_pop) begin
       stage0_queue <= fifo_head[25:16];
+      stage0_match_queue <= fifo_head[25:16];
       stage0_needed <= 1'b1;
       stage0_class <= CLASS_CONTEXT;
       stage0_op.config_access <= 1'b0;
@@ -215,6 +222,7 @@ module txq_bank_doorbell
   assign lookup_valid = stage0_valid && (stage0_op.config_access || activation_room);
   assign lookup_needed = stage0_needed;
   assign lookup_queue = stage0_queue;
+  assign lookup_match_queue = stage0_match_queue;
   assign lookup_payload = stage0_op;
 
   // STAGE 1
@@ -275,6 +283,7 @@ module txq_bank_doorbell
   logic                   stage2_valid;
   logic [9:0]             stage2_queue;
   operation_t             stage2_op;
+  logic [15:0]            stage2_producer;
   logic [1:0]             stage2_class;
   logic [ENTRY_BITS-1:0]  stage2_entry_q;
   context_t               stage2_data;
@@ -302,6 +311,7 @@ module txq_bank_doorbell
   always_ff @(posedge clk) begin
     stage2_queue <= stage1_queue;
     stage2_op <= stage1_op;
+    stage2_producer <= stage1_op.config_access ? stage1_op.wdata[15:0] : stage1_op.producer;
     stage2_class <= stage1_class;
     stage2_entry_q <= stage1_entry_q;
     stage2_data <= stage1_view;
@@ -370,28 +380,37 @@ module txq_bank_doorbell
     endcase
   end
 
+  // Groups and data are set as if the doorbell were accepted, and only the write enable waits
+  // for the owner and ring checks. Every reader qualifies them with the write.
   always_comb begin
     write = 1'b0;
-    write_groups = '0;
-    write_data = stage2_data;
     activation = 1'b0;
+    if (stage2_op.config_access) begin
+      write_groups = config_groups;
+      write_data = config_data;
+    end else begin
+      write_groups = '0;
+      write_groups[GROUP_PRODUCER] = 1'b1;
+      write_groups[GROUP_ACTIVE] = activation_if_accepted;
+      write_data = stage2_data;
+      write_data.producer = stage2_op.producer;
+      write_data.active = stage2_data.active || activation_if_accepted;
+    end
     if (stage2_valid && (stage2_class == CLASS_CONTEXT)) begin
       if (stage2_op.config_access) begin
         write = stage2_op.write && (config_groups != '0);
-        write_groups = config_groups;
-        write_data = config_data;
       end else if (doorbell_ok) begin
         write = 1'b1;
-        write_groups[GROUP_PRODUCER] = 1'b1;
-        write_groups[GROUP_ACTIVE] = doorbell_activates;
-        write_data.producer = stage2_op.producer;
-        write_data.active = stage2_data.active || doorbell_activates;
         activation = doorbell_activates;
       end
     end
   end
 
   assign write_entry = stage2_entry_q;
+  assign write_producer = stage2_producer;
+  assign write_tokens = stage2_valid && (stage2_class == CLASS_CONTEXT) && stage2_op.config_access && stage2_op.write
+                        && (stage2_op.word == 3'd5);
+  assign write_tokens_value = stage2_op.wdata[23:0];
   assign write_bypass = write && !stage2_op.config_access;
   assign next_producer = stage1_op.producer;
   assign activation_queue = stage2_queue;

@@ -4,7 +4,8 @@ module txq_bank_lookup
 #(
   parameter int ENTRIES = 32,
   parameter int ENTRY_BITS = 5,
-  parameter int LOCKS = 11
+  parameter int LOCKS = 11,
+  parameter int LOCKS_MOVING = 4     // locks from this one to the last but one move up by one each cycle
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -47,6 +48,7 @@ module txq_bank_lookup
   input  logic [1:0]                    update_valid,
   input  logic [1:0]                    update_lookup,     // needs the queue's context
   input  logic [1:0][9:0]               update_queue,
+  input  logic [1:0][9:0]               update_match_queue,  // the same, for the tag comparators
   output logic [1:0]                    update_advance,
   output logic [1:0][1:0]               update_action,
   output logic [1:0][ENTRY_BITS-1:0]    update_entry,
@@ -121,7 +123,7 @@ module txq_bank_lookup
     for (int e = 0; e < ENTRIES; e++) begin
       dequeue_match[e] = dequeue_valid && (state[e] != ENTRY_INVALID) && same_as_dequeue(tag[e]);
       for (int p = 0; p < 2; p++) begin
-        update_match[p][e] = update_valid[p] && update_lookup[p] && (state[e] != ENTRY_INVALID) && (tag[e] == update_queue[p]);
+        update_match[p][e] = update_valid[p] && update_lookup[p] && (state[e] != ENTRY_INVALID) && (tag[e] == update_match_queue[p]);
       end
     end
   end
@@ -139,11 +141,34 @@ module txq_bank_lookup
     end
   end
 
-  // Entries held by the operations in flight
+  // Entries held by the operations in flight. The dequeue stages hand their entries on each
+  // cycle, so the later stages' locks are decoded a cycle ahead and registered.
+  logic [ENTRIES-1:0] lock_later;
+  logic [ENTRIES-1:0] lock_later_next;
+
   always_comb begin
-    lock = '0;
+    lock_later_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int l = 0; l < LOCKS; l++) begin
+      for (int l = LOCKS_MOVING; l < LOCKS - 1; l++) begin
+        if (lock_valid[l] && (lock_entry[l] == ENTRY_BITS'(e))) begin
+          lock_later_next[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_later <= '0;
+    end else begin
+      lock_later <= lock_later_next;
+    end
+  end
+
+  always_comb begin
+    lock = lock_later;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int l = 0; l <= LOCKS_MOVING; l++) begin
         if (lock_valid[l] && (lock_entry[l] == ENTRY_BITS'(e))) begin
           lock[e] = 1'b1;
         end
@@ -194,13 +219,16 @@ module txq_bank_lookup
     return index;
   endfunction
 
-  // Victim choice over the free entries: an invalid entry first, then a clean one, then a dirty one
-  function automatic logic [ENTRY_BITS:0] pick(logic [ENTRIES-1:0] free, logic dirty_ok, logic from_top);
+  // Victim choice over the free entries: an invalid entry first, then a clean one, then a dirty one.
+  // The first entry of the choice is isolated by an increment, which is faster than a priority chain.
+  function automatic logic [ENTRIES-1:0] pick(logic [ENTRIES-1:0] free, logic dirty_ok, logic from_top);
     logic [ENTRIES-1:0] empty;
     logic [ENTRIES-1:0] clean;
     logic [ENTRIES-1:0] used;
     logic [ENTRIES-1:0] choice;
-    logic [ENTRY_BITS:0] found;
+    logic [ENTRIES-1:0] ordered;
+    logic [ENTRIES-1:0] first;
+    logic [ENTRIES-1:0] found;
     for (int e = 0; e < ENTRIES; e++) begin
       empty[e] = free[e] && (state[e] == ENTRY_INVALID);
       clean[e] = free[e] && (state[e] == ENTRY_VALID) && !dirty[e];
@@ -213,13 +241,12 @@ module txq_bank_lookup
     end else begin
       choice = used;
     end
-    found = {1'b1, ENTRY_BITS'(0)};
     for (int i = 0; i < ENTRIES; i++) begin
-      logic [ENTRY_BITS-1:0] e;
-      e = from_top ? ENTRY_BITS'(ENTRIES - 1 - i) : ENTRY_BITS'(i);
-      if (choice[e] && found[ENTRY_BITS]) begin
-        found = {1'b0, e};
-      end
+      ordered[i] = from_top ? choice[ENTRIES - 1 - i] : choice[i];
+    end
+    first = ordered & (~ordered + ENTRIES'(1));
+    for (int i = 0; i < ENTRIES; i++) begin
+      found[i] = from_top ? first[ENTRIES - 1 - i] : first[i];
     end
     return found;
   endfunction
@@ -251,9 +278,12 @@ module txq_bank_lookup
 
   // VICTIM CANDIDATES, CHOSEN A CYCLE AHEAD
   // Stage 0 only checks that no lookup of this cycle matches a candidate's tag, which keeps the
-  // victim choice out of the tag-match path.
+  // victim choice out of the tag-match path. Each candidate is also held one-hot, so that its
+  // tag and state are read without a decoder.
   logic [ENTRY_BITS:0]     candidate_dequeue;
   logic [ENTRY_BITS:0]     candidate_update;
+  logic [ENTRIES-1:0]      candidate_dequeue_onehot;
+  logic [ENTRIES-1:0]      candidate_update_onehot;
   logic [9:0]              candidate_dequeue_tag;
   logic [9:0]              candidate_update_tag;
   logic [ENTRIES-1:0]      taken_now;
@@ -275,25 +305,53 @@ module txq_bank_lookup
     return found;
   endfunction
 
-  function automatic logic candidate_usable(logic [ENTRY_BITS:0] candidate, logic [9:0] candidate_tag,
-                                            logic dirty_ok);
-    logic [ENTRY_BITS-1:0] e;
-    logic                  seen;
-    e = candidate[ENTRY_BITS-1:0];
-    seen = (state[e] != ENTRY_INVALID)
+  function automatic logic [2:0] entry_status(logic [ENTRIES-1:0] onehot);
+    logic invalid;
+    logic valid;
+    logic dirty_bit;
+    invalid = 1'b0;
+    valid = 1'b0;
+    dirty_bit = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      invalid = invalid || (onehot[e] && (state[e] == ENTRY_INVALID));
+      valid = valid || (onehot[e] && (state[e] == ENTRY_VALID));
+      dirty_bit = dirty_bit || (onehot[e] && dirty[e]);
+    end
+    return {invalid, valid, dirty_bit};
+  endfunction
+
+  function automatic logic candidate_usable(logic [ENTRY_BITS:0] candidate, logic [ENTRIES-1:0] candidate_onehot,
+                                            logic [9:0] candidate_tag, logic dirty_ok);
+    logic       invalid;
+    logic       valid;
+    logic       dirty_bit;
+    logic       seen;
+    {invalid, valid, dirty_bit} = entry_status(candidate_onehot);
+    seen = !invalid
            && ((dequeue_valid && same_as_dequeue(candidate_tag))
                || (update_valid[0] && update_lookup[0] && (candidate_tag == update_queue[0]))
                || (update_valid[1] && update_lookup[1] && (candidate_tag == update_queue[1])));
-    return !candidate[ENTRY_BITS] && !seen && !held(e)
-           && ((state[e] == ENTRY_INVALID) || ((state[e] == ENTRY_VALID) && (!dirty[e] || dirty_ok)));
+    return !candidate[ENTRY_BITS] && !seen && !held(candidate[ENTRY_BITS-1:0])
+           && (invalid || (valid && (!dirty_bit || dirty_ok)));
+  endfunction
+
+  function automatic logic dirty_victim(logic [ENTRIES-1:0] onehot);
+    logic found;
+    found = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      found = found || (onehot[e] && dirty[e] && (state[e] == ENTRY_VALID));
+    end
+    return found;
   endfunction
 
   assign dequeue_hit = (dequeue_match != '0);
   assign dequeue_hit_entry = encode(dequeue_match);
   assign dequeue_victim_slot = dequeue_scrub ? victim_lookup(dequeue_scrub_queue) : victim_lookup(dequeue_decision_queue);
-  assign dequeue_pick = candidate_usable(candidate_dequeue, candidate_dequeue_tag, victim_free != 3'd0)
+  assign dequeue_pick = candidate_usable(candidate_dequeue, candidate_dequeue_onehot, candidate_dequeue_tag,
+                                         victim_free != 3'd0)
                         ? candidate_dequeue : {1'b1, ENTRY_BITS'(0)};
-  assign dequeue_dirty_victim = dirty[dequeue_pick[ENTRY_BITS-1:0]] && (state[dequeue_pick[ENTRY_BITS-1:0]] == ENTRY_VALID);
+  // Only read when the candidate is taken
+  assign dequeue_dirty_victim = dirty_victim(candidate_dequeue_onehot);
 
   always_comb begin
     dequeue_result = RESULT_HIT;
@@ -361,10 +419,11 @@ module txq_bank_lookup
 
   // The doorbell and completion pipelines leave the two buffer entries held for dequeues. With
   // one free entry both candidates are the same, and the dequeue has it when its lookup misses.
-  assign update_pick = (candidate_usable(candidate_update, candidate_update_tag, victim_free > 3'd2)
+  assign update_pick = (candidate_usable(candidate_update, candidate_update_onehot, candidate_update_tag,
+                                         victim_free > 3'd2)
                         && ((candidate_update != candidate_dequeue) || !dequeue_brings))
                        ? candidate_update : {1'b1, ENTRY_BITS'(0)};
-  assign update_dirty_victim = dirty[update_pick[ENTRY_BITS-1:0]] && (state[update_pick[ENTRY_BITS-1:0]] == ENTRY_VALID);
+  assign update_dirty_victim = dirty_victim(candidate_update_onehot);
 
   assign dequeue_brings = dequeue_valid && !walking && (!dequeue_hit || dequeue_hit_pending);
 
@@ -451,7 +510,8 @@ module txq_bank_lookup
   end
 
   // SLICE SCHEDULE FOR THE NEXT CYCLE: DEQUEUE READ, THEN ONE FILL, THEN DRAINS
-  logic [3:0]            busy;
+  // The schedule is built both without and with the dequeue's claim of its slice (cases 0 and 1),
+  // and the claim, which comes late from the tag match, selects one.
   logic                  fill_found;
   logic [1:0]            fill_slice;
   logic [1:0]            fill_index;
@@ -459,6 +519,12 @@ module txq_bank_lookup
   logic [3:0][7:0]       row_next;
   logic [3:0][1:0]       slot_next;
   logic [3:0]            victim_hit;
+  logic [1:0]                 case_fill_found;
+  logic [1:0][1:0]            case_fill_slice;
+  logic [1:0][1:0]            case_fill_index;
+  logic [1:0][3:0][1:0]       case_use;
+  logic [1:0][3:0][7:0]       case_row;
+  logic [1:0][3:0][1:0]       case_slot;
 
   always_comb begin
     victim_hit = 4'd0;
@@ -472,48 +538,67 @@ module txq_bank_lookup
     end
   end
 
+  // A claim without an allocation takes over the pending fill of the matching entry
+  logic [3:0] taken_over;
+
   always_comb begin
-    busy = 4'd0;
-    use_next = '{default: USE_NONE};
-    row_next = '{default: 8'd0};
-    slot_next = '{default: 2'd0};
-    if (dequeue_claim) begin
-      busy[dequeue_queue[1:0]] = 1'b1;
-      use_next[dequeue_queue[1:0]] = USE_DEQUEUE;
-      row_next[dequeue_queue[1:0]] = dequeue_queue[9:2];
-    end
-
-    fill_found = 1'b0;
-    fill_slice = 2'd0;
-    fill_index = 2'd0;
     for (int m = 0; m < 4; m++) begin
-      if (!fill_found && miss_valid[m] && (state[miss_entry[m]] == ENTRY_PENDING)
-          && !busy[miss_queue[m][1:0]]
-          && !(dequeue_claim && !dequeue_allocate && (dequeue_entry == miss_entry[m]))) begin
-        fill_found = 1'b1;
-        fill_slice = miss_queue[m][1:0];
-        fill_index = 2'(m);
-      end
-    end
-    if (fill_found) begin
-      busy[fill_slice] = 1'b1;
-      use_next[fill_slice] = USE_FILL;
-      row_next[fill_slice] = miss_queue[fill_index][9:2];
-    end
-
-    for (int v = 0; v < 4; v++) begin
-      if ((victim_state[v] == VICTIM_FULL) && !busy[victim_tag[v][1:0]] && !draining[v]
-          && !victim_moving[v] && !victim_hit[v]) begin
-        busy[victim_tag[v][1:0]] = 1'b1;
-        use_next[victim_tag[v][1:0]] = USE_DRAIN;
-        row_next[victim_tag[v][1:0]] = victim_tag[v][9:2];
-        slot_next[victim_tag[v][1:0]] = 2'(v);
-      end
-    end
-    if (walking) begin
-      use_next = '{default: USE_NONE};
+      taken_over[m] = dequeue_match[miss_entry[m]];
     end
   end
+
+  for (genvar c = 0; c < 2; c++) begin : g_schedule
+    logic [3:0] busy;
+
+    always_comb begin
+      busy = 4'd0;
+      case_use[c] = '{default: USE_NONE};
+      case_row[c] = '{default: 8'd0};
+      case_slot[c] = '{default: 2'd0};
+      if (c == 1) begin
+        busy[dequeue_queue[1:0]] = 1'b1;
+        case_use[c][dequeue_queue[1:0]] = USE_DEQUEUE;
+        case_row[c][dequeue_queue[1:0]] = dequeue_queue[9:2];
+      end
+
+      case_fill_found[c] = 1'b0;
+      case_fill_slice[c] = 2'd0;
+      case_fill_index[c] = 2'd0;
+      for (int m = 0; m < 4; m++) begin
+        if (!case_fill_found[c] && miss_valid[m] && (state[miss_entry[m]] == ENTRY_PENDING)
+            && !busy[miss_queue[m][1:0]] && !((c == 1) && taken_over[m])) begin
+          case_fill_found[c] = 1'b1;
+          case_fill_slice[c] = miss_queue[m][1:0];
+          case_fill_index[c] = 2'(m);
+        end
+      end
+      if (case_fill_found[c]) begin
+        busy[case_fill_slice[c]] = 1'b1;
+        case_use[c][case_fill_slice[c]] = USE_FILL;
+        case_row[c][case_fill_slice[c]] = miss_queue[case_fill_index[c]][9:2];
+      end
+
+      for (int v = 0; v < 4; v++) begin
+        if ((victim_state[v] == VICTIM_FULL) && !busy[victim_tag[v][1:0]] && !draining[v]
+            && !victim_moving[v] && !victim_hit[v]) begin
+          busy[victim_tag[v][1:0]] = 1'b1;
+          case_use[c][victim_tag[v][1:0]] = USE_DRAIN;
+          case_row[c][victim_tag[v][1:0]] = victim_tag[v][9:2];
+          case_slot[c][victim_tag[v][1:0]] = 2'(v);
+        end
+      end
+      if (walking) begin
+        case_use[c] = '{default: USE_NONE};
+      end
+    end
+  end
+
+  assign fill_found = case_fill_found[dequeue_claim];
+  assign fill_slice = case_fill_slice[dequeue_claim];
+  assign fill_index = case_fill_index[dequeue_claim];
+  assign use_next = case_use[dequeue_claim];
+  assign row_next = case_row[dequeue_claim];
+  assign slot_next = case_slot[dequeue_claim];
 
   always_comb begin
     issue_valid[0] = dequeue_claim && !dequeue_allocate;
@@ -531,34 +616,41 @@ module txq_bank_lookup
   end
 
   // The next candidates leave out this cycle's, which may be allocated now
-  always_comb begin
-    taken_now = lock;
-    if (!candidate_dequeue[ENTRY_BITS]) begin
-      taken_now[candidate_dequeue[ENTRY_BITS-1:0]] = 1'b1;
-    end
-    if (!candidate_update[ENTRY_BITS]) begin
-      taken_now[candidate_update[ENTRY_BITS-1:0]] = 1'b1;
-    end
-  end
+  assign taken_now = lock | candidate_dequeue_onehot | candidate_update_onehot;
 
-  logic [ENTRY_BITS:0] candidate_dequeue_next;
-  logic [ENTRY_BITS:0] candidate_update_next;
+  logic [ENTRIES-1:0] candidate_dequeue_next;
+  logic [ENTRIES-1:0] candidate_update_next;
 
   assign candidate_dequeue_next = pick(~taken_now, 1'b1, 1'b0);
   assign candidate_update_next = pick(~taken_now, 1'b1, 1'b1);
+
+  function automatic logic [9:0] onehot_tag(logic [ENTRIES-1:0] onehot);
+    logic [9:0] value;
+    value = 10'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (onehot[e]) begin
+        value = value | tag[e];
+      end
+    end
+    return value;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_dequeue <= {1'b1, ENTRY_BITS'(0)};
       candidate_update <= {1'b1, ENTRY_BITS'(0)};
+      candidate_dequeue_onehot <= '0;
+      candidate_update_onehot <= '0;
     end else begin
-      candidate_dequeue <= candidate_dequeue_next;
-      candidate_update <= candidate_update_next;
+      candidate_dequeue <= {candidate_dequeue_next == '0, encode(candidate_dequeue_next)};
+      candidate_update <= {candidate_update_next == '0, encode(candidate_update_next)};
+      candidate_dequeue_onehot <= candidate_dequeue_next;
+      candidate_update_onehot <= candidate_update_next;
     end
   end
 
-  assign candidate_dequeue_tag = tag[candidate_dequeue[ENTRY_BITS-1:0]];
-  assign candidate_update_tag = tag[candidate_update[ENTRY_BITS-1:0]];
+  assign candidate_dequeue_tag = onehot_tag(candidate_dequeue_onehot);
+  assign candidate_update_tag = onehot_tag(candidate_update_onehot);
 
   always_ff @(posedge clk) begin
     slice_row <= row_next;
