@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Core-clock skew across the levels of liffey_txq, from the clock arrivals of a flat timing run."""
 import argparse
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Flat timing of liffey_txq across both levels, on the last stage that each level reached."""
 import argparse
 import os
 import re
@@ -49,7 +48,10 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--sdc", default="constraints/liffey_txq.sdc")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--stage", action="append", default=[], metavar="LEVEL=STAGE",
+                        help="take this stage of a level in place of the last one it reached")
     args = parser.parse_args()
+    chosen = dict(item.split("=", 1) for item in args.stage)
 
     pnr = shlex.split(os.environ.get("PNR", "openroad -no_init -exit"))
     script = os.path.abspath(os.path.join(os.path.dirname(__file__), "flat_timing.tcl"))
@@ -64,6 +66,12 @@ def main():
     for level in [TOP] + list(PARTITIONS):
         folder = os.path.abspath(os.path.join(args.build, level))
         stage, stage_time = last_stage(folder)
+        if level in chosen:
+            stage = chosen[level]
+            path = os.path.join(folder, stage + ".odb")
+            if stage not in STAGES or not os.path.exists(path):
+                sys.exit("flat timing: %s has no stage %s" % (level, stage))
+            stage_time = os.path.getmtime(path)
         if stage is None:
             sys.exit("flat timing: %s has not reached placement (no %s/5_place.odb)" % (level, folder))
         stamp = os.path.join(levels_dir, level + ".stage")
@@ -108,6 +116,8 @@ def main():
             reasons.append("%s is at %s with parasitics %s" % (level, state["stage"], state["parasitics"]))
     if not trees:
         reasons.append("clocks are ideal, since not every level has its clock tree")
+    if chosen:
+        reasons.append("stages chosen by hand: %s" % " ".join(args.stage))
     if reasons:
         print("FLAT TIMING %s %s: NOT MET: %s" % (args.mode, args.corner, "; ".join(reasons)))
         sys.exit(1)

@@ -25,6 +25,7 @@ set scheduler_inst [$block findInst $scheduler]
 if {$scheduler_inst eq "NULL" || ![[$scheduler_inst getMaster] isBlock]} {
   error "partition $scheduler is not a hardened block in the netlist"
 }
+
 # The top routes only M7 over a partition, so each abstract must block M1 to M6 over its whole
 # outline (write_abstract_lef -bloat_occupied_layers); merged shapes would leave gaps for the router.
 foreach master [list $bank_master [$scheduler_inst getMaster]] {
@@ -90,12 +91,12 @@ set scheduler_x [expr {($die_width - $scheduler_width) / 2.0}]
 place_partition $scheduler $scheduler_x [expr {$bank_y - $scheduler_gap - $scheduler_height}]
 
 # TAPS
-# Rows in the channels beside the banks are too narrow for a tap and are dropped, so the top's
-# cells stay in the strip and in the band north of the banks.
+# The rows in the channels and margins beside the banks are narrow, and their end caps are
+# their taps; they hold repeaters only.
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
-# The placer keeps the top's logic in the strip; repair may still put repeaters north of it.
+# The placer keeps the top's logic in the strip; repair may still put repeaters above it.
 set strip_top [expr {round(($bank_y - $partition_halo) * $unit)}]
 set core [$block getCoreArea]
 set north [odb::dbBlockage_create $block [$core xMin] $strip_top [$core xMax] [$core yMax]]

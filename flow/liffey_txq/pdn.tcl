@@ -9,8 +9,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The strip gets the partitions' own M1 rails and M5 and M6 straps; the M7 straps and the M8 and
-# M9 meshes run over the whole die, partitions included.
+# The strip and the channels get M1 rails and M5 and M6 straps at half the partitions' pitch,
+# since the request FIFO packs its flops tightly there. The M7 straps and the M8 and M9 meshes run
+# over the whole die, partitions included, and the M9 mesh is the supply pin that the bumps feed.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
@@ -54,7 +55,10 @@ foreach net {VDD VSS} {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ni $partition_layers} {
         continue
       }
-      lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] x0 y0 x1 y1
+      set x0 [$wire xMin]
+      set y0 [$wire yMin]
+      set x1 [$wire xMax]
+      set y1 [$wire yMax]
       foreach box $partition_boxes {
         lassign $box left bottom right top
         if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
@@ -69,9 +73,10 @@ if {$overlaps > 0} {
 }
 
 # BUMP SOURCES
-# Bumps of each rail stand on a square grid, VSS offset from VDD by half a pitch in x and y, so
-# that each rail has a row over the strip. Every bump feeds the M9 straps of its net under its
-# pad at three points.
+# Bumps of each rail stand on a square grid. VSS bumps sit half a pitch north of VDD's, on the
+# VSS strap nearest half a pitch east, so that each rail has a row over the strip. Every bump
+# feeds the M9 straps of its net under its pad at three points; the VDD points hold the slow
+# corner's supply.
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 foreach net {VDD VSS} {

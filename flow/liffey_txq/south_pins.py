@@ -1,4 +1,3 @@
-"""Writes the south-edge pin file of liffey_txq from the top's port list."""
 import argparse
 import re
 import sys

@@ -57,6 +57,7 @@ $(TOP_DIR)/5_place_layout.png: $(TOP_DIR)/5_place.odb flow/liffey_txq/picture.tc
 # Both levels at once, on whatever stage each reached; the summary says which, and the run
 # fails unless every level is routed and timing is met at the corner.
 FLAT_DIR := $(TOP_DIR)/flat
+FLAT_STAGES ?=
 CLOCK_SKEW_LIMIT_PS := 120
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)" PNR_THREADS=$(PNR_THREADS) \
   VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched))
@@ -64,7 +65,8 @@ flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)" PNR_TH
 .PHONY: flat-timing clock-skew
 flat-timing:
 	@status=0; for corner in ss ff; do \
-	  $(flat_env) $(PYTHON) scripts/flat_timing.py --corner $$corner --output $(FLAT_DIR) || status=1; \
+	  $(flat_env) $(PYTHON) scripts/flat_timing.py --corner $$corner --output $(FLAT_DIR) \
+	    $(foreach item,$(FLAT_STAGES),--stage $(item)) || status=1; \
 	done; exit $$status
 clock-skew:
 	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched \

@@ -36,17 +36,22 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # OVERFLOW
-# The saved route keeps a reserve on every layer for the router, and its markers count the
-# edges that eat into it. Overflow proper is judged by a second route of the same placement
-# with no reserve, which is not kept.
-set reserve_places [route_and_count $reports/7_grt.congestion.rpt]
+# The saved route keeps a reserve on every layer for the router. Its markers are the gcell
+# edges used beyond the capacity that the reserve leaves (overflow in the usual sense), and
+# their density is what decides whether the router can close. Hard overflow, use beyond the
+# full capacity, is judged by a second route of the same placement with no reserve, which is
+# not kept.
+set overflow [route_and_count $reports/7_grt.congestion.rpt]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
+set overflow_density [format "%.3f" [expr {$overflow / $core_area}]]
 estimate_parasitics -global_routing
-report_stage 7_grt [list reserve_places $reserve_places]
+report_stage 7_grt [list overflow $overflow overflow_per_um2 $overflow_density]
 write_db $results/7_grt.odb
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0
-set overflow [route_and_count $reports/7_grt.overflow.rpt]
+set hard_overflow [route_and_count $reports/7_grt.hard_overflow.rpt]
 set stream [open $reports/7_grt.txt a]
-puts $stream "overflow $overflow"
+puts $stream "hard_overflow $hard_overflow"
 close $stream
-puts "overflow $overflow"
+puts "hard_overflow $hard_overflow"

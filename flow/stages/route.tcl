@@ -4,10 +4,14 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The router only starts on a global route without overflow.
+# The router only starts on a global route without hard overflow and with its reserve
+# overrun on few edges.
 set figures [exec cat $reports/7_grt.txt]
-if {![regexp {\noverflow (\d+)} $figures -> overflow] || $overflow > 0} {
-  error "global route has overflow; detailed routing is not started"
+if {![regexp {\nhard_overflow (\d+)} $figures -> hard_overflow] || $hard_overflow > 0} {
+  error "global route has hard overflow; detailed routing is not started"
+}
+if {![regexp {\noverflow_per_um2 ([\d.]+)} $figures -> density] || $density > $overflow_limit} {
+  error "global route overruns the routing reserve on $density edges per um2, over $overflow_limit; detailed routing is not started"
 }
 
 # DETAILED ROUTE

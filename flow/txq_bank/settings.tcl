@@ -34,3 +34,4 @@ set hold_margin 10                  ;# ps, for the step from estimated to extrac
 set min_routing_layer M2
 set max_routing_layer M6
 set routing_adjustment 0.25
+set overflow_limit 0.5                ;# overrun edges per um2: the bank closed at 0.40 and did not at 0.9
