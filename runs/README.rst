@@ -64,3 +64,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - 0
      - --
      - 10,800
+   * - 004
+     - txq_sched
+     - sign-off, all checks
+     - +8.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,938
