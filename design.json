@@ -23,6 +23,7 @@
   "rtl/sched/txq_sched_act_buffer.sv",
   "rtl/sched/txq_sched_arbiter.sv",
   "rtl/sched/txq_sched_first.sv",
+  "rtl/sched/txq_sched_pending.sv",
   "rtl/sched/txq_sched_host.sv",
   "rtl/sched/txq_sched_pool.sv",
   "rtl/sched/txq_sched_regs.sv",

@@ -7,8 +7,11 @@ the plan and the interface specification. A second review of the refill
 sweep and the token scrubber followed (rows SR-1 to SR-4). No bench run or
 model named below had run when the table was written. Both models now pass
 ``make model``, and every bench run named below passes on the RTL except
-``test=ring_config``, whose share check is listed as open. Entries still
-marked planned have not run.
+``test=dma_stall``, in which bank 1's doorbell lookup stops for good (listed
+as open). Entries still marked planned have not run. Rows RT-1 and RT-2 come from
+measurements of the RTL in the ``workload`` and ``ring_config`` runs and
+changed the scheduler's plan. No reviewer outside that work has checked
+them yet.
 Bench runs are named ``test=<run>``, cases inside a run ``case=<name>``, and
 the Murphi models run with ``make model``.
 
@@ -117,7 +120,7 @@ the Murphi models run with ``make model``.
        pipelined fills. An operation on a queue whose fill is pending waits
        behind it.
      - ``test=workload`` over all 4,096 queues, doorbells per kcycle at
-       least 990: it reaches about 885, listed as open
+       least 990: it reaches about 970, listed as open (see RT-1)
    * - DR-10
      - A bank's macros need 546 um of pin edge. Two 232 um edge columns
        hold 420 um, and the rest did not fit inside the 1.6 to 1 outline.
@@ -212,3 +215,33 @@ the Murphi models run with ``make model``.
      - ``make model`` (``bank_pipeline``), ``test=directed
        case=sr4_scrub_refill``: tokens read back after idle ticks match the
        rate (planned)
+   * - RT-1
+     - Every doorbell of the ``workload`` run activates an idle queue in a
+       word that is seldom resident. The scheduler took one activation a
+       cycle over the four lanes, a write-back held the A port ahead of a
+       waiting activation (10% of cycles), and the pool of 16 words was
+       full with words whose decisions were in flight. The banks' activation
+       lanes waited for credits in 77% of cycles, doorbells backed up into
+       the host FIFOs, and decisions reached about 900 a kcycle.
+     - serious
+     - Activations enter a table of four pending words, one per lane a
+       cycle, merged by word, and leave one word a cycle. An activation goes
+       ahead of a write-back on the A port unless at most one pool entry is
+       free. The pool holds 20 words.
+     - ``test=workload``: the scheduler takes every activation offered (an
+       activation waited for the A port in 52 of 6,390 cycles), and
+       decisions reach 972 a kcycle. Doorbells (970) are now held by the
+       banks' doorbell credits, which are spent in 31% to 59% of the
+       cycles in which a host FIFO head asks for a bank (open).
+       ``make model-status`` with the table (fault ``merge``)
+   * - RT-2
+     - Weights 1, 2, 3 and 4 with four queues of each host, one to a word.
+       Every decision moves a host's scan to a new word, the grant passed
+       on while the host waited for it, and the one change of scan word a
+       cycle went round robin, so each host got 0.25 of the decisions.
+     - moderate
+     - Rounds of ``weight`` decisions per host. A host between words keeps
+       the decisions it has left, the ready host with the most left is
+       decided first, and the host with the most left changes word first.
+     - ``test=ring_config``: shares within 5% of 0.1, 0.2, 0.3 and 0.4,
+       and no decision for a host of weight 0 while others have work

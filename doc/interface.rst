@@ -430,15 +430,25 @@ with the queue:
      - The bank could not read the context in time (see Throughput)
      - leaves it in A
 
-Hosts share the decisions by weighted round robin. The grant stays with a
-host for at most ``weight`` consecutive decisions, and passes to the next
-host in the order 0, 1, 2, 3 that has queues in A and a weight above 0 when
-the host has used its weight, or when it has no queue ready to decide in
-that cycle. A host has no queue ready for a few cycles each time its scan
-moves to a new bitmap word, so its grant can end before ``weight``
-decisions. While several hosts have work, no host therefore receives more
-than ``weight`` consecutive decisions, and the shares follow the weights
-only roughly. Hosts with weight 0 are served, one decision each in the same
+Hosts share the decisions by weighted round robin, in rounds. At the start
+of a round each host is allowed ``weight`` decisions, except that a host
+which has queues in A and decisions left from the round before keeps that
+count. In each cycle the decision goes to a host that has a queue ready to
+decide and decisions left. Among several such hosts it goes to the one with
+the most decisions left, and among equals to the first in the order 0, 1,
+2, 3 after the host decided last. A round ends, and the next one starts in
+the same cycle, when no host with a queue ready has decisions left.
+
+A host has no queue ready for one or two cycles each time its scan moves
+to a new bitmap word. Another host takes those cycles, while the waiting
+host keeps its count, and of the hosts waiting for a new word the one with
+the most decisions left gets it first. So no host gets more than
+``weight`` decisions in a round, and while every host with work has a
+queue ready in most cycles, each host's share of the decisions is its
+weight over the sum of the weights of the hosts with work. A host whose
+queues of A lie one to a word can take about one decision in two cycles,
+so it gets at most about half of the decisions, and the other hosts share
+the rest. Hosts with weight 0 are served, one decision each in the same
 order, only while no host with a weight above 0 has queues in A.
 
 Within one host the scheduler takes its queues in increasing ``qid`` order
@@ -668,7 +678,8 @@ operations meet on one queue or one resource.
      - Only the owner's port is taken, so a queue's doorbells keep the order
        of its owner's port.
    * - Weight or tick period write under load
-     - Takes effect within a few cycles, at a grant change or a tick.
+     - A weight takes effect when the host's count is next set at the
+       start of a round, and a tick period within a few cycles.
    * - Request credits and a stalled DMA engine
      - Decisions stop when the 24 credits are spent. Nothing is lost, and
        decisions resume as requests leave.

@@ -30,12 +30,19 @@ the request FIFO as rules of their own that fire between cycles in any order.
   cycle, which is the case the design orders outcome first.
 - The bank's activation buffer. A bank whose buffer is full holds back a
   doorbell that would activate an idle queue.
+- The scheduler's lane buffer, its table of pending words and the
+  activation register. The buffer head joins the table entry of its word,
+  which returns its credit, and one entry moves to an empty register with
+  the bits merged in that cycle. Which entry moves is a free choice. The
+  model lets an activation pass the buffer, the table and the register in
+  the cycle it arrives, which the RTL does in three cycles, so that an
+  activation can still meet an outcome of its queue in one cycle.
 - The scheduler's A and D register files, each with one read and one write a
   cycle. A read returns the word as it was at the start of the cycle. The
-  summaries, the scan slot with its pointer, the pool, the activation buffer,
-  the request credits and the refill sweep are modelled as the RTL has them,
-  and the A write port serves the sweep, then a write-back, then an
-  activation.
+  summaries, the scan slot with its pointer, the pool, the request credits
+  and the refill sweep are modelled as the RTL has them. The A write port
+  serves the sweep, then an activation, then a write-back, and the
+  write-back goes ahead of the activation when the pool is full.
 - A free input each cycle that holds decisions back. It stands for
   ``profile_hold``, the scrub slots after a tick and the want of a request
   credit at the top's FIFO. A second free input stalls the sweep for a
@@ -44,9 +51,15 @@ the request FIFO as rules of their own that fire between cycles in any order.
 What is left out
 ----------------
 
-- One host, so the weighted round robin is not modelled. The hosts share
-  nothing in the protocol but the pool and the A ports, which one host
-  already contends for.
+- One host, so the weighted round robin and the order of scan word changes
+  are not modelled. The hosts share nothing in the protocol but the pool
+  and the A ports, which one host already contends for.
+- One lane, so the table never takes two activations in one cycle. Merging
+  into an entry, and the issue of an entry in the cycle of a merge, are
+  covered.
+- The RTL lets a write-back go ahead of an activation when at most one of
+  its 20 pool entries is free. With a pool of two (one in ``deep``) the
+  model uses a full pool instead, so that both orders of the port occur.
 - The RTL picks a host's next word one cycle before the change and checks
   the word's summary bit again in the change cycle. The model picks and
   changes in one cycle.
@@ -99,15 +112,21 @@ second copy can be made in the fault that allows it.
    * - Bank activation buffer
      - 2
      -
+   * - Pending table
+     - one entry a word
+     - the RTL has four entries for 64 words
 
 With two request credits and a rate-limited queue the state space grew past
 5 million states without an end in five minutes on two threads. Two credits
 are therefore checked in a second run (``deep``) with every queue unlimited,
 so nothing is deferred and the sweep never runs, one descriptor at most
-posted on each queue, a pool of one, and no liveness check. Two decisions of
-one queue in flight meet activations, swaps, releases and exits there, but
-not the sweep. One credit with the sweep and the liveness check is the
-``design`` run.
+posted on each queue, a pool of one, and no liveness check. Since the
+pending table and the activation register came in, ``deep`` also holds one
+activation in the bank's buffer instead of two, and moves the lowest pending
+word to the register instead of any, which kept it under five minutes. Two
+decisions of one queue in flight meet activations, swaps, releases and
+exits there, but not the sweep. One credit with the sweep, the liveness
+check and a free choice of pending word is the ``design`` run.
 
 Properties
 ----------
@@ -150,7 +169,7 @@ Results
 -------
 
 Rumur v2025.02.02, two threads, the verifier compiled with ``-O2 -mcx16``.
-The whole of ``make model-status`` took 4 minutes 36 seconds. A fault run
+The whole of ``make model-status`` took 4 minutes 14 seconds. A fault run
 passes only when the verifier stops with the invariant named, and the target
 was seen to fail when a fault was given the wrong invariant and when the
 design was run as a fault.
@@ -167,43 +186,48 @@ design was run as a fault.
    * - ``design``
      - none
      - no error
-     - 125,276
-     - 13 s
+     - 151,718
+     - 21 s
    * - ``deep``
      - none
      - no error
-     - 2,778,246
-     - 189 s
+     - 1,727,164
+     - 138 s
    * - ``dr05``
      - 1
      - ``no_lost_activation``
-     - 2,574
+     - 3,711
      - under 1 s
    * - ``dr06_window``
      - 2
      - ``no_lost_activation``
-     - 146
+     - 210
      - under 1 s
    * - ``dr06_reread``
      - 3
      - ``resident_has_summary``
-     - 1,023
+     - 627
      - under 1 s
    * - ``dr07``
      - 4
      - ``no_lost_activation``
-     - 1,011
+     - 822
      - under 1 s
    * - ``case1``
      - 5
      - ``no_lost_activation``
-     - 14,280
+     - 20,644
      - 1 s
    * - ``case3``
      - 6
      - ``no_stale_bit``
-     - 32,080
-     - 3 s
+     - 41,152
+     - 2 s
+   * - ``merge``
+     - 7
+     - ``no_lost_activation``
+     - 163
+     - under 1 s
 
 Decisions the model fixed
 -------------------------
@@ -232,9 +256,13 @@ Each of these is a rule that the specification states.
 - At most one pool word leaves a cycle. A word that an activation or the
   sweep hits in a cycle, or that a host swaps in, does not leave in that
   cycle.
-- The A write port serves the sweep first, then a write-back, then an
-  activation. An activation for a resident word needs no port and is never
-  held back.
+- The A write port serves the sweep first, then an activation, then a
+  write-back, and a write-back goes first only when the pool is nearly
+  full. An activation for a resident word needs no port and is never held
+  back.
+- A pending word that leaves the table in the cycle in which another
+  activation merges into it takes that activation's bit along. Without this
+  the bit is lost (fault ``merge``).
 - An outcome always finds its word resident, since a word stays resident
   until its last outcome. An outcome for any other word is an error.
 - A bank can hold several activations of one queue at once: the queue runs
@@ -309,3 +337,12 @@ queue's active bit (``+2`` bit 30) clear.
   the tick no decision for q1 leaves the scheduler (lane 1 of
   ``u_sched.dq_*``), and the scheduler's decision counter rises by q0's
   decisions only.
+
+``mc_merge_issue`` (pending table, ``no_lost_activation``)
+  q2, q1 and q0 are activated in that order. q2's word 1 goes to the
+  activation register, q1 opens the pending entry of word 0, and q0's
+  activation merges into that entry in the cycle in which the entry moves
+  to the register. A register loaded with the entry's bits from before the
+  merge drops q0's bit. The bench rings q2, q1 and q0 (lanes 0, 1 and 0)
+  and moves q0's doorbell over 0 to 8 cycles after q1's. Pass: q0's
+  descriptor is fetched.

@@ -143,7 +143,7 @@ Scheduler
   with a write mask. A word is ``{host, qid[9:6]}`` and a bit ``qid[5:0]``.
 - Per-host summaries in flops, 16 bits for each bitmap, one bit for each
   word that may hold a set bit.
-- A scan word with a pointer for each host and a pool of 16 more resident
+- A scan word with a pointer for each host and a pool of 20 more resident
   words shared by the hosts. A word stays resident until every decision
   taken from it has its outcome, and outcomes and activations for a
   resident word change only the flops.
@@ -154,7 +154,15 @@ Scheduler
   next write to a word whose summary bit is clear writes the whole word.
   A set of a summary bit wins over a clear in the same cycle.
 - Find-next-set for each host, and weighted round robin across hosts with
-  8-bit weights.
+  8-bit weights, in rounds of ``weight`` decisions for each host. A host
+  that is between scan words keeps the decisions it has left, and the host
+  with the most left gets the next change of scan word.
+- Activations. Each lane's buffer of four (one for each credit) passes one
+  activation a cycle into a table of four pending words, each a word number
+  and a 64-bit mask. An activation for a word already in the table merges
+  into its entry, so every lane moves on in the same cycle. One entry a
+  cycle moves to the activation register, with the bits merged in that
+  cycle, and is applied as one activation of all its bits.
 - Outcome handling. ``EMPTY`` and ``NULL`` clear the A bit, ``DEFER`` clears
   A and sets D, ``KEEP`` and ``RETRY`` leave it. An outcome is applied before
   an activation of the same queue in the same cycle.
@@ -170,7 +178,12 @@ Scheduler
   while ``profile_hold`` is high. The tick period is a 16-bit register,
   6,400 cycles after reset. Shorter periods are for tests, and the sweep's
   write budget does not hold for them.
-- Four activation credits for each bank lane.
+- Four activation credits for each bank lane. The credit returns when the
+  activation enters the pending table.
+- The A write port serves the sweep first, then an activation that needs
+  the port, then a write-back. A write-back goes ahead of the activation
+  only when at most one pool entry is free, so that the pool never fills
+  with words that wait for the port.
 
 Partition interfaces
 --------------------
@@ -334,8 +347,11 @@ A decision made in cycle 0 is seen by decisions from cycle 14 on.
 The 14 cycles hold only because the bank's input register is one of its
 eight stages, and because the lanes to ``u_bank0`` and ``u_bank1`` leave the
 scheduler's west side and the others its east side. They also size the
-pool. If every decision changes word, 14 words have decisions in flight,
-which the 16 pool words hold beside the four scan words.
+pool. If every decision changes word, 14 words have decisions in flight.
+The pool holds 20 words beside the four scan words, so that it keeps room
+for the words that wait for a write-back while activations have the A
+port. With 16 words the pool was full in most cycles of the ``workload``
+run, and write-backs took the port from activations.
 
 Request credit budget
 ---------------------

@@ -7,6 +7,8 @@ const
   POOL        : 2;
   REQ_CREDITS : 2;
   ACT_CREDITS : 1;
+  CROWDED_FREE : 0;     -- a write-back goes ahead of an activation with this many free pool slots or fewer
+  PICK_ANY    : 1;      -- 1: any pending word may move to the register, 0: the lowest one
   POSTED_MAX  : 2;
   RATE_LIMIT  : 1;      -- 0: every queue unlimited, so nothing is deferred
   OUTBOX      : 2;
@@ -19,6 +21,7 @@ const
   FAULT_DR07    : 4;    -- activation applied before a same-cycle outcome
   FAULT_CASE1   : 5;    -- sweep clears every bit it read
   FAULT_CASE3   : 6;    -- masked sweep write on a word with a clear summary
+  FAULT_MERGE   : 7;    -- a pending word leaves without the bits merged in its issue cycle
   FAULT         : 0;
 
 type
@@ -84,6 +87,11 @@ var
   pool       : array [slot_t] of entry_t;
   act_fifo   : array [0..ACT_CREDITS-1] of queue_t;
   act_fifo_count : 0..ACT_CREDITS;
+  pend_valid : array [word_t] of boolean;   -- pending activations, one entry a word
+  pend_bits  : words_t;
+  act_valid  : boolean;                     -- activation register
+  act_word   : word_t;
+  act_bits   : bits_t;
   credits    : count_t;
   sweep_phase : sweep_phase_t;
   sweep_ptr  : 0..WORDS;
@@ -183,7 +191,9 @@ function activation_pending(q : queue_t) : boolean;
 begin
   return (exists i : 0..OUTBOX-1 do i < outbox_count & outbox[i] = q endexists)
        | (exists i : 0..ACT_CREDITS-1 do i < act_lane_count & act_lane[i].queue = q endexists)
-       | (exists i : 0..ACT_CREDITS-1 do i < act_fifo_count & act_fifo[i] = q endexists);
+       | (exists i : 0..ACT_CREDITS-1 do i < act_fifo_count & act_fifo[i] = q endexists)
+       | (pend_valid[word_of(q)] & pend_bits[word_of(q)][bit_of(q)])
+       | (act_valid & act_word = word_of(q) & act_bits[bit_of(q)]);
 end;
 
 function sweep_holds(q : queue_t) : boolean;
@@ -298,17 +308,36 @@ begin
   endif;
 end;
 
--- Activation at the head of the scheduler's buffer, resident target or RAM target
+-- Activation register, resident target or RAM target
 procedure apply_activation(ram_phase : boolean; var port_used : boolean; var hit : slot_flags_t);
-var q : queue_t; x : bits_t;
 begin
-  if act_fifo_count = 0 then return; endif;
-  q := act_fifo[0];
-  if to_ram(word_of(q), false) != ram_phase then return; endif;
-  x := zero_bits();
-  x[bit_of(q)] := true;
-  if apply_set(word_of(q), x, port_used, hit, false) then
-    logical_a[q] := true;
+  if !act_valid then return; endif;
+  if to_ram(act_word, false) != ram_phase then return; endif;
+  if apply_set(act_word, act_bits, port_used, hit, false) then
+    for b : bit_t do
+      if act_bits[b] then logical_a[queue_at(act_word, b)] := true; endif;
+    endfor;
+    act_valid := false;
+    undefine act_word;
+    undefine act_bits;
+  endif;
+end;
+
+-- The buffer head joins the pending entry of its word, which returns its credit, and one
+-- pending word moves to an empty activation register with the bits merged in this cycle.
+procedure pending_step(pick : word_t);
+var q : queue_t; w : word_t; before : bits_t; had : boolean;
+begin
+  had := pend_valid[pick];
+  before := pend_bits[pick];
+  if act_fifo_count > 0 then
+    q := act_fifo[0];
+    w := word_of(q);
+    if !pend_valid[w] then
+      pend_valid[w] := true;
+      pend_bits[w] := zero_bits();
+    endif;
+    pend_bits[w][bit_of(q)] := true;
     for i : 0..ACT_CREDITS-1 do
       if i + 1 < act_fifo_count then act_fifo[i] := act_fifo[i+1]; endif;
     endfor;
@@ -317,6 +346,28 @@ begin
     if bank_act_credits = ACT_CREDITS then error "activation credit overflow"; endif;
     bank_act_credits := bank_act_credits + 1;
   endif;
+
+  if !act_valid & pend_valid[pick] then
+    act_valid := true;
+    act_word := pick;
+    if FAULT = FAULT_MERGE & had then
+      act_bits := before;
+    else
+      act_bits := pend_bits[pick];
+    endif;
+    pend_valid[pick] := false;
+    undefine pend_bits[pick];
+  endif;
+end;
+
+function pool_crowded() : boolean;
+var free : 0..POOL;
+begin
+  free := 0;
+  for s : slot_t do
+    if !pool[s].valid then free := free + 1; endif;
+  endfor;
+  return free <= CROWDED_FREE;
 end;
 
 -- HOST SCAN
@@ -541,6 +592,11 @@ begin
   for s : slot_t do undefine_entry(pool[s]); endfor;
   undefine act_fifo;
   act_fifo_count := 0;
+  for w : word_t do pend_valid[w] := false; endfor;
+  undefine pend_bits;
+  act_valid := false;
+  undefine act_word;
+  undefine act_bits;
   credits := REQ_CREDITS;
   sweep_phase := SW_IDLE;
   undefine sweep_ptr;
@@ -641,18 +697,23 @@ end;
 
 -- SCHEDULER CYCLE
 
+ruleset pick : word_t do
 ruleset take_oc : boolean do
 ruleset take_act : boolean do
 ruleset hold : boolean do
 ruleset stall : boolean do
   rule "scheduler cycle"
     (take_oc -> oc_count > 0)
+    & (pend_valid[pick] | (act_fifo_count > 0 & word_of(act_fifo[0]) = pick)
+       | (pick = 0 & act_fifo_count = 0 & forall w : word_t do !pend_valid[w] endforall))
+    & (PICK_ANY = 0 -> forall w : word_t do
+         (w < pick -> !(pend_valid[w] | (act_fifo_count > 0 & word_of(act_fifo[0]) = w))) endforall)
     & (take_act -> (act_lane_count > 0
                     & (act_lane[0].ahead = 0 | (take_oc & act_lane[0].ahead = 1))))
   ==>
   var o : outcome_t; port_used : boolean;
       hit : slot_flags_t; swapped : slot_flags_t; issued : boolean;
-      d_before : words_t; phase : sweep_phase_t;
+      d_before : words_t; phase : sweep_phase_t; crowded : boolean;
   begin
     port_used := false;
     d_before := d_ram;
@@ -687,13 +748,18 @@ ruleset stall : boolean do
       act_lane_count := act_lane_count - 1;
     endif;
 
+    crowded := pool_crowded();
+
+    -- Pending activations and the activation register
+    pending_step(pick);
+
     -- Decision or change of scan word
     host_cycle(hold, issued, swapped);
 
     -- Sweep read on the D port before this cycle's DEFER
     if phase = SW_FIND & !stall then sweep_read(d_before); endif;
 
-    -- A port: sweep, then write-back, then activation
+    -- A port: sweep, then an activation unless the pool is crowded, then a write-back
     if phase = SW_APPLY & !stall then sweep_apply(port_used, hit); endif;
     if FAULT = FAULT_DR07 then
       apply_activation(false, port_used, hit);
@@ -702,6 +768,7 @@ ruleset stall : boolean do
       if take_oc then apply_outcome(o); endif;
       apply_activation(false, port_used, hit);
     endif;
+    if !crowded then apply_activation(true, port_used, hit); endif;
     pool_exit(port_used, hit, swapped);
     apply_activation(true, port_used, hit);
 
@@ -717,6 +784,7 @@ ruleset stall : boolean do
       undefine read_data;
     endif;
   end;
+endruleset;
 endruleset;
 endruleset;
 endruleset;

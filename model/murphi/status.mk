@@ -1,7 +1,7 @@
 # STATUS PROTOCOL MODEL
 # The model is checked with one request credit (design), with two credits, every queue
-# unlimited and no liveness check (deep), and once for each fault switch, which must fail
-# with its invariant.
+# unlimited, one activation held in each bank, the lowest pending word issued first and no
+# liveness check (deep), and once for each fault switch, which must fail with its invariant.
 STATUS_MODEL := model/murphi/status.m
 STATUS_BUILD ?= build/model/status
 STATUS_THREADS ?= 2
@@ -15,7 +15,8 @@ STATUS_FAULTS := \
   dr06_reread:3:resident_has_summary \
   dr07:4:no_lost_activation \
   case1:5:no_lost_activation \
-  case3:6:no_stale_bit
+  case3:6:no_stale_bit \
+  merge:7:no_lost_activation
 
 .PHONY: model-status
 model-status: $(STATUS_BUILD)/design.pass $(STATUS_BUILD)/deep.pass \
@@ -42,7 +43,9 @@ $(STATUS_BUILD)/design.pass: $(STATUS_MODEL)
 $(STATUS_BUILD)/deep.pass: $(STATUS_MODEL)
 	@rm -f $@
 	$(call status_verifier,deep,-e 's/^  RATE_LIMIT  : 1;/  RATE_LIMIT  : 0;/' -e 's/^  POOL        : 2;/  POOL        : 1;/' \
-	  -e 's/^  POSTED_MAX  : 2;/  POSTED_MAX  : 1;/' -e 's/^liveness /-- liveness /')
+	  -e 's/^  POSTED_MAX  : 2;/  POSTED_MAX  : 1;/' -e 's/^  PICK_ANY    : 1;/  PICK_ANY    : 0;/' \
+	  -e 's/^  OUTBOX      : 2;/  OUTBOX      : 1;/' \
+	  -e 's/^liveness /-- liveness /')
 	@test "$$(cat $(STATUS_BUILD)/deep.exit)" = 0 && grep -q 'No error found' $(STATUS_BUILD)/deep.log \
 	  || (tail -30 $(STATUS_BUILD)/deep.log; echo "status model (deep) failed"; exit 1)
 	@grep 'states, ' $(STATUS_BUILD)/deep.log

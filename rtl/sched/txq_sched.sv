@@ -137,44 +137,34 @@ module txq_sched (
     );
   end
 
+  // PENDING ACTIVATIONS
+  logic        pending_valid;
+  logic [5:0]  pending_word;
+  logic [63:0] pending_bits;
+  logic        pending_ready;
+
+  txq_sched_pending #(.ENTRIES(4)) u_pending (
+    .clk         (clk),
+    .reset       (reset),
+    .head_valid  (buffer_valid),
+    .head_queue  (buffer_queue),
+    .pop         (buffer_pop),
+    .issue_ready (pending_ready),
+    .issue_valid (pending_valid),
+    .issue_word  (pending_word),
+    .issue_bits  (pending_bits)
+  );
+
   // ACTIVATION REGISTER
   logic        activation_valid;
   logic [5:0]  activation_word;
-  logic [5:0]  activation_index;
   logic [63:0] activation_bits;
   logic        activation_resident;
   logic        activation_port;
   logic        activation_taken;
-  logic [1:0]  buffer_pointer;
-  logic [3:0]  buffer_pick;
-  logic [5:0]  pick_word;
-  logic [5:0]  pick_index;
+  logic        activation_wait;
 
-  assign activation_bits = 64'd1 << activation_index;
-
-  // Lanes in turn, starting after the one served last
-  always_comb begin
-    logic [1:0] lane;
-    buffer_pick = 4'd0;
-    for (int step = 3; step >= 0; step--) begin
-      lane = buffer_pointer + 2'(step) + 2'd1;
-      if (buffer_valid[lane]) begin
-        buffer_pick = 4'd0;
-        buffer_pick[lane] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    pick_word = 6'd0;
-    pick_index = 6'd0;
-    for (int b = 0; b < 4; b++) begin
-      pick_word = pick_word | (buffer_pick[b] ? buffer_queue[b][9:4] : 6'd0);
-      pick_index = pick_index | (buffer_pick[b] ? {buffer_queue[b][3:0], 2'(b)} : 6'd0);
-    end
-  end
-
-  assign buffer_pop = (~activation_valid | activation_taken) ? buffer_pick : 4'd0;
+  assign pending_ready = ~activation_valid | activation_taken;
 
   // SWEEP
   logic        tick;
@@ -271,6 +261,8 @@ module txq_sched (
   end
 
   // CHANGE OF SCAN WORD
+  logic [3:0]  ahead [4];
+
   // One host a cycle changes its scan word: rescan, swap with the pool, or a read of A.
   logic [1:0]  change_pointer;
   logic        change_valid;
@@ -293,12 +285,20 @@ module txq_sched (
   logic [4:0]  slot_out_pending;
   logic        slot_out_changed;
 
+  // The host with the most decisions left in the arbiter's round changes first, so that a
+  // host with a large weight is not held to a quarter of the changes.
+  logic [3:0] change_candidates;
+
+  for (genvar h = 0; h < 4; h++) begin : g_change_first
+    assign change_candidates[h] = change_request[h] & (&(ahead[h] | ~change_request));
+  end
+
   always_comb begin
     logic [1:0] host;
     change_select = 4'd0;
     for (int step = 3; step >= 0; step--) begin
       host = change_pointer + 2'(step) + 2'd1;
-      if (change_request[host]) begin
+      if (change_candidates[host]) begin
         change_select = 4'd0;
         change_select[host] = 1'b1;
       end
@@ -361,7 +361,7 @@ module txq_sched (
   logic [5:0]  exit_word;
   logic [63:0] exit_data;
 
-  txq_sched_pool #(.ENTRIES(16)) u_pool (
+  txq_sched_pool #(.ENTRIES(20)) u_pool (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
@@ -392,6 +392,7 @@ module txq_sched (
     .load_pending     (slot_out_pending),
     .load_changed     (slot_out_changed),
     .sweep_port       (sweep_port),
+    .activation_wait  (activation_wait),
     .exit_valid       (exit_valid),
     .exit_write       (exit_write),
     .exit_zero        (exit_zero),
@@ -412,6 +413,7 @@ module txq_sched (
   assign sweep_port = sweep_valid & ~sweep_resident;
   assign writeback_port = exit_valid & exit_write;
   assign activation_resident = (|slot_activation_hit) | pool_activation_hit;
+  assign activation_wait = activation_valid & ~activation_resident;
   assign activation_port = activation_valid & ~activation_resident & ~sweep_port & ~writeback_port;
   assign activation_taken = activation_valid & (activation_resident | activation_port);
 
@@ -463,20 +465,27 @@ module txq_sched (
   logic       quiet;
   logic [4:0] credits;
   logic       decide;
+  logic [3:0] host_busy;
   logic [5:0] decision_word;
   logic [5:0] decision_bit;
   logic [9:0] decision_queue;
 
   assign decide = (credits != 5'd0) & ~quiet & ~profile_hold_q;
 
+  for (genvar h = 0; h < 4; h++) begin : g_busy
+    assign host_busy[h] = |summary[16*h +: 16];
+  end
+
   txq_sched_arbiter u_arbiter (
     .clk         (clk),
     .reset       (reset),
     .enable      (decide),
     .candidate   (candidate_valid),
+    .busy        (host_busy),
     .weight      (weight),
     .decision    (decision),
-    .grant       (grant)
+    .grant       (grant),
+    .ahead       (ahead)
   );
 
   always_comb begin
@@ -510,11 +519,17 @@ module txq_sched (
 
   // STATE
   always_ff @(posedge clk) begin
+    if (pending_ready & pending_valid) begin
+      activation_word <= pending_word;
+      activation_bits <= pending_bits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       summary <= 64'd0;
       credits <= 5'(REQUEST_CREDITS);
       activation_valid <= 1'b0;
-      buffer_pointer <= 2'd0;
       change_pointer <= 2'd0;
       dq_valid <= 4'd0;
       dq_tick <= 4'd0;
@@ -523,17 +538,8 @@ module txq_sched (
       summary <= (summary & ~summary_clear) | summary_set;
       credits <= credits - 5'(decision) + 5'(outcome_credit) + 5'(credit_return_q);
 
-      if (|buffer_pop) begin
-        activation_valid <= 1'b1;
-        activation_word <= pick_word;
-        activation_index <= pick_index;
-        for (int b = 0; b < 4; b++) begin
-          if (buffer_pick[b]) begin
-            buffer_pointer <= 2'(b);
-          end
-        end
-      end else if (activation_taken) begin
-        activation_valid <= 1'b0;
+      if (pending_ready) begin
+        activation_valid <= pending_valid;
       end
 
       for (int h = 0; h < 4; h++) begin
@@ -554,8 +560,21 @@ module txq_sched (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) $onehot0(oc_valid_q));
-  assert property (@(posedge clk) disable iff (reset)
+  // A random start can show short pulses on reset, so the checks wait for a reset of at least 16 cycles
+  logic [4:0] reset_cycles;
+
+  initial reset_cycles = 5'd0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1 && reset_cycles != 5'd16) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end else if (reset !== 1'b1 && reset_cycles != 5'd16) begin
+      reset_cycles <= 5'd0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 5'd16) $onehot0(oc_valid_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 5'd16)
                    outcome_valid |-> ((|slot_outcome_hit) | pool_outcome_hit));
 
 endmodule

@@ -38,7 +38,22 @@ module txq_sched_act_buffer #(
     end
   end
 
+  // CHECKS
+  // A random start can show short pulses on reset, so the checks wait for a reset of at least 16 cycles
+  logic [4:0] reset_cycles;
+
+  initial reset_cycles = 5'd0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1 && reset_cycles != 5'd16) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end else if (reset !== 1'b1 && reset_cycles != 5'd16) begin
+      reset_cycles <= 5'd0;
+    end
+  end
+
   // The bank sends no activation without a credit
-  assert property (@(posedge clk) disable iff (reset) push |-> (count != (POINTER_BITS+1)'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 5'd16)
+                   push |-> (count != (POINTER_BITS+1)'(DEPTH)) || pop);
 
 endmodule

@@ -38,6 +38,7 @@ module txq_sched_pool #(
 
   // EXIT
   input  logic        sweep_port,
+  input  logic        activation_wait,    // an activation needs the A port
   output logic        exit_valid,
   output logic        exit_write,
   output logic        exit_zero,
@@ -84,11 +85,18 @@ module txq_sched_pool #(
   logic [ENTRIES-1:0] needs_write;
   logic [ENTRIES-1:0] eligible;
 
+  // A write-back gives the A port to an activation unless at most one entry is free
+  logic crowded;
+  logic write_allowed;
+
+  assign crowded = ~|(~valid & ~free_first);
+  assign write_allowed = ~sweep_port & (crowded | ~activation_wait);
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_exit
     assign zero[e] = ~|data[e];
     assign needs_write[e] = ~zero[e] & changed[e];
     assign eligible[e] = valid[e] & (pending[e] == 5'd0) & ~activation_hits[e] & ~sweep_hits[e]
-                       & ~lookup_hits[e] & ~(needs_write[e] & sweep_port);
+                       & ~lookup_hits[e] & ~(needs_write[e] & ~write_allowed);
   end
 
   txq_sched_first #(.WIDTH(ENTRIES), .INDEX_BITS($clog2(ENTRIES))) u_exit (
