@@ -8,7 +8,7 @@ PYTHON ?= python3
 FLOW_HOOKS ?= $(CURDIR)/tools/hooks
 
 # Results repeat only with the same thread count.
-PNR_THREADS ?= 6
+PNR_THREADS ?= 4
 
 NETLIST_txq_bank ?= build/txq_bank/synth/synth.v
 NETLIST_txq_sched ?= build/txq_sched/synth/synth.v

@@ -16,16 +16,25 @@ if {![regexp {\noverflow_per_um2 ([\d.]+)} $figures -> density] || $density > $o
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/8_route.drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $reports/8_route.router.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 run_hook route_repair
-set violations 0
-if {[file exists $reports/8_route.drc.rpt]} {
-  set violations [regexp -all {violation type} [exec cat $reports/8_route.drc.rpt]]
-}
+
+# DESIGN RULES
+# The wiring is checked afresh once every router call has ended. The router's own report
+# tells only its last call, and a repair's reroute of a few nets can leave it empty over
+# a route that still has shorts.
+file delete -force $reports/8_route.drc.rpt
+drt::check_drc -output_file $reports/8_route.drc.rpt
+set violations [regexp -all {violation type} [exec cat $reports/8_route.drc.rpt]]
+puts "drc_violations $violations"
 
 # The database and DEF are written before extraction, which drops the router's patches.
+# Extraction refuses wires that short, so a route that did not close stops here.
 write_db $results/8_route.odb
 write_def $results/8_route.def
+if {$violations > 0} {
+  error "detailed route leaves $violations violations ($reports/8_route.drc.rpt); no parasitics are extracted"
+}
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/8_route.spef

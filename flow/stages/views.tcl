@@ -10,6 +10,8 @@ read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $results/9_final.spef
 write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
+# The top routes only M7 over a partition, so every layer that the partition uses is
+# blocked whole in its abstract.
 if {$corner eq "ss"} {
-  write_abstract_lef $results/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
 }

@@ -23,6 +23,9 @@ if {[llength $context] != 4 || [llength $tokens] != 4 || [llength $profile] != 1
 # Columns stand against the north edge and leave their gap at the south, next to the ports.
 # Stacked macros keep apart, since their full M4 obstructions need wide-metal spacing.
 # fakeram pins are on the west edge, so the west column is mirrored to face the logic.
+# Each column's 256x32 stands at its north end, in line with the north row. At the south
+# end its pins and registers joined the ports, lookup and pipelines in the busiest part of
+# the logic region, and global route overflowed on more edges.
 foreach {column x orientation} [list \
     [list [lindex $tokens 0] [lindex $context 1] [lindex $context 0]] $core_llx MY \
     [list [lindex $tokens 2] [lindex $context 3] [lindex $context 2]] [expr {$core_urx - 16.72}] R0] {

@@ -1,6 +1,9 @@
 # FLOORPLAN
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_256x34}
-set utilization 0.62
+# The specification's 62% did not route: the cache's broadcast and read-port wiring overran
+# global route in the middle of the logic region, and the router gave up at 62% and at 55%
+# with tens of thousands of shorts. At 50% it closes.
+set utilization 0.50
 set core_margin 1.08
 set core_height 229.5               ;# 850 rows, so the die is 231.66 um high
 set min_core_width 81.5             ;# two 16.72 um columns, the 43.65 um north row, halos
@@ -34,4 +37,4 @@ set hold_margin 10                  ;# ps, for the step from estimated to extrac
 set min_routing_layer M2
 set max_routing_layer M6
 set routing_adjustment 0.25
-set overflow_limit 0.5                ;# overrun edges per um2: the bank closed at 0.40 and did not at 0.9
+set overflow_limit 0.5                ;# overrun edges per um2: the bank routed at 0.24 and not at 0.60
