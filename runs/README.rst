@@ -73,3 +73,30 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - 0
      - 0
      - 2,938
+   * - 005
+     - txq_bank
+     - global route at 62%, best of six
+     - -22.7
+     - -588
+     - -11.2
+     - 0.811
+     - --
+     - 10,824
+   * - 006
+     - txq_bank
+     - detailed route at 50%
+     - +5.8
+     - 0
+     - +10.2
+     - 0.240
+     - 0
+     - 10,412
+   * - 007
+     - txq_sched
+     - detailed route
+     - +1.6
+     - 0
+     - +10.6
+     - 0.200
+     - 0
+     - --
