@@ -9,7 +9,7 @@ from pathlib import Path
 RULES = {
     "setup_wns_ps": lambda value: value >= 0,
     "hold_wns_ps": lambda value: value >= 0,
-    "overflow": lambda value: value == 0,
+    "hard_overflow": lambda value: value == 0,
     "drc_violations": lambda value: value == 0,
 }
 REQUIRED = ("setup_wns_ps", "hold_wns_ps")
