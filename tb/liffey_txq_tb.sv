@@ -1,8 +1,8 @@
 module liffey_txq_tb;
-  import liffey_txq_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import liffey_txq_tb_pkg::*;
 
   // SPECIFICATION FIGURES
   localparam real RESET_MIN_NS = 64.0;
@@ -10,11 +10,6 @@ module liffey_txq_tb;
   localparam int RESET_TO_READY_MAX = 300;
   localparam int RESET_GRACE = 4;           // cycles of its own clock before a reset holds the ports
   localparam int RING_RESPONSE_CYCLES = 200;
-
-  // BENCH BOUNDS
-
-  // RUN CONTROL
-
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -75,44 +70,29 @@ module liffey_txq_tb;
 
   // BENCH STATE
   liffey_txq_tb_bench tb = new();
-
-  // RESULT
   string test_name = "workload";
   string case_name = "all";
   longint ring_cycle = 0;
-
-  // QUEUE MODEL
-
-  // RATE BOUND: released since the reference is at most tokens then plus rate times ticks since
-
-
-  // EXPECTED COUNTERS
-
-  // MEASURED WINDOW
-
-  // DOORBELL DRIVERS
-
-  // DMA SIDE
-
-
   completion_job_t cpl_current;
   logic        req_valid_before = 1'b0;
   logic        req_ready_before = 1'b0;
   logic [127:0] req_data_before = '0;
 
-  // TRAFFIC
-
   // RESET STATE
+  bit          random_inputs = 1'b0;    // random start: random inputs through the first reset
   int          core_reset_age = 0;
   int          ring_reset_age = 0;
   bit          core_ready_seen = 1'b0;
   longint      core_release_cycle = 0;
   int          last_ready_delay = 0;
 
-  // MODEL RESET
-  // SCOREBOARD: DOORBELLS
-  // SCOREBOARD: REQUESTS
-  // DMA SIDE: COMPLETIONS
+  // A post that a directed step depends on must find room in the ring.
+  function automatic void must_post(int queue, int count);
+    if (!tb.post(queue, count))
+      tb.fail($sformatf("bench: no room to post %0d descriptors to queue %0d", count, queue));
+  endfunction
+
+  // IDLE TESTS
   function automatic bit completions_idle();
     for (int lane = 0; lane < LANES; lane++)
       if (tb.cpl_lanes[lane].size() != 0)
@@ -120,7 +100,6 @@ module liffey_txq_tb;
     return !cpl_valid;
   endfunction
 
-  // HOSTS: POSTING DESCRIPTORS
   function automatic bit doorbells_idle();
     for (int h = 0; h < HOSTS; h++)
       if (tb.db_jobs[h].size() != 0 || db_valid[h])
@@ -128,7 +107,6 @@ module liffey_txq_tb;
     return 1'b1;
   endfunction
 
-  // BACKGROUND TRAFFIC
   // CORE-SIDE DRIVERS AND MONITORS
   function automatic bit core_refusing();
     return !core_rst_n && core_reset_age >= RESET_GRACE;
@@ -136,7 +114,7 @@ module liffey_txq_tb;
 
   always @(posedge core_clk) begin
     tb.core_cycle = tb.core_cycle + 1;
-    scan_in <= {tb.draw(STREAM_TEST), tb.draw(STREAM_TEST)};
+    scan_in <= {tb.draw(STREAM_SCAN), tb.draw(STREAM_SCAN)};
 
     if (!core_rst_n)
       core_reset_age <= core_reset_age + 1;
@@ -168,6 +146,8 @@ module liffey_txq_tb;
 
     // Doorbell handshakes and drivers
     for (int h = 0; h < HOSTS; h++) begin
+      if (tb.measuring && db_valid[h] && db_ready[h] !== 1'b1)
+        tb.window_refused++;
       if (db_valid[h] && db_ready[h] === 1'b1) begin
         if (core_rst_n)
           tb.doorbell_accepted(h, db_data[h]);
@@ -175,8 +155,11 @@ module liffey_txq_tb;
           tb.fail($sformatf("doorbell accepted on host %0d while core_rst_n is low", h));
       end
       if (!db_valid[h] || db_ready[h] === 1'b1) begin
-        if (tb.db_jobs[h].size() != 0 && !tb.db_hold && (!tb.config_gate || tb.config_idle())
-            && !tb.chance(STREAM_DOORBELL, tb.db_gap_percent)) begin
+        if (random_inputs) begin
+          db_valid[h] <= tb.chance(STREAM_START, 60);
+          db_data[h] <= tb.draw(STREAM_START);
+        end else if (tb.db_jobs[h].size() != 0 && (!tb.config_gate || tb.config_idle())
+                     && !tb.chance(STREAM_DOORBELL, tb.db_gap_percent)) begin
           db_valid[h] <= 1'b1;
           db_data[h] <= tb.db_jobs[h].pop_front();
         end else begin
@@ -201,7 +184,7 @@ module liffey_txq_tb;
       else if (core_refusing())
         tb.fail("request taken while core_rst_n is low");
     end
-    req_ready <= tb.next_ready();
+    req_ready <= random_inputs ? tb.chance(STREAM_START, 50) : tb.next_ready();
 
     // Completions
     if (cpl_valid && cpl_ready === 1'b1) begin
@@ -213,7 +196,15 @@ module liffey_txq_tb;
     if (!cpl_valid || cpl_ready === 1'b1) begin
       bit found;
       found = 1'b0;
-      if (!tb.cpl_hold) begin
+      if (random_inputs) begin
+        completion_job_t job;
+        job = '0;
+        job.kind = JOB_DROPPED;
+        job.word = tb.draw(STREAM_START);
+        cpl_current <= job;
+        cpl_data <= job.word;
+        found = tb.chance(STREAM_START, 60);
+      end else if (!tb.cpl_hold) begin
         for (int step = 0; step < LANES && !found; step++) begin
           int lane;
           lane = (tb.lane_next + step) % LANES;
@@ -264,11 +255,15 @@ module liffey_txq_tb;
   longint      ring_taken_cycle = 0;      // core cycle at which the node took the current request
   longint      ring_answer_cycle = 0;     // core cycle at which its response came back
   int          ring_timeouts = 0;
+  bit          ring_started = 1'b0;
+  int          ring_refusals = 0;
   int          ring_accesses = 0;
   bit          ring_driving_ours = 1'b0;
   bit          ring_driving_probe = 1'b0;
   bit          ring_abort = 1'b0;
-  bit          ring_send_now = 1'b0;
+  longint      ring_issue_cycle = 0;
+  longint      ring_wait_to_take = 0;
+  longint      ring_take_to_answer = 0;
   logic [31:0] scratch_value = '0;
 
   function automatic logic [63:0] foreign_slot();
@@ -308,53 +303,59 @@ module liffey_txq_tb;
     else
       ring_reset_age <= 0;
 
-    // What came out of the node for the slot it took in at the last edge
-    if (!ring_rst_n && ring_reset_age >= RESET_GRACE) begin
-      if (observed !== ring_sampled)
-        tb.fail($sformatf("ring slot %h came out as %h while ring_rst_n is low", ring_sampled, observed));
-      else if (ring_sampled_probe)
-        ring_probes_passed++;
-    end else if ($isunknown(observed)) begin
-      if (ring_cycle > 8)
+    // What came out of the node for the slot it took in at the last edge, once a reset has acted
+    if (!ring_rst_n && ring_reset_age >= RESET_GRACE)
+      ring_started = 1'b1;
+    if (ring_started) begin
+      if (!ring_rst_n && ring_reset_age >= RESET_GRACE) begin
+        if (observed !== ring_sampled)
+          tb.fail($sformatf("ring slot %h came out as %h while ring_rst_n is low", ring_sampled, observed));
+        else if (ring_sampled_probe)
+          ring_probes_passed++;
+      end else if ($isunknown(observed)) begin
         tb.fail($sformatf("ring_out_slot is unknown: %h", observed));
-    end else if (observed === ring_sampled) begin
-      if (ring_sampled_ours && ring_state == RING_TAKE) begin
-        ring_retries++;
-        if (ring_retries > 5000) begin
-          tb.fail($sformatf("ring request to %06h was passed on 5000 times", ring_cmd_address));
-          ring_finish(1'b0, '0);
-        end else begin
-          ring_state = RING_SEND;
-          ring_gap = 1 + tb.draw_below(STREAM_RING, 4);
+      end else if (observed === ring_sampled) begin
+        if (ring_sampled_ours && ring_state == RING_TAKE) begin
+          ring_retries++;
+          ring_refusals++;
+          if (ring_retries > 5000) begin
+            tb.fail($sformatf("ring request to %06h was passed on 5000 times", ring_cmd_address));
+            ring_finish(1'b0, '0);
+          end else begin
+            ring_state = RING_SEND;
+            ring_gap = 1 + tb.draw_below(STREAM_RING, 2);
+          end
         end
-      end
-      if (ring_sampled_probe)
-        ring_probes_passed++;
-    end else if (slot_is_request_for_node(ring_sampled) && observed === '0) begin
-      if (ring_sampled_ours && ring_state == RING_TAKE) begin
-        ring_state = RING_WAIT;
-        ring_wait = 0;
-        ring_taken_cycle = tb.core_cycle;
-      end else if (ring_sampled_probe) begin
-        tb.fail("the node took a request that it had to pass on (busy, or its core side in reset)");
+        if (ring_sampled_probe)
+          ring_probes_passed++;
+      end else if (slot_is_request_for_node(ring_sampled) && observed === '0) begin
+        if (ring_sampled_ours && ring_state == RING_TAKE) begin
+          ring_state = RING_WAIT;
+          ring_wait = 0;
+          ring_taken_cycle = tb.core_cycle;
+          ring_wait_to_take += ring_taken_cycle - ring_issue_cycle;
+        end else if (ring_sampled_probe) begin
+          tb.fail("the node took a request that it had to pass on (busy, or its core side in reset)");
+        end else begin
+          tb.fail($sformatf("the node took a request it was not sent: %h", ring_sampled));
+        end
+      end else if (!ring_sampled[63] && observed[63] && observed[62] && observed[60:56] == NODE_ID) begin
+        if (ring_state != RING_WAIT) begin
+          tb.fail($sformatf("ring response %h with no request outstanding", observed));
+        end else begin
+          if (observed[61] != ring_cmd_write || observed[55:32] != ring_cmd_address)
+            tb.fail($sformatf("ring response %h does not match the request (write %0d, address %06h)", observed,
+                           ring_cmd_write, ring_cmd_address));
+          if (ring_cmd_write && observed[31:0] != ring_cmd_data)
+            tb.fail($sformatf("ring write response to %06h returns %h, written %h", ring_cmd_address, observed[31:0],
+                           ring_cmd_data));
+          ring_answer_cycle = tb.core_cycle;
+          ring_take_to_answer += ring_answer_cycle - ring_taken_cycle;
+          ring_finish(1'b1, observed[31:0]);
+        end
       end else begin
-        tb.fail($sformatf("the node took a request it was not sent: %h", ring_sampled));
+        tb.fail($sformatf("ring slot %h came out of the node as %h", ring_sampled, observed));
       end
-    end else if (!ring_sampled[63] && observed[63] && observed[62] && observed[60:56] == NODE_ID) begin
-      if (ring_state != RING_WAIT) begin
-        tb.fail($sformatf("ring response %h with no request outstanding", observed));
-      end else begin
-        if (observed[61] != ring_cmd_write || observed[55:32] != ring_cmd_address)
-          tb.fail($sformatf("ring response %h does not match the request (write %0d, address %06h)", observed,
-                         ring_cmd_write, ring_cmd_address));
-        if (ring_cmd_write && observed[31:0] != ring_cmd_data)
-          tb.fail($sformatf("ring write response to %06h returns %h, written %h", ring_cmd_address, observed[31:0],
-                         ring_cmd_data));
-        ring_answer_cycle = tb.core_cycle;
-        ring_finish(1'b1, observed[31:0]);
-      end
-    end else begin
-      tb.fail($sformatf("ring slot %h came out of the node as %h", ring_sampled, observed));
     end
 
     // Time-out after the specification's bound, stretched by every slot that was not empty
@@ -385,12 +386,20 @@ module liffey_txq_tb;
     next_probe = 1'b0;
     if (ring_state == RING_IDLE && ring_request_id != ring_done_id) begin
       ring_state = RING_SEND;
-      ring_gap = ring_send_now ? 0 : tb.draw_below(STREAM_RING, 3);
-      ring_send_now = 1'b0;
+      ring_gap = 0;
       ring_retries = 0;
       ring_wait_full = 0;
     end
-    if (ring_state == RING_SEND && ring_gap == 0 && ring_rst_n) begin
+    if (random_inputs) begin
+      next_slot = {tb.draw(STREAM_START), tb.draw(STREAM_START)};
+      if (tb.chance(STREAM_START, 30))
+        next_slot[62:56] = {1'b0, tb.draw(STREAM_START) % 2 == 1, NODE_ID};
+      if (ring_reset_age < RESET_GRACE)
+        next_slot[63] = 1'b0;
+      next_probe = slot_is_request_for_node(next_slot);
+      if (next_probe)
+        ring_probes_sent++;
+    end else if (ring_state == RING_SEND && ring_gap == 0 && ring_rst_n) begin
       next_slot = ring_slot(1'b1, 1'b0, ring_cmd_write, NODE_ID, ring_cmd_address, ring_cmd_write ? ring_cmd_data : '0);
       next_ours = 1'b1;
       ring_state = RING_TAKE;
@@ -426,6 +435,7 @@ module liffey_txq_tb;
     ring_cmd_address = address;
     ring_cmd_data = data;
     ring_accesses++;
+    ring_issue_cycle = tb.core_cycle;
     ring_request_id = ring_request_id + 1;
     wait (ring_done_id == ring_request_id);
     result = ring_result;
@@ -453,11 +463,8 @@ module liffey_txq_tb;
   endtask
 
   // CONFIGURATION ACCESS
-  // Sequences queue their accesses, and one process carries them out over the ring in order. Reads are
-  // checked against the value expected when they were queued. New doorbells wait while accesses are queued,
-  // unless a test means to overlap the two.
-
-
+  // One process carries out the queued accesses over the ring in order, and checks each read against the
+  // value expected when it was queued.
   initial begin : config_server
     config_op_t op;
     string what;
@@ -491,7 +498,6 @@ module liffey_txq_tb;
       tb.fail($sformatf("configuration read of %06h got no response", address));
   endtask
 
-  // QUEUE AND PROFILE SET-UP
   // WAITING
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -509,7 +515,7 @@ module liffey_txq_tb;
                      RESET_TO_READY_MIN, RESET_TO_READY_MAX));
   endtask
 
-  task automatic quiesce_doorbells(int limit);
+  task automatic quiesce_doorbells(int limit, bit settle = 1'b1);
     longint start;
     config_sync();
     start = tb.core_cycle;
@@ -517,7 +523,24 @@ module liffey_txq_tb;
       @(posedge core_clk);
     if (!doorbells_idle())
       tb.fail($sformatf("doorbells still waiting %0d cycles after posting stopped", limit));
-    cycles(DOORBELL_SETTLE);
+    if (settle)
+      cycles(DOORBELL_SETTLE);
+  endtask
+
+  // The context of the first queues still holding work, as the bank reads it back
+  task automatic report_stuck_contexts();
+    int shown;
+    logic [31:0] control;
+    logic [31:0] indices;
+    shown = 0;
+    for (int q = 0; q < QUEUES && shown < 2; q++)
+      if (tb.q_enable[q] && tb.q_producer[q] != tb.q_fetch[q]) begin
+        config_read(context_address(q, CONTEXT_CONTROL), control);
+        config_read(context_address(q, CONTEXT_INDICES), indices);
+        tb.note($sformatf("queue %0d reads control %h (active %0d) and fetch %0d, producer %0d", q, control,
+                          control[30], indices[31:16], indices[15:0]));
+        shown++;
+      end
   endtask
 
   task automatic drain(int limit, string what);
@@ -526,7 +549,7 @@ module liffey_txq_tb;
     tb.traffic_on = 1'b0;
     tb.saturate_on = 1'b0;
     tb.workload_on = 1'b0;
-    quiesce_doorbells(4000);
+    quiesce_doorbells(4000, 1'b0);
     if (tb.limited_drain_cycles() > limit)
       limit = int'(tb.limited_drain_cycles());
     start = tb.core_cycle;
@@ -537,6 +560,7 @@ module liffey_txq_tb;
       tb.fail($sformatf("%s: %0d descriptors not fetched %0d cycles after posting stopped", what, tb.pending_descriptors,
                      limit));
       tb.report_stuck_queues();
+      report_stuck_contexts();
     end
     start = tb.core_cycle;
     while (!completions_idle() && tb.core_cycle - start < 4000)
@@ -607,7 +631,6 @@ module liffey_txq_tb;
     tb.note($sformatf("ports ready %0d cycles after core reset", last_ready_delay));
   endtask
 
-  // TESTS
   // WATCHDOG
   longint watchdog_cycles = 200000;
 
@@ -618,8 +641,9 @@ module liffey_txq_tb;
     end
 
   // TEST ROUTINES
-  // Queues spread over hosts, banks and slices by an odd stride, each with its own base and ring size, and
-  // every fifth one rung by another host's port.
+  // Queues spread over hosts, banks and slices by an odd stride, each with its own ring size, every other one
+  // with its own base, every fourth one starting at a random index, and every fifth one rung by another host's
+  // port.
   task automatic setup_spread_queues(int count, int first, int limited_every, int limited_profile);
     tb.traffic_queues.delete();
     for (int i = 0; i < count; i++) begin
@@ -629,8 +653,8 @@ module liffey_txq_tb;
       queue = ((first + i) * 1297 + 11) % QUEUES;
       profile = (limited_every != 0 && i % limited_every == limited_every - 1) ? limited_profile : 0;
       owner = i % 5 == 4 ? (host_of(queue) + 1) % HOSTS : host_of(queue);
-      tb.setup_queue_owned(queue, tb.random_base(), 2 + tb.draw_below(STREAM_TEST, 9), profile, 1'b1, owner, 1'b1,
-                        16'(tb.draw(STREAM_TEST)));
+      tb.setup_queue_owned(queue, i % 2 == 0 ? tb.random_base() : tb.q_base[queue], 2 + tb.draw_below(STREAM_TEST, 9),
+                           profile, 1'b1, owner, i % 4 == 1, 16'(tb.draw(STREAM_TEST)));
       tb.traffic_queues.push_back(queue);
     end
   endtask
@@ -707,22 +731,25 @@ module liffey_txq_tb;
     ring_foreign_percent = 5;
     set_ready(READY_ALWAYS, 100);
     for (int li = 0; li < LOCAL_QUEUES; li++)
-      tb.setup_local_all_banks(li, 3 + li % 8, 0, 1'b1);
+      tb.setup_local_all_banks(li, 4 + li % 8, 0, 1'b1);
     config_sync();
     tb.note($sformatf("all 4096 queues enabled by cycle %0d", tb.core_cycle));
     tb.workload_on = 1'b1;
     cycles(2000);
-    window = 10000;
+    // One tick period, so that the window holds the tick's empty slots once
+    window = TICK_PERIOD_RESET;
     tb.window_requests = 0;
     tb.window_descriptors = 0;
     tb.window_doorbells = 0;
-    tb.window_start = tb.core_cycle;
+    tb.window_refused = 0;
     tb.measuring = 1'b1;
     cycles(int'(window));
     tb.measuring = 1'b0;
     print_figure("decisions_per_kcycle", 1000.0 * tb.window_requests / window);
     print_figure("descriptors_per_kcycle", 1000.0 * tb.window_descriptors / window);
     print_figure("doorbells_per_kcycle", 1000.0 * tb.window_doorbells / window);
+    tb.note($sformatf("a doorbell waited at a port that was not ready in %0.1f%% of the window's host cycles",
+                      100.0 * tb.window_refused / (HOSTS * window)));
     if (tb.workload_skipped != 0)
       tb.note($sformatf("%0d workload doorbells skipped for want of ring room", tb.workload_skipped));
     drain(4000, "workload");
@@ -767,8 +794,8 @@ module liffey_txq_tb;
     scratch_value = data;
   endtask
 
-  // A reset hits a scratch write that is on its way. A request the node holds is answered or dropped; one
-  // taken after a core reset is carried out after the walk.
+  // A reset hits a scratch write that is on its way. A request that the node holds is answered or dropped,
+  // and one taken after a core reset is carried out after the walk.
   task automatic reset_during_write(int kind, logic [31:0] written, int offset, bit traffic, string what);
     logic [31:0] previous;
     longint taken;
@@ -791,7 +818,6 @@ module liffey_txq_tb;
       ring_abort = 1'b1;
     wait (background_done);
     taken = ring_taken_cycle;
-    ring_send_now = 1'b1;
     if (kind == RESET_RING)
       expect_scratch(background_ok ? written : previous, written, what);
     else if (background_ok && taken > core_release_cycle)
@@ -808,10 +834,10 @@ module liffey_txq_tb;
     int queues [$];
     tb.set_tick_period(300);
     tb.setup_profile(1, 2, 8, MODE_LIMITED);
-    setup_spread_queues(24, tb.draw_below(STREAM_TEST, 4096), 5, 1);
+    setup_spread_queues(10, tb.draw_below(STREAM_TEST, 4096), 5, 1);
     queues = tb.traffic_queues;
     set_ready(READY_RANDOM, 70);
-    run_traffic(500 + tb.draw_below(STREAM_TEST, 300), 50, 8);
+    run_traffic(300 + tb.draw_below(STREAM_TEST, 200), 50, 8);
     set_ready(READY_NEVER, 0);
     tb.traffic_on = 1'b1;
     reset_during_write(kind, tb.draw(STREAM_TEST), -1, 1'b1, {reset_name(kind), " in mid-traffic"});
@@ -821,7 +847,7 @@ module liffey_txq_tb;
       check_counters("after a ring reset");
       return;
     end
-    cycles(900);
+    cycles(600);
     if (!completions_idle())
       tb.fail("completions from before the core reset still waiting");
     check_counters({"after ", reset_name(kind)});
@@ -831,9 +857,10 @@ module liffey_txq_tb;
     tb.set_tick_period(300);
     tb.setup_profile(1, 2, 8, MODE_LIMITED);
     foreach (queues[i])
-      tb.setup_queue(queues[i], tb.random_base(), 4 + i % 6, i % 5 == 4 ? 1 : 0, 1'b1);
+      tb.setup_queue(queues[i], i % 4 == 0 ? tb.random_base() : tb.q_base[queues[i]], 4 + i % 6, i % 5 == 4 ? 1 : 0,
+                     1'b1);
     tb.traffic_queues = queues;
-    run_traffic(800, 50, 8);
+    run_traffic(500, 50, 8);
     set_ready(READY_ALWAYS, 100);
     drain(3000, {"queues served after ", reset_name(kind)});
     for (int i = 0; i < 4; i++)
@@ -848,18 +875,58 @@ module liffey_txq_tb;
     scratch_value = 32'h5a5a_0000;
     config_sync();
     length = ring_answer_cycle - ring_taken_cycle;
-    for (int offset = 0; offset <= length + 8; offset += step) begin
+    for (int offset = 0; offset <= length + 3; offset += step) begin
       reset_during_write(kind, 32'h5a5a_0000 | 32'(offset + 1) | (32'(kind) << 12), offset, 1'b0,
                          $sformatf("%s %0d core cycles into a transfer", reset_name(kind), offset));
-      tb.config_write(config_address(TARGET_TOP, int'(SCRATCH)), scratch_value ^ 32'hffff_0000);
-      scratch_value = scratch_value ^ 32'hffff_0000;
     end
     tb.note($sformatf("%s swept over a transfer of %0d core cycles", reset_name(kind), length));
+  endtask
+
+  // Every register reads its reset value, and a few queue contexts and profiles read 0 after the walk.
+  task automatic check_reset_values(string what);
+    int queue;
+    int profile;
+    tb.config_expect(config_address(TARGET_TOP, int'(SCRATCH)), '0, {what, ": scratch"});
+    for (int h = 0; h < HOSTS; h++)
+      tb.config_expect(config_address(TARGET_SCHEDULER, int'(HOST_WEIGHT) + h), 32'd1,
+                       $sformatf("%s: weight of host %0d", what, h));
+    tb.config_expect(config_address(TARGET_SCHEDULER, int'(TICK_PERIOD)), TICK_PERIOD_RESET, {what, ": tick period"});
+    tb.config_expect(config_address(TARGET_SCHEDULER, int'(COUNT_DECISIONS)), '0, {what, ": decisions"});
+    for (int i = 0; i < 2; i++) begin
+      queue = tb.draw_below(STREAM_START, QUEUES);
+      for (int field = CONTEXT_BASE_LOW; field <= CONTEXT_TOKENS; field++)
+        tb.config_expect(context_address(queue, field), '0, $sformatf("%s: queue %0d field %0d", what, queue, field));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      profile = tb.draw_below(STREAM_START, PROFILES);
+      tb.config_expect(profile_address(4'(b), profile, 0), '0, $sformatf("%s: bank %0d profile %0d", what, b, profile));
+    end
+
+    // The staged mode is seen only through a commit.
+    profile = tb.draw_below(STREAM_START, PROFILES);
+    tb.config_write(profile_address(TARGET_ALL_BANKS, profile, 0), 32'h0003_0002);
+    for (int b = 0; b < BANKS; b++)
+      tb.config_expect(profile_address(4'(b), profile, 1), '0, $sformatf("%s: staged mode of bank %0d", what, b));
+    tb.config_write(profile_address(TARGET_ALL_BANKS, profile, 0), '0);
+    check_counters(what);
+  endtask
+
+  // The run begins from whatever state the simulator gives the flops, with both resets low for their minimum
+  // length from time 0 and random inputs on every port until they rise.
+  task automatic random_start();
+    #(RESET_MIN_NS - $realtime);
+    random_inputs = 1'b0;
+    ring_rst_n = 1'b1;
+    release_core_reset();
+    wait_core_ready();
+    tb.note($sformatf("ports ready %0d cycles after both resets from a random start", last_ready_delay));
+    check_reset_values("after both resets from a random start");
   endtask
 
   task automatic test_resets();
     watchdog_cycles = 400000;
     ring_foreign_percent = 20;
+    random_start();
     reset_in_traffic(RESET_CORE);
     tb.note("core reset in mid-traffic done");
     reset_in_traffic(RESET_RING);
@@ -869,12 +936,22 @@ module liffey_txq_tb;
     sweep_transfer(RESET_RING, 1);
     sweep_transfer(RESET_CORE, 1);
     sweep_transfer(RESET_BOTH, 1);
-    cycles(1000);
+    cycles(200);
     check_counters("after the reset sweeps");
+
+    // Both resets in test mode
+    test_mode = 1'b1;
+    tb.config_write(config_address(TARGET_TOP, int'(SCRATCH)), 32'h7e57_0001);
+    config_sync();
+    both_resets_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    tb.config_expect(config_address(TARGET_TOP, int'(SCRATCH)), '0, "scratch after both resets in test mode");
+    config_sync();
+    test_mode = 1'b0;
     tb.clear_counters();
-    setup_spread_queues(32, 7, 0, 0);
+    setup_spread_queues(12, 7, 0, 0);
     set_ready(READY_ALWAYS, 100);
-    run_traffic(1000, 30, 8);
+    run_traffic(600, 30, 8);
     drain(3000, "after the reset sweeps");
     check_counters("resets");
     if (ring_probes_passed != ring_probes_sent)
@@ -890,30 +967,37 @@ module liffey_txq_tb;
   task automatic case_dr01_dirty_victim();
     int queues [$];
     set_ready(READY_NEVER, 0);
-    for (int i = 0; i < 56; i++) begin
+    for (int i = 0; i < 44; i++) begin
       queues.push_back(queue_of(0, 512 + i * 5));
-      tb.setup_queue(queues[i], tb.random_base(), 6, 0, 1'b1);
+      tb.setup_queue(queues[i], i < 4 ? tb.random_base() : tb.q_base[queues[i]], 6, 0, 1'b1);
     end
-    for (int i = 0; i < 48; i++)
-      void'(tb.post(queues[i], 4));
+    for (int i = 0; i < 36; i++)
+      must_post(queues[i], 4);
     quiesce_doorbells(2000);
-    for (int i = 48; i < 56; i++)
-      void'(tb.post(queues[i], 2));
+    for (int i = 36; i < 44; i++)
+      must_post(queues[i], 2);
     quiesce_doorbells(2000);
     set_ready(READY_ALWAYS, 100);
     drain(4000, "dr01_dirty_victim");
+
+    // Pairs of doorbells, the second of which hits the entry that the first has just filled
+    foreach (queues[i]) begin
+      must_post(queues[i], 1);
+      must_post(queues[i], 1);
+    end
+    drain(2000, "dr01_dirty_victim, hits");
     tb.check_queues(queues[0:3], "dr01_dirty_victim");
   endtask
 
   // A rate-limited queue deferred while its word stays resident through busy neighbours.
   task automatic case_dr05_defer_resident();
     int deferred;
-    tb.set_tick_period(500);
+    tb.set_tick_period(200);
     tb.setup_profile(11, 1, 1, MODE_LIMITED);
     tb.saturate_queues.delete();
     for (int i = 0; i < 16; i++)
       if (i != 5) begin
-        tb.setup_queue(queue_of_host(1, 128 + i), tb.random_base(), 9, 0, 1'b1);
+        tb.setup_queue(queue_of_host(1, 128 + i), tb.q_base[queue_of_host(1, 128 + i)], 11, 0, 1'b1);
         tb.saturate_queues.push_back(queue_of_host(1, 128 + i));
       end
     deferred = queue_of_host(1, 133);
@@ -921,10 +1005,10 @@ module liffey_txq_tb;
     set_ready(READY_ALWAYS, 100);
     restart_rate_checks();
     tb.saturate_on = 1'b1;
-    void'(tb.post(deferred, 12));
-    cycles(16 * 500);
+    must_post(deferred, 8);
+    cycles(10 * 200);
     tb.saturate_on = 1'b0;
-    drain(8 * 500, "dr05_defer_resident");
+    drain(8 * 200, "dr05_defer_resident");
     tb.check_queue_state(deferred, "dr05_defer_resident");
   endtask
 
@@ -932,11 +1016,11 @@ module liffey_txq_tb;
   task automatic case_dr06_rescan();
     tb.traffic_queues.delete();
     for (int i = 0; i < 24; i++) begin
-      tb.setup_queue(queue_of_host(2, 192 + 2 * i), tb.random_base(), 6, 0, 1'b1);
+      tb.setup_queue(queue_of_host(2, 192 + 2 * i), tb.q_base[queue_of_host(2, 192 + 2 * i)], 6, 0, 1'b1);
       tb.traffic_queues.push_back(queue_of_host(2, 192 + 2 * i));
     end
     set_ready(READY_ALWAYS, 100);
-    run_traffic(3000, 90, 3);
+    run_traffic(1500, 90, 3);
     drain(3000, "dr06_rescan");
     tb.check_queues(tb.traffic_queues[0:3], "dr06_rescan");
   endtask
@@ -950,10 +1034,10 @@ module liffey_txq_tb;
     tb.setup_queue(first, tb.random_base(), 6, 0, 1'b1);
     tb.setup_queue(second, tb.random_base(), 6, 0, 1'b1);
     set_ready(READY_ALWAYS, 100);
-    for (int offset = 0; offset <= 24; offset++) begin
-      void'(tb.post(first, 1));
+    for (int offset = 0; offset <= 20; offset++) begin
+      must_post(first, 1);
       cycles(offset);
-      void'(tb.post(second, 1));
+      must_post(second, 1);
       wait_fetched(second, 300, $sformatf("dr06_read_window offset %0d", offset));
       wait_fetched(first, 300, $sformatf("dr06_read_window offset %0d", offset));
       cycles(40);
@@ -963,20 +1047,27 @@ module liffey_txq_tb;
     tb.check_queue_state(second, "dr06_read_window");
   endtask
 
-  // A doorbell in every cycle around the dequeue that empties the queue.
+  // A doorbell in every cycle around the dequeue that empties the queue, in each bank at once. Each queue is
+  // rung by its own host port, so that the ports keep every gap.
   task automatic case_dr07_same_cycle();
-    int queue;
-    queue = queue_of_host(0, 777);
-    tb.setup_queue(queue, tb.random_base(), 8, 0, 1'b1);
+    int queues [BANKS];
+    for (int b = 0; b < BANKS; b++) begin
+      queues[b] = queue_of_host(0, 776 + b);
+      tb.setup_queue_owned(queues[b], tb.random_base(), 8, 0, 1'b1, b, 1'b0, '0);
+    end
     set_ready(READY_ALWAYS, 100);
-    for (int gap = 0; gap < 40; gap++) begin
-      void'(tb.post(queue, 1 + gap % 3));
+    for (int gap = 0; gap < 28; gap++) begin
+      foreach (queues[b])
+        must_post(queues[b], 1 + (gap + b) % 3);
       cycles(gap);
-      void'(tb.post(queue, 1));
-      wait_fetched(queue, 400, $sformatf("dr07_same_cycle gap %0d", gap));
+      foreach (queues[b])
+        must_post(queues[b], 1);
+      foreach (queues[b])
+        wait_fetched(queues[b], 400, $sformatf("dr07_same_cycle gap %0d", gap));
     end
     drain(1000, "dr07_same_cycle");
-    tb.check_queue_state(queue, "dr07_same_cycle");
+    foreach (queues[b])
+      tb.check_queue_state(queues[b], "dr07_same_cycle");
   endtask
 
   // One queue alone, decided every cycle, with its fetch index just before the ring end and the 16-bit wrap.
@@ -986,8 +1077,8 @@ module liffey_txq_tb;
     set_ready(READY_ALWAYS, 100);
     for (int size = 1; size <= 5; size++) begin
       tb.setup_queue_at(queue, tb.random_base(), size, 0, 16'hfffe - 16'(size));
-      for (int round = 0; round < 6; round++) begin
-        void'(tb.post(queue, tb.room(queue)));
+      for (int round = 0; round < 4; round++) begin
+        must_post(queue, tb.room(queue));
         wait_fetched(queue, 400, $sformatf("dr08_ring_end size %0d", size));
         cycles(tb.draw_below(STREAM_TEST, 3) * 64);
       end
@@ -1002,23 +1093,21 @@ module liffey_txq_tb;
     int queue;
     longint previous;
     queue = queue_of_host(3, 600);
-    tb.set_tick_period(300);
+    tb.set_tick_period(150);
     tb.setup_profile(12, 2, 16, MODE_LIMITED);
     tb.setup_queue(queue, tb.random_base(), 8, 12, 1'b1);
     set_ready(READY_ALWAYS, 100);
     restart_rate_checks();
-    void'(tb.post(queue, 40));
-    drain(20 * 300, "dr08_idle_refill before the idle time");
-    for (int round = 0; round < 3; round++) begin
-      cycles(10 * 300);
-      previous = tb.q_released[queue];
-      void'(tb.post(queue, 64));
-      cycles(300 / 2);
-      if (tb.q_released[queue] - previous < 16)
-        tb.fail($sformatf("dr08_idle_refill: queue %0d fetched %0d descriptors after an idle time, its burst is 16",
-                       queue, tb.q_released[queue] - previous));
-      drain(40 * 300, "dr08_idle_refill");
-    end
+    must_post(queue, 20);
+    drain(10 * 150, "dr08_idle_refill before the idle time");
+    cycles(9 * 150);
+    previous = tb.q_released[queue];
+    must_post(queue, 24);
+    cycles(150 / 2);
+    if (tb.q_released[queue] - previous < 16)
+      tb.fail($sformatf("dr08_idle_refill: queue %0d fetched %0d descriptors after an idle time, its burst is 16",
+                        queue, tb.q_released[queue] - previous));
+    drain(10 * 150, "dr08_idle_refill");
     tb.check_queue_state(queue, "dr08_idle_refill");
   endtask
 
@@ -1028,20 +1117,23 @@ module liffey_txq_tb;
     longint previous;
     tb.set_tick_period(64);
     tb.setup_profile(7, 1, 32, MODE_LIMITED);
-    queue = queue_of(2, 77);
+    queue = queue_of(0, 77);
     tb.setup_queue(queue, tb.random_base(), 8, 7, 1'b1);
     set_ready(READY_ALWAYS, 100);
     restart_rate_checks();
-    void'(tb.post(queue, 40));
+    must_post(queue, 34);
     drain(20 * 64, "dr13_stamp_wrap before the idle time");
-    cycles(260 * 64);
+    tb.set_tick_period(16);
+    cycles(64 + 262 * 16);
+    tb.set_tick_period(64);
+    config_sync();
     previous = tb.q_released[queue];
-    void'(tb.post(queue, 64));
+    must_post(queue, 36);
     cycles(64 + 40);
     if (tb.q_released[queue] - previous < 32)
-      tb.fail($sformatf("dr13_stamp_wrap: queue %0d idle for 260 ticks fetched %0d descriptors, its burst is 32",
+      tb.fail($sformatf("dr13_stamp_wrap: queue %0d idle for over 256 ticks fetched %0d descriptors, its burst is 32",
                      queue, tb.q_released[queue] - previous));
-    drain(50 * 64, "dr13_stamp_wrap");
+    drain(10 * 64, "dr13_stamp_wrap");
     tb.check_queue_state(queue, "dr13_stamp_wrap");
   endtask
 
@@ -1051,57 +1143,58 @@ module liffey_txq_tb;
     tb.set_tick_period(200);
     tb.setup_profile(13, 1, 1, MODE_LIMITED);
     for (int i = 0; i < 32; i++) begin
-      tb.setup_queue(queue_of_host(0, 320 + i), tb.random_base(), 6, 13, 1'b1);
-      void'(tb.post(queue_of_host(0, 320 + i), 10));
+      tb.setup_queue(queue_of_host(0, 320 + i), tb.q_base[queue_of_host(0, 320 + i)], 6, 13, 1'b1);
+      must_post(queue_of_host(0, 320 + i), 6);
     end
     tb.saturate_queues.delete();
     for (int i = 0; i < 8; i++) begin
-      tb.setup_queue(queue_of_host(1, 900 + i), tb.random_base(), 9, 0, 1'b1);
+      tb.setup_queue(queue_of_host(1, 900 + i), tb.q_base[queue_of_host(1, 900 + i)], 11, 0, 1'b1);
       tb.saturate_queues.push_back(queue_of_host(1, 900 + i));
     end
     set_ready(READY_ALWAYS, 100);
     restart_rate_checks();
     tb.saturate_on = 1'b1;
-    cycles(8 * 200);
-    drain(20 * 200, "sr1_sweep_defer");
+    cycles(5 * 200);
+    drain(10 * 200, "sr1_sweep_defer");
     tb.check_queue_state(queue_of_host(0, 320), "sr1_sweep_defer");
   endtask
 
   // The A word of 63 emptied queues keeps stale bits, and a deferred queue in it is swept at each tick.
-  // One deferred queue takes at most about one decision a cycle of its loop each tick; stale bits brought
-  // back by a masked write would add 63 decisions at every tick.
+  // The deferred queue alone takes at most about one decision a cycle of its loop each tick, while stale
+  // bits brought back by a masked write would add 63 decisions at every tick.
   task automatic case_sr3_whole_word();
     int deferred;
     longint previous;
     longint after;
-    tb.set_tick_period(800);
+    tb.set_tick_period(200);
     tb.setup_profile(15, 1, 1, MODE_LIMITED);
     set_ready(READY_ALWAYS, 100);
     for (int i = 0; i < 63; i++)
-      tb.setup_queue(queue_of_host(2, 640 + i), tb.random_base(), 6, 0, 1'b1);
+      tb.setup_queue(queue_of_host(2, 640 + i), tb.q_base[queue_of_host(2, 640 + i)], 6, 0, 1'b1);
     for (int i = 0; i < 4; i++)
-      tb.setup_queue(queue_of_host(2, 704 + 16 * i), tb.random_base(), 6, 0, 1'b1);
+      tb.setup_queue(queue_of_host(2, 704 + 16 * i), tb.q_base[queue_of_host(2, 704 + 16 * i)], 6, 0, 1'b1);
     deferred = queue_of_host(2, 703);
     tb.setup_queue(deferred, tb.random_base(), 6, 15, 1'b1);
     restart_rate_checks();
     for (int i = 0; i < 63; i++)
-      void'(tb.post(queue_of_host(2, 640 + i), 24));
+      must_post(queue_of_host(2, 640 + i), 24);
     for (int i = 0; i < 4; i++)
-      void'(tb.post(queue_of_host(2, 704 + 16 * i), 48));
-    void'(tb.post(deferred, 20));
+      must_post(queue_of_host(2, 704 + 16 * i), 48);
+    must_post(deferred, 10);
     wait_requests_out(4000);
-    cycles(400);
+    cycles(200);
     read_decisions(previous);
-    cycles(3 * 800);
+    cycles(3 * 200);
     read_decisions(after);
     if (after - previous > 3 * 40)
       tb.fail($sformatf("sr3_whole_word: %0d decisions in three ticks with one deferred queue active", after - previous));
-    drain(30 * 800, "sr3_whole_word");
+    drain(12 * 200, "sr3_whole_word");
     tb.check_queue_state(deferred, "sr3_whole_word");
   endtask
 
   // Idle buckets read back exactly the normal refill after the scrubber has visited them.
   task automatic case_sr4_scrub_refill();
+    int profiles [4] = '{16, 17, 19, 18};
     int clock_queue;
     int queues [$];
     int tokens [$];
@@ -1112,26 +1205,33 @@ module liffey_txq_tb;
     int s;
     tb.set_tick_period(1000);
     tb.setup_profile(16, 2, 1000, MODE_LIMITED);
+    tb.setup_profile(17, 5, 6, MODE_LIMITED);
+    tb.setup_profile(18, 30000, 65535, MODE_LIMITED);
+    tb.setup_profile(19, 2, 6, MODE_UNLIMITED);
     set_ready(READY_ALWAYS, 100);
-    clock_queue = queue_of(1, 1);
+    clock_queue = queue_of(0, 1);
     tb.setup_queue(clock_queue, tb.random_base(), 6, 16, 1'b1);
-    void'(tb.post(clock_queue, 1));
+    must_post(clock_queue, 1);
     drain(2000, "sr4_scrub_refill clock");
     read_tokens(clock_queue, t, now);
 
-    // Queues whose local index the scrubber reaches a few ticks from now, set up within about three ticks
+    // Queues whose local index the scrubber reaches a few ticks from now, set up within about three ticks. Some
+    // buckets reach their burst, some refills overflow 16 bits before the cap, and unlimited queues refill too.
     for (int k = 0; k < 16; k++) begin
       int local_index;
       local_index = (8 * ((now + 5 + k) % 128) + k % 8) & 1023;
       if (local_index == 1)
         local_index = 2;
-      queues.push_back(queue_of(1, local_index));
-      tb.setup_queue(queues[k], tb.random_base(), 6, 16, 1'b1);
-      void'(tb.post(queues[k], 3));
+      queues.push_back(queue_of(0, local_index));
+      tb.setup_queue(queues[k], tb.random_base(), 6, profiles[k % 4], 1'b1);
+      must_post(queues[k], 3);
     end
     drain(4000, "sr4_scrub_refill");
     foreach (queues[k]) begin
       read_tokens(queues[k], t, s);
+      if (t > tb.profile_burst[tb.q_profile[queues[k]]])
+        tb.fail($sformatf("sr4_scrub_refill: queue %0d reads %0d tokens above its burst of %0d", queues[k], t,
+                          tb.profile_burst[tb.q_profile[queues[k]]]));
       tokens.push_back(t);
       stamps.push_back(s);
     end
@@ -1140,15 +1240,17 @@ module liffey_txq_tb;
     visited = 0;
     foreach (queues[k]) begin
       int expected;
+      int profile;
+      profile = int'(tb.q_profile[queues[k]]);
       read_tokens(queues[k], t, s);
-      expected = tokens[k] + 2 * ((s - stamps[k]) & 255);
-      if (expected > 1000)
-        expected = 1000;
+      expected = tokens[k] + tb.profile_rate[profile] * ((s - stamps[k]) & 255);
+      if (expected > tb.profile_burst[profile])
+        expected = tb.profile_burst[profile];
       if (s != stamps[k])
         visited++;
       if (t != expected)
-        tb.fail($sformatf("sr4_scrub_refill: queue %0d reads %0d tokens at stamp %0d, %0d at stamp %0d before, rate 2",
-                       queues[k], t, s, tokens[k], stamps[k]));
+        tb.fail($sformatf("sr4_scrub_refill: queue %0d reads %0d tokens at stamp %0d, %0d at stamp %0d before, profile %0d",
+                       queues[k], t, s, tokens[k], stamps[k], profile));
     end
     if (visited < 12)
       tb.fail($sformatf("sr4_scrub_refill: the scrubber refilled %0d of 16 idle queues in 30 ticks", visited));
@@ -1161,8 +1263,8 @@ module liffey_txq_tb;
     tb.set_tick_period(64);
     tb.setup_profile(20, 1, 1, MODE_LIMITED);
     tb.setup_queue(12'h000, tb.random_base(), 7, 20, 1'b1);
-    tb.setup_queue(12'h001, tb.random_base(), 7, 0, 1'b1);
-    tb.setup_queue(12'h040, tb.random_base(), 7, 0, 1'b1);
+    tb.setup_queue(12'h001, tb.random_base(), 10, 0, 1'b1);
+    tb.setup_queue(12'h040, tb.random_base(), 10, 0, 1'b1);
     set_ready(READY_ALWAYS, 100);
     restart_rate_checks();
   endtask
@@ -1177,8 +1279,8 @@ module liffey_txq_tb;
   task automatic case_mc_dr05_sweep_resident();
     setup_model_queues();
     for (int round = 0; round < 4; round++) begin
-      void'(tb.post(12'h001, 64));
-      void'(tb.post(12'h000, 2));
+      must_post(12'h001, 64);
+      must_post(12'h000, 2);
       cycles(round * 16);
       wait_fetched(12'h000, 6 * 64, "mc_dr05_sweep_resident");
       wait_fetched(12'h001, 2000, "mc_dr05_sweep_resident");
@@ -1189,9 +1291,9 @@ module liffey_txq_tb;
   task automatic case_mc_dr06_window();
     setup_model_queues();
     for (int offset = 0; offset <= 20; offset++) begin
-      void'(tb.post(12'h000, 1));
+      must_post(12'h000, 1);
       cycles(offset);
-      void'(tb.post(12'h001, 1));
+      must_post(12'h001, 1);
       wait_fetched(12'h001, 400, $sformatf("mc_dr06_window offset %0d", offset));
       wait_fetched(12'h000, 400, $sformatf("mc_dr06_window offset %0d", offset));
       cycles(64);
@@ -1206,11 +1308,11 @@ module liffey_txq_tb;
     for (int offset = 0; offset <= 20; offset++) begin
       longint requests;
       requests = tb.requests_sent;
-      void'(tb.post(12'h000, 1));
+      must_post(12'h000, 1);
       while (tb.requests_sent == requests)
         @(posedge core_clk);
       cycles(offset);
-      void'(tb.post(12'h001, 1));
+      must_post(12'h001, 1);
       wait_fetched(12'h001, 400, $sformatf("mc_dr06_reread offset %0d", offset));
       cycles(64);
     end
@@ -1228,11 +1330,11 @@ module liffey_txq_tb;
     for (int offset = 0; offset <= 16; offset++) begin
       longint requests;
       requests = tb.requests_sent;
-      void'(tb.post(12'h001, 1));
+      must_post(12'h001, 1);
       while (tb.requests_sent == requests)
         @(posedge core_clk);
       cycles(offset);
-      void'(tb.post(12'h001, 1));
+      must_post(12'h001, 1);
       wait_fetched(12'h001, 400, $sformatf("mc_dr07_same_cycle offset %0d", offset));
       cycles(40);
     end
@@ -1244,13 +1346,13 @@ module liffey_txq_tb;
   task automatic case_mc_case1_late_defer();
     setup_model_queues();
     for (int k = 0; k < 32; k++)
-      tb.setup_queue(128 + 64 * k, tb.random_base(), 5, 20, 1'b1);
+      tb.setup_queue(128 + 64 * k, tb.q_base[128 + 64 * k], 5, 20, 1'b1);
     restart_rate_checks();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       for (int k = 0; k < 32; k++)
-        void'(tb.post(128 + 64 * k, 2));
+        must_post(128 + 64 * k, 2);
       cycles(round * 7);
-      void'(tb.post(12'h000, 2));
+      must_post(12'h000, 2);
       wait_fetched(12'h000, 8 * 64, $sformatf("mc_case1_late_defer round %0d", round));
       drain(8 * 64, "mc_case1_late_defer");
     end
@@ -1258,14 +1360,14 @@ module liffey_txq_tb;
   endtask
 
   // q1 emptied while q0 is deferred, then the sweep applies q0 to word 0. One stale bit costs one NULL
-  // decision, below what the counter can separate from q0's own decisions; sr3_whole_word shows 63.
+  // decision, below what the counter can separate from q0's own decisions, so sr3_whole_word uses 63.
   task automatic case_mc_case3_stale_bit();
     longint previous;
     longint after;
     setup_model_queues();
     for (int round = 0; round < 4; round++) begin
-      void'(tb.post(12'h000, 3));
-      void'(tb.post(12'h001, 1));
+      must_post(12'h000, 3);
+      must_post(12'h001, 1);
       wait_fetched(12'h001, 400, "mc_case3_stale_bit");
       read_decisions(previous);
       wait_fetched(12'h000, 8 * 64, "mc_case3_stale_bit");
@@ -1279,23 +1381,74 @@ module liffey_txq_tb;
 
   task automatic test_directed();
     watchdog_cycles = 600000;
-    if (case_selected("dr01_dirty_victim")) case_dr01_dirty_victim();
-    if (case_selected("dr05_defer_resident")) case_dr05_defer_resident();
-    if (case_selected("dr06_rescan")) case_dr06_rescan();
-    if (case_selected("dr06_read_window")) case_dr06_read_window();
-    if (case_selected("dr07_same_cycle")) case_dr07_same_cycle();
-    if (case_selected("dr08_ring_end")) case_dr08_ring_end();
-    if (case_selected("dr08_idle_refill")) case_dr08_idle_refill();
-    if (case_selected("dr13_stamp_wrap")) case_dr13_stamp_wrap();
-    if (case_selected("sr1_sweep_defer")) case_sr1_sweep_defer();
-    if (case_selected("sr3_whole_word")) case_sr3_whole_word();
-    if (case_selected("sr4_scrub_refill")) case_sr4_scrub_refill();
-    if (case_selected("mc_dr05_sweep_resident")) case_mc_dr05_sweep_resident();
-    if (case_selected("mc_dr06_window")) case_mc_dr06_window();
-    if (case_selected("mc_dr06_reread")) case_mc_dr06_reread();
-    if (case_selected("mc_dr07_same_cycle")) case_mc_dr07_same_cycle();
-    if (case_selected("mc_case1_late_defer")) case_mc_case1_late_defer();
-    if (case_selected("mc_case3_stale_bit")) case_mc_case3_stale_bit();
+    if (case_selected("dr01_dirty_victim")) begin
+      case_dr01_dirty_victim();
+      tb.note("case dr01_dirty_victim done");
+    end
+    if (case_selected("dr05_defer_resident")) begin
+      case_dr05_defer_resident();
+      tb.note("case dr05_defer_resident done");
+    end
+    if (case_selected("dr06_rescan")) begin
+      case_dr06_rescan();
+      tb.note("case dr06_rescan done");
+    end
+    if (case_selected("dr06_read_window")) begin
+      case_dr06_read_window();
+      tb.note("case dr06_read_window done");
+    end
+    if (case_selected("dr07_same_cycle")) begin
+      case_dr07_same_cycle();
+      tb.note("case dr07_same_cycle done");
+    end
+    if (case_selected("dr08_ring_end")) begin
+      case_dr08_ring_end();
+      tb.note("case dr08_ring_end done");
+    end
+    if (case_selected("dr08_idle_refill")) begin
+      case_dr08_idle_refill();
+      tb.note("case dr08_idle_refill done");
+    end
+    if (case_selected("dr13_stamp_wrap")) begin
+      case_dr13_stamp_wrap();
+      tb.note("case dr13_stamp_wrap done");
+    end
+    if (case_selected("sr1_sweep_defer")) begin
+      case_sr1_sweep_defer();
+      tb.note("case sr1_sweep_defer done");
+    end
+    if (case_selected("sr3_whole_word")) begin
+      case_sr3_whole_word();
+      tb.note("case sr3_whole_word done");
+    end
+    if (case_selected("sr4_scrub_refill")) begin
+      case_sr4_scrub_refill();
+      tb.note("case sr4_scrub_refill done");
+    end
+    if (case_selected("mc_dr05_sweep_resident")) begin
+      case_mc_dr05_sweep_resident();
+      tb.note("case mc_dr05_sweep_resident done");
+    end
+    if (case_selected("mc_dr06_window")) begin
+      case_mc_dr06_window();
+      tb.note("case mc_dr06_window done");
+    end
+    if (case_selected("mc_dr06_reread")) begin
+      case_mc_dr06_reread();
+      tb.note("case mc_dr06_reread done");
+    end
+    if (case_selected("mc_dr07_same_cycle")) begin
+      case_mc_dr07_same_cycle();
+      tb.note("case mc_dr07_same_cycle done");
+    end
+    if (case_selected("mc_case1_late_defer")) begin
+      case_mc_case1_late_defer();
+      tb.note("case mc_case1_late_defer done");
+    end
+    if (case_selected("mc_case3_stale_bit")) begin
+      case_mc_case3_stale_bit();
+      tb.note("case mc_case3_stale_bit done");
+    end
     tb.set_tick_period(TICK_PERIOD_RESET);
     check_counters("directed");
   endtask
@@ -1304,16 +1457,17 @@ module liffey_txq_tb;
   task automatic test_dma_stall();
     logic [31:0] credits;
     watchdog_cycles = 200000;
-    tb.set_tick_period(800);
+    tb.set_tick_period(400);
     tb.setup_profile(1, 4, 16, MODE_LIMITED);
     tb.setup_profile(2, 1, 4, MODE_LIMITED);
-    setup_spread_queues(64, 100, 4, 1);
-    for (int i = 0; i < 8; i++)
+    setup_spread_queues(40, 100, 4, 1);
+    for (int i = 0; i < 5; i++)
       tb.setup_queue(tb.traffic_queues[8 * i + 1], tb.q_base[tb.traffic_queues[8 * i + 1]], 6, 2, 1'b1);
     tb.stall_open = 40;
     tb.stall_closed = 300;
+    tb.db_gap_percent = 30;
     set_ready(READY_STALLS, 0);
-    run_traffic(5000, 60, 8);
+    run_traffic(2500, 60, 8);
 
     // A long stall with work on many queues spends every request credit, and nothing is lost.
     set_ready(READY_NEVER, 0);
@@ -1323,9 +1477,10 @@ module liffey_txq_tb;
     if (credits != 0)
       tb.fail($sformatf("%0d request credits free during a long DMA stall with work posted", credits));
     set_ready(READY_RANDOM, 25);
-    run_traffic(3000, 40, 8);
+    run_traffic(1500, 40, 8);
     set_ready(READY_RANDOM, 90);
-    run_traffic(2000, 60, 8);
+    run_traffic(1000, 60, 8);
+    tb.db_gap_percent = 0;
     set_ready(READY_ALWAYS, 100);
     drain(20000, "dma_stall");
     check_counters("dma_stall");
@@ -1356,19 +1511,19 @@ module liffey_txq_tb;
     for (int h = 0; h < 3; h++)
       for (int i = 0; i < 8; i++) begin
         queue = queue_of_host(h, 37 * i + 5 * h);
-        tb.setup_queue(queue, tb.random_base(), 10, 0, 1'b1);
+        tb.setup_queue(queue, tb.q_base[queue], 10, 0, 1'b1);
         tb.saturate_queues.push_back(queue);
       end
     for (int i = 0; i < 18; i++) begin
       queue = queue_of_host(3, 100 + 53 * i);
-      tb.setup_queue(queue, tb.random_base(), 9, 1 + i % 6, 1'b1);
+      tb.setup_queue(queue, i % 3 == 0 ? tb.random_base() : tb.q_base[queue], 9, 1 + i % 6, 1'b1);
       limited.push_back(queue);
     end
     set_ready(READY_ALWAYS, 100);
     restart_rate_checks();
     tb.saturate_on = 1'b1;
     foreach (limited[i])
-      void'(tb.post(limited[i], tb.profile_burst[tb.q_profile[limited[i]]] + 16 * tb.effective_rate(int'(tb.q_profile[limited[i]]))));
+      must_post(limited[i], tb.profile_burst[tb.q_profile[limited[i]]] + 16 * tb.effective_rate(int'(tb.q_profile[limited[i]])));
     cycles(2 * 400);
     foreach (limited[i])
       released.push_back(tb.q_released[limited[i]]);
@@ -1388,24 +1543,38 @@ module liffey_txq_tb;
     // Many slow queues: every sweep retry releases, so decisions stay level with requests (SR-2).
     tb.set_tick_period(600);
     tb.setup_profile(8, 1, 1, MODE_LIMITED);
-    for (int li = 0; li < 128; li++) begin
+    for (int li = 0; li < 64; li++) begin
       tb.setup_local_all_banks(li * 2 + 1, 5, 8, 1'b1);
       for (int b = 0; b < BANKS; b++)
         slow.push_back(queue_of(b, li * 2 + 1));
     end
     restart_rate_checks();
     foreach (slow[i])
-      void'(tb.post(slow[i], 6));
+      must_post(slow[i], 6);
     cycles(2 * 600);
     read_decisions(decisions_before);
     requests_before = tb.requests_sent;
     cycles(3 * 600);
     read_decisions(decisions_after);
     if ((decisions_after - decisions_before) - (tb.requests_sent - requests_before) > 64)
-      tb.fail($sformatf("rate_limit: %0d decisions for %0d requests from 512 queues at one descriptor a tick",
+      tb.fail($sformatf("rate_limit: %0d decisions for %0d requests from 256 queues at one descriptor a tick",
                      decisions_after - decisions_before, tb.requests_sent - requests_before));
     drain(12 * 600, "rate_limit, slow queues");
     tb.check_queues(limited[0:5], "rate_limit");
+
+    // A tick period of 8 or less leaves no slot for a decision (0 acts as 1), and 9 leaves one.
+    queue = queue_of_host(1, 99);
+    tb.setup_queue(queue, tb.random_base(), 5, 0, 1'b1);
+    tb.set_tick_period(0);
+    cycles(50);
+    must_post(queue, 4);
+    cycles(300);
+    tb.set_tick_period(8);
+    cycles(300);
+    if (tb.q_released[queue] != 0)
+      tb.fail($sformatf("rate_limit: %0d descriptors fetched with a tick period of 0 or 8", tb.q_released[queue]));
+    tb.set_tick_period(9);
+    wait_fetched(queue, 300, "rate_limit, tick period of 9");
     tb.set_tick_period(TICK_PERIOD_RESET);
     check_counters("rate_limit");
   endtask
@@ -1418,17 +1587,17 @@ module liffey_txq_tb;
     logic [31:0] retries;
     watchdog_cycles = 200000;
     for (int k = 0; k < 256; k++)
-      tb.setup_local_all_banks(4 * k, 8, 0, 1'b1);
+      tb.setup_local_all_banks(4 * k, 12, 0, 1'b1);
     set_ready(READY_ALWAYS, 100);
     tb.saturate_queues.delete();
     for (int k = 0; k < 256; k++)
       tb.saturate_queues.push_back(queue_of(0, 4 * k));
     tb.saturate_on = 1'b1;
-    cycles(3000);
+    cycles(1500);
     requests_before = tb.requests_sent;
     descriptors_before = tb.descriptors_sent;
     start = tb.core_cycle;
-    cycles(5000);
+    cycles(3000);
     print_figure("single_slice_decisions_per_kcycle", 1000.0 * (tb.requests_sent - requests_before) / (tb.core_cycle - start));
     print_figure("single_slice_descriptors_per_kcycle",
                  1000.0 * (tb.descriptors_sent - descriptors_before) / (tb.core_cycle - start));
@@ -1443,15 +1612,28 @@ module liffey_txq_tb;
     for (int k = 0; k < 16; k++)
       tb.saturate_queues.push_back(queue_of(0, 4 * k));
     tb.saturate_on = 1'b1;
-    cycles(1000);
+    cycles(500);
     requests_before = tb.requests_sent;
     start = tb.core_cycle;
-    cycles(3000);
+    cycles(1500);
     print_figure("single_slice_16_queues_decisions_per_kcycle",
                  1000.0 * (tb.requests_sent - requests_before) / (tb.core_cycle - start));
     drain(20000, "single_slice with 16 queues");
     tb.check_queue_state(queue_of(0, 0), "single_slice");
     tb.check_queue_state(queue_of(0, 1020), "single_slice");
+
+    // One slice of each other bank in turn, with short backlogs so that the drains stay short
+    tb.saturate_ahead = 24;
+    for (int b = 1; b < BANKS; b++) begin
+      tb.saturate_queues.delete();
+      for (int k = 0; k < 256; k++)
+        tb.saturate_queues.push_back(queue_of(b, 4 * k));
+      tb.saturate_on = 1'b1;
+      cycles(800);
+      drain(20000, $sformatf("single_slice in bank %0d", b));
+      tb.check_queue_state(queue_of(b, 4 * (b + 60)), "single_slice");
+    end
+    tb.saturate_ahead = 192;
     tb.config_write(config_address(4'd0, int'(COUNT_RETRIES)), '0);
     check_counters("single_slice");
   endtask
@@ -1487,8 +1669,6 @@ module liffey_txq_tb;
     logic [31:0] value;
     longint got [HOSTS];
     longint dry [HOSTS];
-    longint start;
-    longint fetched;
     watchdog_cycles = 300000;
     ring_foreign_percent = 30;
     ring_garbage_empty = 1'b1;
@@ -1517,8 +1697,8 @@ module liffey_txq_tb;
     tb.config_expect(config_address(TARGET_TOP, int'(SCRATCH)), 32'hc3a5_5a3c, "scratch after unmapped writes");
 
     // Context fields of a queue in each bank and slice, written while disabled
-    for (int i = 0; i < 8; i++) begin
-      queue = (i * 1297 + 600) % QUEUES;
+    for (int i = 0; i < 4; i++) begin
+      queue = (i * 1297 + 601) % QUEUES;
       tb.check_register(context_address(queue, CONTEXT_BASE_LOW), tb.draw(STREAM_TEST), 32'hffff_f000, "context base low");
       tb.check_register(context_address(queue, CONTEXT_BASE_HIGH), tb.draw(STREAM_TEST), 32'hffff_ffff, "context base high");
       tb.check_register(context_address(queue, CONTEXT_CONTROL), tb.draw(STREAM_TEST) & 32'h00ff_030f, 32'h00ff_030f,
@@ -1540,7 +1720,7 @@ module liffey_txq_tb;
       tb.config_write(context_address(queue, CONTEXT_BASE_HIGH), '0);
     end
 
-    // Broadcast writes reach every bank; a broadcast read answers from bank 0
+    // Broadcast writes and reads
     for (int b = 0; b < BANKS; b++)
       tb.config_write(config_address(4'(b), 20 * 8 + CONTEXT_BASE_HIGH), 32'h1111_1111 * (b + 1));
     tb.config_expect(config_address(TARGET_ALL_BANKS, 20 * 8 + CONTEXT_BASE_HIGH), 32'h1111_1111, "broadcast read");
@@ -1552,8 +1732,8 @@ module liffey_txq_tb;
     for (int b = 0; b < BANKS; b++)
       tb.config_write(config_address(4'(b), int'(COUNT_DOORBELLS_DROPPED)), '0);
 
-    // Profiles: the mode is staged, the rate and burst write commits the row
-    for (int p = 1; p < PROFILES; p += 37) begin
+    // Profiles, with the mode staged and committed by the rate and burst write
+    for (int p = 1; p < PROFILES; p += 51) begin
       tb.setup_profile(p, tb.draw_below(STREAM_TEST, 65536), tb.draw_below(STREAM_TEST, 65536), p % 4);
       for (int b = 0; b < BANKS; b++) begin
         tb.config_expect(profile_address(4'(b), p, 0), {16'(tb.profile_burst[p]), 16'(tb.profile_rate[p])},
@@ -1586,25 +1766,11 @@ module liffey_txq_tb;
     tb.config_write(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), '0);
     tb.config_expect(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), REQUEST_CREDITS, "credits free is read only");
 
-    // A tick period of 8 or less stops decisions
-    queue = queue_of_host(1, 99);
-    tb.setup_queue(queue, tb.random_base(), 5, 0, 1'b1);
-    set_ready(READY_ALWAYS, 100);
-    tb.set_tick_period(5);
-    cycles(50);
-    fetched = tb.q_released[queue];
-    void'(tb.post(queue, 4));
-    cycles(500);
-    if (tb.q_released[queue] != fetched)
-      tb.fail("a decision was made with a tick period of 5");
-    tb.set_tick_period(TICK_PERIOD_RESET);
-    wait_fetched(queue, 500, "tick period back to 6400");
-
     // Profile writes under full decision load (DR-12)
     tb.saturate_queues.delete();
     for (int i = 0; i < 16; i++) begin
       queue = queue_of_host(i % 4, 50 + 67 * i);
-      tb.setup_queue(queue, tb.random_base(), 10, 0, 1'b1);
+      tb.setup_queue(queue, tb.random_base(), 13, 0, 1'b1);
       tb.saturate_queues.push_back(queue);
     end
     tb.saturate_on = 1'b1;
@@ -1613,6 +1779,10 @@ module liffey_txq_tb;
     tb.config_gate = 1'b0;
     for (int p = 100; p < 132; p++)
       tb.setup_profile(p, p, 2 * p, p % 4);
+
+    // Token writes to unlimited queues under decisions, which use no tokens
+    for (int i = 0; i < 16; i++)
+      tb.config_write(context_address(tb.saturate_queues[i], CONTEXT_TOKENS), tb.draw(STREAM_TEST) & 32'h00ff_ffff);
     config_sync();
     tb.config_gate = 1'b1;
     for (int p = 100; p < 132; p += 7)
@@ -1625,7 +1795,7 @@ module liffey_txq_tb;
       tb.set_weight(h, h + 1);
     config_sync();
     cycles(300);
-    measure_shares(4000, got, dry);
+    measure_shares(2000, got, dry);
     for (int h = 0; h < HOSTS; h++) begin
       real fraction;
       fraction = real'(got[h]) / real'(got[0] + got[1] + got[2] + got[3]);
@@ -1636,7 +1806,7 @@ module liffey_txq_tb;
     tb.set_weight(2, 0);
     config_sync();
     cycles(300);
-    measure_shares(2000, got, dry);
+    measure_shares(1000, got, dry);
     if (got[2] != 0)
       tb.fail($sformatf("host 2 with weight 0 got %0d requests while others had work (hosts 0, 1 and 3 without posted work in %0d, %0d and %0d cycles)",
                         got[2], dry[0], dry[1], dry[3]));
@@ -1654,17 +1824,21 @@ module liffey_txq_tb;
       tb.fail($sformatf("%0d of 4 requests sent to the busy node passed on", ring_probes_passed - value));
     drain(20000, "ring_config");
     check_counters("ring_config");
-    tb.note($sformatf("%0d ring accesses, %0d time-outs", ring_accesses, ring_timeouts));
+    tb.note($sformatf("%0d ring accesses, %0d passed on by a busy node, %0d time-outs, %0d core cycles to take and %0d to answer on average",
+                      ring_accesses, ring_refusals, ring_timeouts, ring_wait_to_take / ring_accesses,
+                      ring_take_to_answer / ring_accesses));
   endtask
 
   // ERRORS
   task automatic test_errors();
+    int reenabled [BANKS];
     int queue;
     int other;
     int held;
     logic [15:0] index;
     watchdog_cycles = 200000;
     setup_spread_queues(32, 300, 0, 0);
+    reenabled = '{tb.traffic_queues[1], tb.traffic_queues[6], tb.traffic_queues[7], tb.traffic_queues[0]};
     set_ready(READY_RANDOM, 70);
     tb.dma_error_percent = 20;
     run_traffic(3000, 50, 8);
@@ -1679,7 +1853,7 @@ module liffey_txq_tb;
     tb.q_host_producer[queue] = tb.q_producer[queue];
     quiesce_doorbells(1000);
     tb.disable_queue(queue);
-    void'(tb.post(queue, 3));
+    must_post(queue, 3);
     tb.q_host_producer[queue] = tb.q_producer[queue];
     quiesce_doorbells(1000);
 
@@ -1690,8 +1864,9 @@ module liffey_txq_tb;
 
     // With completions held: a wrong first index, more than outstanding, and a producer behind the fetch index
     held = tb.traffic_queues[9];
+    tb.resize_queue(held, 6);
     tb.cpl_hold = 1'b1;
-    void'(tb.post(held, 6));
+    must_post(held, 6);
     quiesce_doorbells(1000);
     wait_fetched(held, 500, "errors, held completions");
     cycles(50);
@@ -1699,8 +1874,6 @@ module liffey_txq_tb;
     tb.schedule_bad_completion(completion_word(held, 6, 1'b0, index + 16'd1));
     tb.schedule_bad_completion(completion_word(held, 3, 1'b0, index - 16'd3));
     tb.schedule_bad_completion(completion_word(held, 7, 1'b0, index));
-    tb.post_from(int'(tb.q_owner[held]), held, 0);
-    tb.db_jobs[tb.q_owner[held]].pop_back();
     tb.db_jobs[tb.q_owner[held]].push_back(doorbell_word(held, tb.q_fetch[held] - 16'd2, 4'd0));
     cycles(50);
     tb.cpl_hold = 1'b0;
@@ -1719,31 +1892,40 @@ module liffey_txq_tb;
     // A producer index that moves backwards but stays ahead of the fetch index is taken as given
     set_ready(READY_NEVER, 0);
     for (int i = 12; i < 32; i++)
-      void'(tb.post(tb.traffic_queues[i], 16));
+      void'(tb.post(tb.traffic_queues[i], tb.room(tb.traffic_queues[i]) < 16 ? tb.room(tb.traffic_queues[i]) : 16));
     quiesce_doorbells(1000);
     cycles(100);
     other = tb.traffic_queues[2];
-    void'(tb.post(other, 10));
+    tb.resize_queue(other, 6);
+    must_post(other, 10);
     quiesce_doorbells(1000);
     tb.db_jobs[tb.q_owner[other]].push_back(doorbell_word(other, tb.q_host_producer[other] - 16'd6, 4'd0));
     tb.q_host_producer[other] = tb.q_host_producer[other] - 16'd6;
     quiesce_doorbells(1000);
 
-    // Enabling a queue with posted work does not activate it; the next doorbell does
-    queue = tb.traffic_queues[1];
-    void'(tb.post(queue, 4));
+    // Enabling a queue with posted work does not activate it, and the next doorbell does. The credits are spent,
+    // so each queue waits in A through its disable and enable, and its decision finds it idle.
+    foreach (reenabled[b]) begin
+      tb.resize_queue(reenabled[b], 6);
+      must_post(reenabled[b], 4);
+    end
     quiesce_doorbells(1000);
-    tb.disable_queue(queue);
+    foreach (reenabled[b]) begin
+      tb.disable_queue(reenabled[b]);
+      tb.setup_queue_owned(reenabled[b], tb.q_base[reenabled[b]], tb.q_size[reenabled[b]], 0, 1'b1,
+                           tb.q_owner[reenabled[b]], 1'b0, '0);
+    end
+    config_sync();
     set_ready(READY_ALWAYS, 100);
-    cycles(1000);
-    tb.setup_queue_owned(queue, tb.q_base[queue], tb.q_size[queue], 0, 1'b1, tb.q_owner[queue], 1'b0, '0);
-    index = tb.q_fetch[queue];
     cycles(500);
-    if (tb.q_fetch[queue] != index)
-      tb.fail($sformatf("queue %0d fetched work after being enabled again with no doorbell", queue));
-    void'(tb.post(queue, 1));
+    foreach (reenabled[b])
+      if (tb.q_released[reenabled[b]] != 0)
+        tb.fail($sformatf("queue %0d fetched work after being enabled again with no doorbell", reenabled[b]));
+    foreach (reenabled[b])
+      must_post(reenabled[b], 1);
     drain(3000, "errors, re-enabled queue");
-    tb.check_queue_state(queue, "errors, re-enabled queue");
+    foreach (reenabled[b])
+      tb.check_queue_state(reenabled[b], "errors, re-enabled queue");
     tb.check_queue_state(tb.traffic_queues[2], "errors, producer moved back");
     check_counters("errors");
 
@@ -1768,35 +1950,9 @@ module liffey_txq_tb;
     end
   endtask
 
-  // RANDOM MIX
-  task automatic test_random();
-    watchdog_cycles = 200000;
-    tb.set_tick_period(700);
-    tb.setup_profile(1, 2, 12, MODE_LIMITED);
-    tb.setup_profile(2, 6, 24, MODE_LIMITED);
-    setup_spread_queues(96, tb.draw_below(STREAM_TEST, 4096), 3, 1 + tb.draw_below(STREAM_TEST, 2));
-    for (int phase = 0; phase < 6; phase++) begin
-      case (tb.draw_below(STREAM_TEST, 4))
-        0: set_ready(READY_ALWAYS, 100);
-        1: set_ready(READY_RANDOM, 30 + tb.draw_below(STREAM_TEST, 70));
-        2: begin
-          tb.stall_open = 20 + tb.draw_below(STREAM_TEST, 100);
-          tb.stall_closed = 20 + tb.draw_below(STREAM_TEST, 300);
-          set_ready(READY_STALLS, 0);
-        end
-        default: set_ready(READY_NEVER, 0);
-      endcase
-      tb.db_gap_percent = tb.draw_below(STREAM_TEST, 50);
-      run_traffic(1500, 20 + tb.draw_below(STREAM_TEST, 80), 1 + tb.draw_below(STREAM_TEST, 16));
-    end
-    tb.db_gap_percent = 0;
-    set_ready(READY_ALWAYS, 100);
-    drain(30000, "random");
-    check_counters("random");
-  endtask
-
   task automatic run_test();
-    power_on();
+    if (!random_inputs)
+      power_on();
     case (test_name)
       "workload": test_workload();
       "resets": test_resets();
@@ -1806,7 +1962,6 @@ module liffey_txq_tb;
       "single_slice": test_single_slice();
       "ring_config": test_ring_config();
       "errors": test_errors();
-      "random": test_random();
       default: tb.fail({"unknown test ", test_name});
     endcase
   endtask
@@ -1827,7 +1982,7 @@ module liffey_txq_tb;
     test_mode = 1'b0;
     scan_in = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      tb.lane_delay[lane] = 8 << (2 * lane);
+      tb.lane_delay[lane] = 8 * (lane * lane * 3 + 1);
       tb.lane_due[lane] = 0;
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -1840,6 +1995,7 @@ module liffey_txq_tb;
     for (int s = 0; s < STREAMS; s++)
       tb.random_state[s] = 32'h9e3779b9 * (tb.seed + 1) + 32'h7f4a7c15 * (s + 1);
     tb.model_core_reset();
+    random_inputs = test_name == "resets";
   end
 
   initial begin

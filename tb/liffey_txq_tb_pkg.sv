@@ -110,19 +110,26 @@ package liffey_txq_tb_pkg;
     return 1 << size;
   endfunction
 
-  // BENCH PARAMETERS
+  // BENCH BOUNDS
   localparam int REQUEST_LATENCY = 48;      // decision to req_* with the DMA side ready, upper bound
   localparam int DOORBELL_SETTLE = 128;     // handshake of a doorbell or completion to its effect in the bank
+
+  // RUN CONTROL
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
   localparam int READY_NEVER = 3;
+
   localparam int STREAM_TEST = 0;
   localparam int STREAM_DOORBELL = 1;
   localparam int STREAM_DMA = 2;
   localparam int STREAM_RING = 3;
   localparam int STREAM_TRAFFIC = 4;
-  localparam int STREAMS = 5;
+  localparam int STREAM_SCAN = 5;
+  localparam int STREAM_START = 6;
+  localparam int STREAMS = 7;
+
+  // DMA SIDE
   typedef struct packed {
     logic [31:0] due;
     logic [7:0]  epoch;
@@ -133,6 +140,8 @@ package liffey_txq_tb_pkg;
   localparam logic [1:0] JOB_NORMAL = 2'd0;
   localparam logic [1:0] JOB_DROPPED = 2'd1;
   localparam int LANES = 4;
+
+  // CONFIGURATION QUEUE
   typedef struct packed {
     logic        write;
     logic        check;
@@ -141,12 +150,13 @@ package liffey_txq_tb_pkg;
     logic [31:0] mask;
   } config_op_t;
 
-
   // BENCH STATE
   // The scoreboard, the traffic sources and the configuration queue, shared by the bench's processes.
   class liffey_txq_tb_bench;
+    // RANDOM STREAMS
     int unsigned seed = 1;
     int unsigned random_state [STREAMS];
+
     function int unsigned draw(int stream);
       int unsigned value;
       value = random_state[stream];
@@ -167,10 +177,12 @@ package liffey_txq_tb_pkg;
       return draw_below(stream, 100) < percent;
     endfunction
 
+    // RESULT
     int errors = 0;
     string first_error = "";
     bit finished = 1'b0;
     longint core_cycle = 0;
+
     function void finish_run();
       if (finished)
         return;
@@ -189,7 +201,7 @@ package liffey_txq_tb_pkg;
       errors++;
       if (errors == 1)
         first_error = message;
-      $display("ERROR at %0t ns, core cycle %0d: %s", $realtime, core_cycle, message);
+      $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
       if (errors >= 20)
         finish_run();
     endfunction
@@ -199,6 +211,7 @@ package liffey_txq_tb_pkg;
         $display("NOTE core cycle %0d: %s", core_cycle, message);
     endfunction
 
+    // QUEUE MODEL
     logic [63:0] q_base [QUEUES];
     logic [3:0]  q_size [QUEUES];
     logic [1:0]  q_owner [QUEUES];
@@ -212,17 +225,22 @@ package liffey_txq_tb_pkg;
     logic [15:0] q_completion_recent [QUEUES];
     longint      q_completion_cycle [QUEUES];
     longint      q_doorbell_cycle [QUEUES];
-    longint      q_request_cycle [QUEUES];
     longint      q_released [QUEUES];       // descriptors fetched since set-up
+
+    // RATE BOUND
+    // Descriptors released since the reference are at most the tokens then plus the rate times the ticks since.
     bit          q_rate_checked [QUEUES];
     longint      q_rate_cycle [QUEUES];
     longint      q_rate_released [QUEUES];
     int          q_rate_tokens [QUEUES];
+
+    // PROFILES AND SETTINGS
     int          profile_rate [PROFILES];
     int          profile_burst [PROFILES];
     int          profile_mode [PROFILES];
     int          tick_period = TICK_PERIOD_RESET;
-    int          host_weight [HOSTS];
+
+    // EXPECTED COUNTERS
     longint pending_descriptors = 0;
     longint doorbells_accepted = 0;
     longint requests_sent = 0;
@@ -232,14 +250,19 @@ package liffey_txq_tb_pkg;
     longint expected_completions_dropped [BANKS];
     longint expected_dma_errors [BANKS];
     int     core_epoch = 0;
+
+    // MEASURED WINDOW
     bit     measuring = 1'b0;
     longint window_requests = 0;
     longint window_descriptors = 0;
     longint window_doorbells = 0;
-    longint window_start = 0;
+    longint window_refused = 0;             // host-cycles with a doorbell offered and the port not ready
+
+    // HOSTS
     logic [31:0] db_jobs [HOSTS][$];
     int          db_gap_percent = 0;
-    bit          db_hold = 1'b0;
+
+    // DMA SIDE
     completion_job_t cpl_lanes [LANES][$];
     int          lane_delay [LANES];
     longint      lane_due [LANES];
@@ -253,6 +276,8 @@ package liffey_txq_tb_pkg;
     int          dma_error_percent = 0;
     bit          rate_check_on = 1'b0;
     bit          cpl_hold = 1'b0;
+
+    // TRAFFIC
     bit          traffic_on = 1'b0;
     int          traffic_percent = 50;
     int          traffic_max_count = 8;
@@ -260,10 +285,21 @@ package liffey_txq_tb_pkg;
     bit          saturate_on = 1'b0;
     int          saturate_queues [$];
     int          saturate_next = 0;
+    int          saturate_ahead = 192;     // posted and not fetched, per queue
     bit          workload_on = 1'b0;
     int          workload_host = 0;
     int          workload_step [HOSTS];
     int          workload_skipped = 0;
+
+    // CONFIGURATION QUEUE
+    // Sequences queue their accesses and go on. New doorbells wait while accesses are queued, unless a test
+    // means to overlap the two.
+    config_op_t config_ops [$];
+    string      config_whats [$];
+    bit         config_busy = 1'b0;
+    bit         config_gate = 1'b1;
+
+    // MODEL RESET
     function void model_core_reset();
       core_epoch++;
       for (int q = 0; q < QUEUES; q++) begin
@@ -280,7 +316,6 @@ package liffey_txq_tb_pkg;
         q_completion_recent[q] = '0;
         q_completion_cycle[q] = 0;
         q_doorbell_cycle[q] = 0;
-        q_request_cycle[q] = 0;
         q_released[q] = 0;
         q_rate_checked[q] = 1'b0;
       end
@@ -295,7 +330,6 @@ package liffey_txq_tb_pkg;
       requests_sent = 0;
       descriptors_sent = 0;
       for (int h = 0; h < HOSTS; h++) begin
-        host_weight[h] = 1;
         requests_of_host[h] = 0;
         db_jobs[h].delete();
       end
@@ -311,6 +345,7 @@ package liffey_txq_tb_pkg;
       saturate_queues.delete();
     endfunction
 
+    // SCOREBOARD: DOORBELLS
     function void doorbell_accepted(int host, logic [31:0] word);
       int queue;
       logic [15:0] producer;
@@ -335,6 +370,7 @@ package liffey_txq_tb_pkg;
       q_doorbell_cycle[queue] = core_cycle;
     endfunction
 
+    // SCOREBOARD: REQUESTS
     function void rate_reference(int queue, longint cycle, int tokens);
       q_rate_checked[queue] = 1'b1;
       q_rate_cycle[queue] = cycle;
@@ -414,7 +450,6 @@ package liffey_txq_tb_pkg;
         rate_reference(queue, core_cycle - REQUEST_LATENCY, 0);
 
       q_fetch[queue] = index + 16'(count);
-      q_request_cycle[queue] = core_cycle;
       pending_descriptors -= count;
       descriptors_sent += count;
       requests_of_host[host_of(queue)]++;
@@ -425,6 +460,7 @@ package liffey_txq_tb_pkg;
       schedule_completion(queue, count, index);
     endfunction
 
+    // DMA SIDE: COMPLETIONS AND READY
     function int lane_of(int queue);
       return (queue ^ (queue >> 3) ^ (queue >> 7)) & (LANES - 1);
     endfunction
@@ -513,6 +549,7 @@ package liffey_txq_tb_pkg;
       endcase
     endfunction
 
+    // HOSTS: POSTING DESCRIPTORS
     // Room counts only completions that the bank has surely applied, since the bank drops a doorbell
     // that would overwrite uncompleted descriptors.
     function int room(int queue);
@@ -524,7 +561,7 @@ package liffey_txq_tb_pkg;
 
     function void post_from(int host, int queue, int count);
       q_host_producer[queue] = q_host_producer[queue] + 16'(count);
-      db_jobs[host].push_back(doorbell_word(queue, q_host_producer[queue], 4'(draw(STREAM_DOORBELL))));
+      db_jobs[host].push_back(doorbell_word(queue, q_host_producer[queue], 4'(queue) ^ q_host_producer[queue][3:0]));
     endfunction
 
     function bit post(int queue, int count);
@@ -569,12 +606,16 @@ package liffey_txq_tb_pkg;
           void'(post(queue, count));
       end
       if (saturate_on && saturate_queues.size() != 0) begin
+        saturate_next = saturate_next % saturate_queues.size();
         queue = saturate_queues[saturate_next];
-        saturate_next = (saturate_next + 1) % saturate_queues.size();
+        saturate_next++;
         count = room(queue);
         if (count > 64)
           count = 64;
-        if (count >= 8 && db_jobs[q_owner[queue]].size() < 4)
+        if (count > saturate_ahead)
+          count = saturate_ahead;
+        if (count >= 8 && db_jobs[q_owner[queue]].size() < 4
+            && int'(16'(q_host_producer[queue] - q_fetch[queue])) < saturate_ahead)
           void'(post(queue, count - count % 8));
       end
       if (workload_on)
@@ -598,10 +639,7 @@ package liffey_txq_tb_pkg;
       end
     endfunction
 
-    config_op_t config_ops [$];
-    string      config_whats [$];
-    bit         config_busy = 1'b0;
-    bit         config_gate = 1'b1;
+    // CONFIGURATION ACCESSES
     function void config_push(bit write, bit check, logic [23:0] address, logic [31:0] data,
                                         logic [31:0] mask, string what);
       config_op_t op;
@@ -632,8 +670,13 @@ package liffey_txq_tb_pkg;
       return config_ops.size() == 0 && !config_busy;
     endfunction
 
+    // QUEUE AND PROFILE SET-UP
     function logic [31:0] control_word(int size, int owner, int profile, bit enable);
       return {enable, 1'b0, 6'b0, 8'(profile), 6'b0, 2'(owner), 4'b0, 4'(size)};
+    endfunction
+
+    function logic [63:0] random_base();
+      return {draw(STREAM_TEST), draw(STREAM_TEST) & 32'hffff_f000};
     endfunction
 
     // A queue is set up while disabled, and enabled by a last write of its control word.
@@ -680,6 +723,10 @@ package liffey_txq_tb_pkg;
       setup_queue_owned(queue, base, size, profile, 1'b1, host_of(queue), 1'b1, index);
     endfunction
 
+    function void resize_queue(int queue, int size);
+      setup_queue_owned(queue, q_base[queue], size, q_profile[queue], 1'b1, q_owner[queue], 1'b0, '0);
+    endfunction
+
     function void disable_queue(int queue);
       setup_queue_owned(queue, q_base[queue], q_size[queue], q_profile[queue], 1'b0, q_owner[queue], 1'b0, '0);
     endfunction
@@ -713,7 +760,7 @@ package liffey_txq_tb_pkg;
     // Rate checks restart from a full bucket, since ticks under the old period are no longer counted.
     function void set_tick_period(int period);
       config_write(config_address(TARGET_SCHEDULER, int'(TICK_PERIOD)), 32'(period));
-      tick_period = period;
+      tick_period = period < 1 ? 1 : period;
       for (int q = 0; q < QUEUES; q++)
         if (q_rate_checked[q])
           rate_reference(q, core_cycle - REQUEST_LATENCY, profile_burst[q_profile[q]]);
@@ -721,9 +768,9 @@ package liffey_txq_tb_pkg;
 
     function void set_weight(int host, int weight);
       config_write(config_address(TARGET_SCHEDULER, int'(HOST_WEIGHT) + host), 32'(weight));
-      host_weight[host] = weight;
     endfunction
 
+    // CHECKS AND REPORTS
     function void report_stuck_queues();
       int shown;
       shown = 0;
@@ -749,10 +796,6 @@ package liffey_txq_tb_pkg;
         expected_completions_dropped[b] = 0;
         expected_dma_errors[b] = 0;
       end
-    endfunction
-
-    function logic [63:0] random_base();
-      return {draw(STREAM_TEST), draw(STREAM_TEST) & 32'hffff_f000};
     endfunction
 
     // After a drain every queue given reads back idle, with the fields and indices the bench expects.
