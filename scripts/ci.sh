@@ -24,12 +24,42 @@ step() {
   fi
 }
 
+# Steps in the background keep their log and exit status, and are counted when collected.
+background_step() {
+  local name=$1
+  shift
+  echo "=== $name (background)"
+  ( start=$(date +%s); "$@" > build/ci/$name.log 2>&1; echo "$? $(( $(date +%s) - start ))" > build/ci/$name.status ) &
+  background+=("$name")
+}
+background=()
+
+collect() {
+  wait
+  for name in "${background[@]}"; do
+    read -r status seconds < build/ci/$name.status || status=1
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "ok   $name ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL $name (${seconds:-?} s)"
+      tail -n 30 build/ci/$name.log
+    fi
+  done
+}
+
 # REFERENCE MODEL
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
 
 # SPECIFICATION CHECKS
+# Mutants take 15 to 30 minutes a level, so they run beside the rest.
 for level in txq_bank txq_sched liffey_txq; do
-  step signoff_function_$level signoff run signoff/$level.toml --only lock,design,bench --out build/ci/signoff_$level
+  step signoff_function_$level signoff run signoff/$level.toml --only lock,design,bench,coverage --out build/ci/signoff_$level
+done
+for level in txq_bank txq_sched liffey_txq; do
+  background_step mutants_$level signoff run signoff/$level.toml --only mutants --out build/ci/mutants_$level
 done
 
 # SYNTHESIS AND EQUIVALENCE
@@ -54,6 +84,8 @@ step gate_txq_sched python3 scripts/flow_gate.py --level txq_sched --stage 8_rou
 
 # TOP CONSTRAINTS ON ITS NETLIST
 step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_txq/synth/synth.v --out build/ci/early_liffey_txq
+
+collect
 
 echo
 for name in "${failures[@]}"; do
