@@ -6,12 +6,12 @@ it, and every fault below was shown with its failing case. The fixes are in
 the plan and the interface specification. A second review of the refill
 sweep and the token scrubber followed (rows SR-1 to SR-4). No bench run or
 model named below had run when the table was written. Both models now pass
-``make model``, and every bench run named below passes on the RTL except
-``test=dma_stall``, in which bank 1's doorbell lookup stops for good (listed
-as open). Entries still marked planned have not run. Rows RT-1 and RT-2 come from
+``make model``, and every bench run named below passes on the RTL. Entries
+still marked planned have not run. Rows RT-1 and RT-2 come from
 measurements of the RTL in the ``workload`` and ``ring_config`` runs and
-changed the scheduler's plan. No reviewer outside that work has checked
-them yet.
+changed the scheduler's plan. Row RT-3 comes from a stall of the RTL in the
+``dma_stall`` run and changed the bank's drain rule. No reviewer outside
+that work has checked them yet.
 Bench runs are named ``test=<run>``, cases inside a run ``case=<name>``, and
 the Murphi models run with ``make model``.
 
@@ -245,3 +245,18 @@ the Murphi models run with ``make model``.
        decided first, and the host with the most left changes word first.
      - ``test=ring_config``: shares within 5% of 0.1, 0.2, 0.3 and 0.4,
        and no decision for a host of weight 0 while others have work
+   * - RT-3
+     - Every cache entry of bank 1 held a dirty context, and a doorbell and
+       a completion each missed on a queue whose context waited in the
+       victim buffer. The buffer did not drain an entry that a doorbell or
+       completion lookup matched, so the two waiting lookups held two of
+       its four entries. With two free, neither pipeline may evict a dirty
+       entry, so neither lookup moved again and the bank took no more
+       doorbells.
+     - serious
+     - Only a dequeue's match holds a buffer entry back from draining. A
+       waiting doorbell or completion lets its queue's entry drain and then
+       reads the SRAM like any other miss.
+     - ``test=dma_stall`` on seeds 1 to 20, of which seed 1 stalled
+       before the fix. The pipeline model shows the stall only with three
+       queues, more than ``make model`` checks (see Bank pipeline model)

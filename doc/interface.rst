@@ -671,6 +671,13 @@ operations meet on one queue or one resource.
    * - Configuration read of a queue or a counter with operations in flight
      - Returns the value before or after each operation in flight, which is
        free.
+   * - Doorbell and completion that miss the cache while every entry of
+       their bank holds changes not yet written back
+     - Each waits in its pipeline until the victim buffer has room for the
+       evicted entry. The buffer drains to the SRAM in any cycle in which no
+       decision reads that slice, even while a waiting operation's own
+       queue is in it, so neither waits for good. Later doorbells or
+       completions of that bank wait behind the one of their own kind.
    * - Doorbells of two host ports for one bank in one cycle
      - The bank takes one, round robin over the ports. The others wait in
        their FIFOs.

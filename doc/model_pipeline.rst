@@ -133,13 +133,13 @@ Results
      - Result
    * - resources
      - ``FOCUS`` 0
-     - 41,792
-     - 5 s
+     - 35,288
+     - 6 s
      - pass
    * - arithmetic
      - ``FOCUS`` 1
-     - 1,048,961
-     - 125 s
+     - 965,957
+     - 175 s
      - pass
    * - dr01
      - ``DR01`` 1
@@ -148,16 +148,16 @@ Results
      - the bank drains: violated
    * - dr02
      - ``DR02`` 1
-     - 86
+     - 298
      - under 1 s
      - ownership: a victim has no operation in flight
    * - dr07
      - ``DR07`` 1, ``FOCUS`` 1
-     - 5,490
+     - 4,493
      - under 1 s
      - no lost doorbell
 
-Times are on four threads of this machine. Each pre-review switch restores the
+Times are on two threads of this machine. Each pre-review switch restores the
 plan before the design review: ``DR01`` a victim buffer of two entries, both
 held for dequeue misses; ``DR02`` a dequeue that takes a victim whatever it
 holds, where the design returns ``RETRY``; ``DR07`` a dequeue that reads the
@@ -180,6 +180,16 @@ What the model found
 - An early version of the model let the host post more descriptors than the
   ring holds, which made the indices alias. That was a fault of the model, and
   the host there now posts only while the ring has room.
+- The first drain rule, in the model and the RTL alike, held back every buffer
+  entry that a stage 0 lookup matched. A doorbell and a completion that waited
+  for a victim with their own queues in the buffer then held two entries that
+  never drained, and with two entries free neither pipeline may evict a dirty
+  entry, so the bank stopped for good. This needs two queues in the buffer
+  and a third in the cache entry, which the two queues of the checks above
+  cannot reach, and the bench found it first. With three queues (focus 0) the
+  old rule fails "the bank drains" after 1,110,971 states and the new one
+  passes in 775,819 states, 193 s on three threads. That size is
+  not part of ``make model``.
 
 Rules decided here
 ------------------
@@ -207,6 +217,8 @@ should state:
 9. Each slice's use is fixed one cycle ahead: the dequeue's read first, then
    one miss-queue fill, then drains. A buffer entry drained in a cycle is gone
    for that cycle's lookups, so their fill reads the SRAM after the drain.
+   Only a dequeue's match holds a buffer entry back from its drain, and only
+   for that cycle.
 10. A fill from the victim buffer moves the copy. The buffer entry is freed
     and the cache entry is dirty.
 11. An activation leaves the bank no earlier than eight cycles after its

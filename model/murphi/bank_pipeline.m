@@ -876,9 +876,11 @@ begin
       endif;
     endif;
   endfor;
+  -- Only the dequeue's match holds a buffer entry back. A doorbell or completion lookup may wait
+  -- for a victim, and two that held their entries would keep three from ever being free.
   for v: VbSlot do
     if pre_vb[v].state = VFull & !drain_now[v] & !vb_read[v] & !busy[slice_of(pre_vb[v].tag)]
-       & v != dq_vb_hit & v != up_vb_hit[PDoorbell] & v != up_vb_hit[PCompletion] then
+       & v != dq_vb_hit then
       s := slice_of(pre_vb[v].tag);
       busy[s] := true;
       new_slice[s].use := SDrain;

@@ -526,15 +526,14 @@ module txq_bank_lookup
   logic [1:0][3:0][7:0]       case_row;
   logic [1:0][3:0][1:0]       case_slot;
 
+  // Only the dequeue's match holds a buffer entry back from draining. A doorbell or completion
+  // lookup can wait in stage 0 for a victim, and two such lookups holding their entries would
+  // keep the buffer below the three free entries they need. A drain in the cycle of a move
+  // writes the same copy that the cache entry takes.
   always_comb begin
     victim_hit = 4'd0;
     if (dequeue_valid && !dequeue_hit && !dequeue_victim_slot[2]) begin
       victim_hit[dequeue_victim_slot[1:0]] = 1'b1;
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (update_valid[p] && update_lookup[p] && !update_victim_slot[p][2]) begin
-        victim_hit[update_victim_slot[p][1:0]] = 1'b1;
-      end
     end
   end
 
