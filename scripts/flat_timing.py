@@ -99,7 +99,7 @@ def main():
 
     # SUMMARY
     summary = dict(line.split(" ", 1) for line in open(os.path.join(corner_dir, "summary.txt")).read().splitlines()
-                   if not line.startswith(("setup_register", "hold_register")))
+                   if not line.startswith(("setup_register", "hold_register", "boundary_")))
     with open(os.path.join(corner_dir, "summary.txt"), "a") as stream:
         for level, state in states.items():
             stream.write("level %s stage %s parasitics %s clock_tree %s\n"

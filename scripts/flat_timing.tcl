@@ -144,6 +144,39 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $output/hold.txt
 report_checks -path_delay max -group_path_count 200 -format end > $output/setup_endpoints.txt
 report_checks -path_delay min -group_path_count 200 -format end > $output/hold_endpoints.txt
+# PARTITION BOUNDARIES
+# Worst setup and hold path through each partition's inputs and through its outputs, scan ports
+# aside: these are the paths that the partitions' budgets split between the levels.
+set stream [open $output/summary.txt a]
+file delete -force $output/boundary.txt
+foreach instance $::env(FLAT_INSTANCES) {
+  foreach direction {input output} {
+    set pins {}
+    foreach pin [get_pins -quiet $instance/*] {
+      if {[get_property $pin direction] eq $direction && ![regexp {/(scan_|test_mode|core_clk$)} [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      error "no $direction pins found on $instance"
+    }
+    foreach check {max min} {
+      set name [expr {$check eq "max" ? "setup" : "hold"}]
+      set ends [find_timing_paths -through $pins -path_delay $check -group_path_count 1]
+      set slack none
+      foreach end $ends {
+        set value [get_property $end slack]
+        if {$slack eq "none" || $value < $slack} {
+          set slack [format "%.1f" $value]
+        }
+      }
+      puts $stream "boundary_${name}_ps $instance $direction $slack"
+      report_checks -through $pins -path_delay $check -format full_clock_expanded -digits 1 >> $output/boundary.txt
+    }
+  }
+}
+close $stream
+
 check_setup -verbose > $output/check_setup.txt
 report_parasitic_annotation -report_unannotated > $output/parasitics.txt
 

@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
 TARGETS_PCT = {"txq_bank": 62.0, "txq_sched": 64.0}
 CHANNEL_LIMIT_UM = 12.0
 
-# Placement repair adds buffers to the netlist that the floorplan was sized from, so the
-# placed figure may lie two points either side of the starting target.
-UTILIZATION_TOLERANCE_PCT = 2.0
+# The targets are starting figures: the synthesized cells, flops at the size of their scan twin,
+# over the core that the macros leave, as each partition's floorplan sized it. Rounding the core
+# to whole rows and sites moves that by a fraction of a point. Taps, repair and the clock tree add
+# several points later, so the placed figure is printed but not judged.
+UTILIZATION_TOLERANCE_PCT = 1.0
 
 
 # LEF AND DEF READING
@@ -59,6 +62,18 @@ def read_def(path):
     rows = [(words[2], int(words[3]) / scale, int(words[4]) / scale, int(words[7]), int(words[9]))
             for words in (line.split() for line in text.splitlines() if line.startswith("ROW "))]
     return {"name": design.group(1), "die": tuple(int(value) / scale for value in die.groups()), "components": placed, "rows": rows}
+
+
+def read_floorplan_report(path):
+    figures = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 2:
+            figures[words[0]] = float(words[1])
+    for key in ("cell_area_scan_um2", "macro_area_um2", "core_width_um", "core_height_um", "die_width_um", "die_height_um"):
+        if key not in figures:
+            raise ValueError("%s has no figure %s" % (path, key))
+    return figures
 
 
 # UTILIZATION
@@ -145,17 +160,33 @@ def main():
             if name not in TARGETS_PCT:
                 raise ValueError("no utilization target for %s" % name)
             target = TARGETS_PCT[name]
-            cell_area, core_area, macro_area, unplaced = utilization(design, macros, sites)
-            figure = 100.0 * cell_area / (core_area - macro_area)
-            print("%-10s utilization %5.1f%% (target %.0f%%): cells %.1f um2, core %.1f um2, macros %.1f um2, %s"
-                  % (name, figure, target, cell_area, core_area, macro_area, path))
-            if unplaced:
-                failures.append("%s has %d unplaced components" % (name, unplaced))
-            if abs(figure - target) > UTILIZATION_TOLERANCE_PCT:
-                failures.append("%s utilization %.1f%%, target %.0f%% within %.0f points"
-                                % (name, figure, target, UTILIZATION_TOLERANCE_PCT))
             die = design["die"]
             outlines[name] = (die[2] - die[0], die[3] - die[1])
+            cell_area, core_area, macro_area, unplaced = utilization(design, macros, sites)
+            print("%-10s placed utilization %5.1f%% (not judged): cells and taps %.1f um2, core %.1f um2, "
+                  "macros %.1f um2, %s" % (name, 100.0 * cell_area / (core_area - macro_area), cell_area, core_area,
+                                           macro_area, path))
+            if unplaced:
+                failures.append("%s has %d unplaced components" % (name, unplaced))
+
+            # Starting utilization, from the floorplan that this placement was made on.
+            report = os.path.join(os.path.dirname(path), "reports", "1_floorplan.txt")
+            try:
+                start = read_floorplan_report(report)
+            except (OSError, ValueError) as error:
+                failures.append("%s starting utilization unknown: %s" % (name, error))
+                continue
+            if max(abs(start["die_width_um"] - outlines[name][0]), abs(start["die_height_um"] - outlines[name][1])) > 0.001:
+                failures.append("%s: %s is for a die %.3f x %.3f um, the placement's is %.3f x %.3f um"
+                                % (name, report, start["die_width_um"], start["die_height_um"], *outlines[name]))
+                continue
+            free = start["core_width_um"] * start["core_height_um"] - start["macro_area_um2"]
+            figure = 100.0 * start["cell_area_scan_um2"] / free
+            print("%-10s starting utilization %5.1f%% (target %.0f%%): cells with scan %.1f um2 over %.1f um2 free, %s"
+                  % (name, figure, target, start["cell_area_scan_um2"], free, report))
+            if abs(figure - target) > UTILIZATION_TOLERANCE_PCT:
+                failures.append("%s starting utilization %.1f%%, target %.0f%% within %.0f point"
+                                % (name, figure, target, UTILIZATION_TOLERANCE_PCT))
 
         top = read_def(arguments.top)
         for name, size in outlines.items():

@@ -57,8 +57,15 @@ set site_width 0.054
 set row_height 0.27
 set strip_height [expr {max($strip_min_height, $pin_band + $scheduler_height)}]
 set bank_y [expr {$strip_height + $scheduler_gap}]
-set die_width [expr {2 * $edge_margin + 4 * $bank_width + 3 * $bank_gap}]
 set die_height [expr {$bank_y + $bank_height + $north_margin}]
+
+# The height is fixed by the bank, the scheduler and the bands around it, and the width by the
+# banks and channels. Only the margins beside the outer banks are free: they widen the die toward
+# the target aspect ratio, up to the width of a channel.
+set banks_width [expr {4 * $bank_width + 3 * $bank_gap}]
+set edge_margin [expr {($aspect_target * $die_height - $banks_width) / 2}]
+set edge_margin [expr {min(max($edge_margin, $edge_margin_min), $edge_margin_max)}]
+set die_width [expr {2 * $edge_margin + $banks_width}]
 set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 set core_height [expr {ceil(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -104,8 +111,9 @@ $north setSoft
 
 # REPORT
 set stream [open $reports/1_floorplan.txt w]
-puts $stream [format "die_width_um %.3f\ndie_height_um %.3f\naspect_ratio %.2f\nstrip_height_um %.3f" \
-  $die_width $die_height [expr {$die_width / $die_height}] $strip_height]
+puts $stream [format "die_width_um %.3f\ndie_height_um %.3f\naspect_ratio %.2f\nstrip_height_um %.3f\nedge_margin_um %.3f" \
+  $die_width $die_height [expr {$die_width / $die_height}] $strip_height $edge_margin]
+puts $stream [format "aspect_target %.2f needs_die_width_um %.3f" $aspect_target [expr {$aspect_target * $die_height}]]
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [partition_insts]] {
   set box [$inst getBBox]
   puts $stream [format "partition %s %s at %.3f %.3f size %.3f x %.3f" [$inst getName] [[$inst getMaster] getName] \

@@ -4,7 +4,9 @@ set partition_masters {txq_bank txq_sched}
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set scheduler u_sched
 set core_margin 1.08
-set edge_margin 6.0                 ;# die edge to the outer banks
+set aspect_target 1.6
+set edge_margin_min 6.0             ;# die edge to the outer banks
+set edge_margin_max 12.0            ;# no wider than a channel between banks
 set north_margin 4.0                ;# banks to the north edge, for the scan ports
 set bank_gap 12.0
 set pin_band 12.0                   ;# south pins to the scheduler
@@ -46,7 +48,15 @@ set sync_first_stage *first_stage*
 
 # PLACEMENT
 set place_density 0.55
-
-# ROUTING
 set min_routing_layer M2
-set max_routing_layer M7
+set max_routing_layer M7            ;# M8 and M9 carry power only
+
+# CLOCK TREE AND REPAIR
+set clock_port core_clk
+set bank_pin_tolerance 5.0          ;# ps, spread of the late arrivals at the slow corner
+set bank_pin_delay_step 30.0        ;# ps, a BUFx4 delay buffer there
+set hold_margin 10                  ;# ps, for the step from estimated to extracted wires
+
+# GLOBAL AND DETAILED ROUTE
+set routing_adjustment 0.25
+set overflow_limit 0.5              ;# overrun edges per um2, as the partitions

@@ -28,6 +28,26 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pdn.odb $(SDC_liffey_txq) flow/liffey_txq/sc
 	$(call run_top_stage,scan)
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/4_scan.odb flow/liffey_txq/place.tcl
 	$(call run_top_stage,place)
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb flow/liffey_txq/cts.tcl flow/liffey_txq/balance.tcl
+	$(call run_top_stage,cts)
+$(TOP_DIR)/7_grt.odb: $(TOP_DIR)/6_cts.odb flow/liffey_txq/grt.tcl
+	$(call run_top_stage,grt)
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_grt.odb flow/liffey_txq/route.tcl
+	$(call run_top_stage,route)
+$(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_route.odb flow/liffey_txq/final.tcl
+	$(call run_top_stage,final)
+
+# GDS
+# The partitions' drawn layouts go in where they exist. A partition without one yet is left an
+# empty cell, and the merge says which.
+top_gds_partitions = $(wildcard build/txq_bank/txq_bank.gds build/txq_sched/txq_sched.gds)
+top_gds_missing = $(filter-out $(basename $(notdir $(top_gds_partitions))),txq_bank txq_sched)
+$(TOP_DIR)/liffey_txq.gds: $(TOP_DIR)/9_final.odb flow/stages/merge_gds.py $(top_gds_partitions)
+	@echo "liffey_txq: gds with $(or $(top_gds_partitions),no partition layout)$(if $(top_gds_missing),; WITHOUT the layout of $(top_gds_missing))"
+	LEVEL=liffey_txq PLATFORM_DIR=$(PLATFORM_DIR) GDS_ALLOW_EMPTY='fake.*$(foreach master,$(top_gds_missing),|$(master)$$)' \
+	  $(PYTHON) flow/stages/merge_gds.py \
+	  $(TOP_DIR)/9_final.def $@ "$(PLATFORM_LEFS) $(foreach master,txq_bank txq_sched,$(abspath $(VIEWS_$(master))/$(master).lef))" \
+	  "$(PLATFORM_GDS) $(top_gds_partitions)"
 
 # The static drop of the top's grid, an estimate until the partitions have power runs of their own.
 $(TOP_DIR)/reports/ir.txt: $(TOP_DIR)/5_place.odb flow/liffey_txq/ir.tcl
@@ -40,7 +60,7 @@ $(TOP_DIR)/reports/ir.txt: $(TOP_DIR)/5_place.odb flow/liffey_txq/ir.tcl
 south-pins: $(TOP_DIR)/1_floorplan.odb
 	$(PYTHON) flow/liffey_txq/south_pins.py --rtl rtl/top/liffey_txq.sv \
 	  --die-width $$(sed -n 's/^die_width_um //p' $(TOP_DIR)/reports/1_floorplan.txt) \
-	  --margin $$(sed -n 's/^set edge_margin \([0-9.]*\).*/\1/p' flow/liffey_txq/settings.tcl) \
+	  --margin $$(sed -n 's/^edge_margin_um //p' $(TOP_DIR)/reports/1_floorplan.txt) \
 	  --output flow/liffey_txq/south_pins.tcl
 
 # PICTURES
@@ -52,6 +72,8 @@ $(TOP_DIR)/3_pdn_grid.png: $(TOP_DIR)/3_pdn.odb flow/liffey_txq/picture.tcl
 	$(call top_picture,$(TOP_DIR)/3_pdn.def,$@,grid)
 $(TOP_DIR)/5_place_layout.png: $(TOP_DIR)/5_place.odb flow/liffey_txq/picture.tcl
 	$(call top_picture,$(TOP_DIR)/5_place.def,$@,layout)
+$(TOP_DIR)/9_final_layout.png: $(TOP_DIR)/9_final.odb flow/liffey_txq/picture.tcl
+	$(call top_picture,$(TOP_DIR)/9_final.def,$@,layout)
 
 # FLAT TIMING
 # Both levels at once, on whatever stage each reached; the summary says which, and the run
@@ -72,7 +94,14 @@ clock-skew:
 	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched \
 	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv
 
-.PHONY: floorplan-liffey_txq place-liffey_txq
+.PHONY: floorplan-liffey_txq place-liffey_txq cts-liffey_txq grt-liffey_txq route-liffey_txq final-liffey_txq gds-liffey_txq
 floorplan-liffey_txq: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/3_pdn_grid.png
 place-liffey_txq: $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place_layout.png $(TOP_DIR)/reports/ir.txt
+cts-liffey_txq: $(TOP_DIR)/6_cts.odb
+grt-liffey_txq: $(TOP_DIR)/7_grt.odb
+route-liffey_txq: $(TOP_DIR)/8_route.odb
+final-liffey_txq: $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final_layout.png
+gds-liffey_txq: $(TOP_DIR)/liffey_txq.gds
 place: place-liffey_txq
+route: route-liffey_txq
+gds: gds-liffey_txq

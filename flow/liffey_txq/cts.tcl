@@ -1,0 +1,142 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/load.tcl
+load_stage 5_place {ss ff}
+read_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# CLOCK TREE
+# Each partition's timing view gives the delay of its own tree from its clock pin to its
+# registers (min and max clock tree path), and the tree builder counts it: a partition's pin is
+# reached that much earlier than the top's registers, so that the registers of all levels are
+# clocked together.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable
+global_connect
+detailed_placement
+
+# BANK CLOCK PINS
+# The banks are copies of one master, so their registers are clocked alike only if their clock
+# pins are, but the tree leaves the pins up to 25 ps apart. Each pin gets a buffer of its own, and
+# the sizes of these four buffers are chosen together for the least spread. Where sizing alone
+# leaves a pin early by more than a delay buffer's delay, it gets one in front and the sizes are
+# chosen again.
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at [get_full_name $pin] in $corner"
+  }
+  return [list $early $late]
+}
+
+proc bank_pin_late {name} {
+  global clock_port
+  return [lindex [rise_arrival [get_pins $name/$clock_port] ss] 1]
+}
+
+proc bank_pin_buffer {name} {
+  global block clock_port
+  set iterm [[$block findInst $name] findITerm $clock_port]
+  set net [$iterm getNet]
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq {} || [llength [$net getITerms]] > 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    set box [$iterm getBBox]
+    set driver [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/$clock_port] \
+      -location [list [microns [$box xCenter]] [expr {[microns [$box yMin]] - 2.0}]] \
+      -buffer_name clkbuf_bank_pin -net_name clknet_bank_pin]
+    set driver [$block findInst [get_full_name $driver]]
+  }
+  return $driver
+}
+
+set pin_cells [lmap size {2 3 4 5 6f 8 10 12} {string cat BUFx $size _ASAP7_75t_R}]
+set_propagated_clock [all_clocks]
+set delay_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  # Late arrival of each pin with each size of its buffer.
+  set choices [dict create]
+  foreach name $banks {
+    set driver [bank_pin_buffer $name]
+    set original [[$driver getMaster] getName]
+    foreach cell $pin_cells {
+      replace_cell [get_cells [$driver getName]] $cell
+      estimate_parasitics -placement
+      dict set choices $name $cell [bank_pin_late $name]
+    }
+    replace_cell [get_cells [$driver getName]] $original
+  }
+
+  # The target that the sizes meet with the least spread.
+  set best {}
+  foreach target [concat {*}[lmap name $banks {dict values [dict get $choices $name]}]] {
+    set picks {}
+    set lates {}
+    foreach name $banks {
+      set pick {}
+      dict for {cell late} [dict get $choices $name] {
+        if {$pick eq {} || abs($late - $target) < abs([lindex $pick 1] - $target)} {
+          set pick [list $cell $late]
+        }
+      }
+      lappend picks [lindex $pick 0]
+      lappend lates [lindex $pick 1]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+    if {$best eq {} || $spread < [lindex $best 0]} {
+      set best [list $spread $picks $lates]
+    }
+  }
+  lassign $best spread picks lates
+  foreach name $banks cell $picks {
+    replace_cell [get_cells [[bank_pin_buffer $name] getName]] $cell
+  }
+  puts [format "bank clock pins, round %d: %s, late at ss %s, spread %.1f ps" $round [join $picks { }] \
+    [join [lmap late $lates {format %.1f $late}] { }] $spread]
+  if {$spread <= $bank_pin_tolerance} {
+    break
+  }
+
+  # A delay buffer in front of each pin that is still early by more than a buffer's delay.
+  set latest [tcl::mathfunc::max {*}$lates]
+  set added 0
+  foreach name $banks late $lates {
+    if {$round < 2 && $latest - $late > $bank_pin_delay_step} {
+      set driver [bank_pin_buffer $name]
+      set box [[[$block findInst $name] findITerm $clock_port] getBBox]
+      set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[[$driver findITerm A] getNet] getName]] \
+        -load_pins [get_pins [$driver getName]/A] -location [list [microns [$box xCenter]] [expr {[microns [$box yMin]] - 3.0}]] \
+        -buffer_name clkbuf_bank_delay -net_name clknet_bank_delay]
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  incr delay_buffers $added
+}
+foreach name $banks {
+  set_dont_touch [get_cells [[bank_pin_buffer $name] getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "bank clock pins: $delay_buffers delay buffers, late at ss [join [lmap name $banks {format %.1f [bank_pin_late $name]}] { }]"
+
+# TIMING WITH THE TREE
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -include_internal_latency > $reports/6_cts.skew.txt
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -include_internal_latency >> $reports/6_cts.skew.txt
+source $::env(FLOW_DIR)/$level/balance.tcl
+report_stage 6_cts
+
+write_db $results/6_cts.odb
