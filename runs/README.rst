@@ -100,3 +100,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - 0.200
      - 0
      - --
+   * - 008
+     - liffey_txq
+     - detailed route; flat timing
+     - +75.5 (flat +1.6)
+     - 0
+     - +1.7
+     - 0.001
+     - 0
+     - 3,874
