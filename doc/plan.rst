@@ -479,6 +479,50 @@ holds the pin registers, doorbell FIFOs, crossbar and ring node at the
 west, the completion router in the middle, the request arbiter and FIFO at
 the east under ``u_bank2`` and ``u_bank3``, and a station under each bank.
 
+As built
+~~~~~~~~
+
+The synthesized netlists differ from the estimates, and the bank does not
+route at 62% (runs 005 and 006 in ``runs/``), so the outlines below replace
+the sizes above. Cell area is after the scan swap, macro area from the
+LEFs; the outline follows from the starting utilization in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 16 20 16
+
+   * - Level
+     - Cells
+     - Cell area (um²)
+     - Macro area (um²)
+     - Outline (um)
+     - Utilization
+   * - ``txq_bank``
+     - 59,398
+     - 9,344
+     - 7,398
+     - 115.8 x 231.7
+     - 50%
+   * - ``txq_sched``
+     - 23,114
+     - 3,366
+     - 468
+     - 137.1 x 43.2
+     - 64%
+   * - ``liffey_txq``
+     - 12,016 own
+     - 2,373 (before scan)
+     - none
+     - about 513 x 303
+     - not set
+
+At 62% the bank would be about 100 um wide and the die about 462 by 303 um
+(1.52 to 1). The scheduler is 23% larger than its estimate after the rate
+and weight changes, which raises the strip to about 71 um with its two 12
+um bands, so the die is 1.69 to 1 at the 50% bank and would be 1.6 to 1 at
+a bank width of about 109 um.
+
 Bank macros
 ~~~~~~~~~~~
 
