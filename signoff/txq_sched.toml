@@ -43,3 +43,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "the configuration bus is 32 bits wide at every target, and the scheduler's registers (weights, tick period) take bits 15:0 only"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the scheduler's reset comes synchronized from the top, so it has no synchronizer for test_mode to bypass; the port is declared with the other scan ports of every level"
