@@ -109,3 +109,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - 0.001
      - 0
      - 3,874
+   * - 009
+     - txq_sched
+     - sign-off, all checks
+     - +11.1
+     - 0
+     - +8.8
+     - --
+     - 0
+     - 3,658
