@@ -27,7 +27,10 @@ set scan_chain_limit 1000
 set sync_first_stage *first_stage*
 
 # PLACEMENT
-set place_density 0.68
+# The cells are spread to 55% everywhere rather than packed at 68% with free space at the edges,
+# since the overflow gathers over the cache entries in the middle of the logic region. At 0.68
+# the fixed netlist overran global route by 0.48 to 0.52 edges a um2 and did not route.
+set place_density 0.55
 
 # CLOCK TREE AND REPAIR
 set clock_port core_clk
