@@ -118,3 +118,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 3,658
+   * - 010
+     - txq_bank
+     - detailed route, fixed RTL
+     - +1.7
+     - 0
+     - +10.1
+     - 0.379
+     - 0
+     - 10,521
