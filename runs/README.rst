@@ -127,3 +127,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - 0.379
      - 0
      - 10,521
+   * - 011
+     - liffey_txq
+     - detailed route; flat timing
+     - +30.0 (flat +1.6)
+     - 0
+     - +10.2 (flat -19.8)
+     - --
+     - 0
+     - 3,662
