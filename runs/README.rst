@@ -136,3 +136,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 3,662
+   * - 012
+     - txq_bank
+     - sign-off, all checks
+     - +19.4
+     - 0
+     - +9.3
+     - --
+     - 0
+     - 10,521
