@@ -62,7 +62,7 @@ build/$(1)/$(1).gds: build/$(1)/9_final.odb flow/stages/merge_gds.py
 build/$(1)/views/$(1)_%.lib: build/$(1)/9_final.odb flow/stages/views.tcl $$(VIEW_SDC_$(1))
 	$$(call run_stage,$(1),views,_$$*,CORNER=$$*)
 
-build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_ss.lib
+build/$(1)/views/$(1).lef build/$(1)/views/$(1).registers: build/$(1)/views/$(1)_ss.lib
 
 build/$(1)/$(1)_place.png: build/$(1)/5_place.odb flow/stages/picture.tcl
 	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/$(1)/5_place.def \
@@ -85,7 +85,7 @@ grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 final-$(1): build/$(1)/9_final.odb
 gds-$(1): build/$(1)/$(1).gds
-views-$(1): build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
+views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1).registers $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 

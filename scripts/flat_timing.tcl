@@ -71,6 +71,17 @@ foreach file $::env(FLAT_NETLISTS) {
 }
 link_design -hier $::env(FLAT_TOP)
 
+# PARASITICS
+# Read ahead of the constraints, since the port budgets refer to the register nearest the mean
+# clock arrival, which the constraints pick when they are read.
+foreach {path file} $::env(FLAT_SPEFS) {
+  if {$path eq "."} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+}
+
 # CONSTRAINTS
 # The fakerams have a typical view only; the partitions' own constraints derate them 10%, and
 # the top's constraints, which time the whole design here, do not.
@@ -83,15 +94,6 @@ if {[llength $typical_only]} {
 }
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
-}
-
-# PARASITICS
-foreach {path file} $::env(FLAT_SPEFS) {
-  if {$path eq "."} {
-    read_spef $file
-  } else {
-    read_spef -path $path $file
-  }
 }
 
 # REPORTS

@@ -5,28 +5,6 @@
 # window from the earliest to the latest register includes the derates, so it is wider than the
 # skew that the flat run measures.
 
-# Rising clock tree path of a partition's view, interpolated at the slew on its clock pin.
-proc internal_latency {master corner kind slew} {
-  set text [exec cat [partition_view $master _$corner.lib]]
-  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"}]
-  if {![regexp $pattern $text -> template values]} {
-    error "no ${kind}_clock_tree_path in the $corner view of $master"
-  }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"}]
-  if {![regexp $pattern $text -> index]} {
-    error "no template $template in the $corner view of $master"
-  }
-  set index [split [string map {" " ""} $index] ,]
-  set values [split [string map {" " ""} $values] ,]
-  set last [expr {[llength $index] - 1}]
-  for {set i 0} {$i < $last - 1 && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
-  set x0 [lindex $index $i]
-  set x1 [lindex $index [expr {$i + 1}]]
-  set y0 [lindex $values $i]
-  set y1 [lindex $values [expr {$i + 1}]]
-  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
 set stream [open $reports/6_cts.balance.txt w]
 puts $stream [format "%-10s %9s %9s %9s %9s %19s" level pin_early pin_late tree_min tree_max registers]
 set partition_names [lmap inst [partition_insts] {$inst getName}]

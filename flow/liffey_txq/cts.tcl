@@ -20,14 +20,6 @@ detailed_placement
 # the sizes of these four buffers are chosen together for the least spread. Where sizing alone
 # leaves a pin early by more than a delay buffer's delay, it gets one in front and the sizes are
 # chosen again.
-proc rise_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "no rising core_clk arrival at [get_full_name $pin] in $corner"
-  }
-  return [list $early $late]
-}
-
 proc bank_pin_late {name} {
   global clock_port
   return [lindex [rise_arrival [get_pins $name/$clock_port] ss] 1]
@@ -127,8 +119,8 @@ puts "bank clock pins: $delay_buffers delay buffers, late at ss [join [lmap name
 
 # TIMING WITH THE TREE
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_repair_constraints
 report_clock_skew -include_internal_latency > $reports/6_cts.skew.txt
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -20,5 +20,7 @@ write_verilog -include_pwr_gnd $results/9_final_power.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_final.spef
 read_spef $results/9_final.spef
+read_constraints
+set_propagated_clock [all_clocks]
 report_clock_skew -include_internal_latency > $reports/9_final.skew.txt
 report_stage 9_final

@@ -29,6 +29,7 @@ route_and_count $reports/7_grt.congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_repair_constraints
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

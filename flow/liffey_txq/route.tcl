@@ -17,6 +17,10 @@ if {![regexp {\noverflow_per_um2 ([\d.]+)} $figures -> density] || $density > $o
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $reports/8_route.router.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/8_route.spef
+read_spef $results/8_route.spef
+read_repair_constraints
 run_hook route_repair
 
 # DESIGN RULES
@@ -38,5 +42,7 @@ if {$violations > 0} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/8_route.spef
 read_spef $results/8_route.spef
+read_constraints
+set_propagated_clock [all_clocks]
 report_clock_skew -include_internal_latency > $reports/8_route.skew.txt
 report_stage 8_route [list drc_violations $violations]

@@ -6,7 +6,7 @@ VIEWS_txq_bank ?= build/txq_bank/views
 VIEWS_txq_sched ?= build/txq_sched/views
 
 # Each partition enters the top as its abstract and its timing view at each corner.
-top_views = $(foreach master,txq_bank txq_sched,$(VIEWS_$(master))/$(master).lef \
+top_views = $(foreach master,txq_bank txq_sched,$(VIEWS_$(master))/$(master).lef $(VIEWS_$(master))/$(master).registers \
   $(foreach corner,ss ff,$(VIEWS_$(master))/$(master)_$(corner).lib))
 top_common = flow/stages/load.tcl flow/liffey_txq/load.tcl flow/liffey_txq/settings.tcl $(top_views)
 
@@ -86,10 +86,10 @@ flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)" PNR_TH
 
 .PHONY: flat-timing clock-skew
 flat-timing:
-	@status=0; for corner in ss ff; do \
-	  $(flat_env) $(PYTHON) scripts/flat_timing.py --corner $$corner --output $(FLAT_DIR) \
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  $(flat_env) $(PYTHON) scripts/flat_timing.py --corner $$corner --mode $$mode --output $(FLAT_DIR) \
 	    $(foreach item,$(FLAT_STAGES),--stage $(item)) || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 clock-skew:
 	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched \
 	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv

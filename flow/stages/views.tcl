@@ -14,4 +14,10 @@ write_timing_model -library_name ${level}_$corner $results/views/${level}_$corne
 # blocked whole in its abstract.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+
+  # The top weighs each partition's clock arrival by its register count when it works out the
+  # mean arrival over the whole design, to which the port budgets refer in flat timing.
+  set stream [open $results/views/$level.registers w]
+  puts $stream [llength [all_registers -clock core_clk -edge_triggered -clock_pins]]
+  close $stream
 }
