@@ -70,20 +70,23 @@ for level in txq_bank txq_sched liffey_txq; do
   step equivalence_$level make equivalence-$level
 done
 
-# PARTITION LAYOUT
-# The scheduler goes through detailed routing and extraction, the bank through global route:
-# its detailed route takes about 90 minutes at 4 threads, beyond the time CI has.
+# LAYOUT
+# Every level goes through detailed routing and extraction. The partitions' views then time the
+# top, and the flat run times all levels together with their extracted wires.
 for level in txq_bank txq_sched; do
   step place_$level make place-$level
   step early_$level signoff run signoff/$level.toml --early build/$level/5_place.def --out build/ci/early_$level
 done
-step grt_txq_bank make grt-txq_bank
-step gate_txq_bank python3 scripts/flow_gate.py --level txq_bank --stage 7_grt --pending signoff/pending
-step route_txq_sched make final-txq_sched
-step gate_txq_sched python3 scripts/flow_gate.py --level txq_sched --stage 8_route --pending signoff/pending
-
-# TOP CONSTRAINTS ON ITS NETLIST
-step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_txq/synth/synth.v --out build/ci/early_liffey_txq
+for level in txq_bank txq_sched; do
+  step final_$level make final-$level views-$level
+  step gate_$level python3 scripts/flow_gate.py --level $level --stage 9_final --pending signoff/pending
+done
+step place_liffey_txq make place-liffey_txq
+step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_txq/5_place.def --out build/ci/early_liffey_txq
+step final_liffey_txq make final-liffey_txq
+step gate_liffey_txq python3 scripts/flow_gate.py --level liffey_txq --stage 9_final --pending signoff/pending
+step flat_timing make flat-timing
+step clock_skew make clock-skew
 
 collect
 

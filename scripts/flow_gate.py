@@ -11,6 +11,9 @@ RULES = {
     "hold_wns_ps": lambda value: value >= 0,
     "hard_overflow": lambda value: value == 0,
     "drc_violations": lambda value: value == 0,
+    "unrouted_nets": lambda value: value == 0,
+    "unconnected_supply_pins": lambda value: value == 0,
+    "illegal_macros": lambda value: value == 0,
 }
 REQUIRED = ("setup_wns_ps", "hold_wns_ps")
 

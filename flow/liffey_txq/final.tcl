@@ -23,4 +23,4 @@ read_spef $results/9_final.spef
 read_constraints
 set_propagated_clock [all_clocks]
 report_clock_skew -include_internal_latency > $reports/9_final.skew.txt
-report_stage 9_final
+report_stage 9_final [integrity_figures]

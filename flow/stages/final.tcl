@@ -15,3 +15,8 @@ write_verilog -include_pwr_gnd $results/9_final_power.v
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_final.spef
+read_spef $results/9_final.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_stage 9_final [integrity_figures]

@@ -147,6 +147,52 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / max($count, 1)}]
 }
 
+# Nets with two or more pins and no wire, supply pins left without a net, and macros or
+# hardened blocks that are not fixed inside the core or that overlap another.
+proc integrity_figures {} {
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set unconnected 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set core [$block getCoreArea]
+  set illegal 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set overlap 0
+    foreach other $macros {
+      if {$other ne $inst} {
+        set o [$other getBBox]
+        if {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax] && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]} {
+          set overlap 1
+        }
+      }
+    }
+    if {!$inside || $overlap || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      incr illegal
+    }
+  }
+  return [list unrouted_nets $unrouted unconnected_supply_pins $unconnected illegal_macros $illegal]
+}
+
 proc ps {value} {
   return [format "%.1f" [sta::time_sta_ui $value]]
 }
