@@ -86,3 +86,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["req_data[98]", "req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]", "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]", "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "bits 127 to 98 of the fetch request are reserved and driven 0 by the specification's request word"
+
+[[allow]]
+what = "unread_input"
+names = ["db*_data[28]", "db*_data[29]", "db*_data[30]", "db*_data[31]"]
+reason = "bits 31 to 28 of the doorbell word are reserved and ignored by the specification's doorbell word"
