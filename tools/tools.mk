@@ -89,6 +89,8 @@ quoted_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 $(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%: synth-%
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LEVEL_DIR_$*)/eqcheck/ref.v
 	sed -e "s|@TOP@|$*|" \
+	    -e "s|@DIR@|eqcheck|g" \
+	    -e "s|@NETLIST@|synth/synth.v|" \
 	    -e "s|@LIBS@|$(call quoted_list,$(SYNTH_CELL_LIBS) $(call macro_libs,$*))|" \
 	    -e "s|@CLOCKS@|$(call quoted_list,$(SYNTH_CLOCKS_$*))|" \
 	    -e "s|@CONTROL_RULE@|$(EQCHECK_CONTROL_RULE_$*)|" \
@@ -98,17 +100,61 @@ $(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%: synth-%
 	cd $$(realpath $(LEVEL_DIR_$*)) && $(EQCHECK) --config eqcheck/job.yaml
 
 define reference_rule
-$(LEVEL_DIR_$(1))/eqcheck/ref.v: $(SYNTH_FILES_$(1)) tools/tools.mk
-	@rm -rf $(LEVEL_DIR_$(1))/eqcheck
-	@mkdir -p $(LEVEL_DIR_$(1))/eqcheck
+$(LEVEL_DIR_$(1))/$(2)/ref.v: $(SYNTH_FILES_$(1)) tools/tools.mk
+	@rm -rf $(LEVEL_DIR_$(1))/$(2)
+	@mkdir -p $(LEVEL_DIR_$(1))/$(2)
 	$(GATESYN) ref --top $(1) \
-	  $(foreach lib,$(SYNTH_CELL_LIBS) $(call macro_libs,$(1)),--lib $(lib)) \
-	  $(foreach box,$(SYNTH_BLACKBOXES_$(1)),--blackbox $(box)) \
-	  --findings $(LEVEL_DIR_$(1))/eqcheck/findings.txt -o $$@ $(SYNTH_FILES_$(1)) \
-	  > $(LEVEL_DIR_$(1))/eqcheck/ref.log 2>&1 || (tail -20 $(LEVEL_DIR_$(1))/eqcheck/ref.log; exit 1)
+	  $(foreach lib,$(3),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES_$(1)),--blackbox $(box)) $(4) \
+	  --findings $(LEVEL_DIR_$(1))/$(2)/findings.txt -o $$@ $(SYNTH_FILES_$(1)) \
+	  > $(LEVEL_DIR_$(1))/$(2)/ref.log 2>&1 || (tail -20 $(LEVEL_DIR_$(1))/$(2)/ref.log; exit 1)
 endef
-$(foreach level,$(SYNTH_LEVELS),$(eval $(call reference_rule,$(level))))
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call reference_rule,$(level),eqcheck,$(SYNTH_CELL_LIBS) $(call macro_libs,$(level)))))
 
 # Tool-neutral name of the equivalence targets
 .PHONY: $(addprefix equivalence-,$(SYNTH_LEVELS))
 $(addprefix equivalence-,$(SYNTH_LEVELS)): equivalence-%: eqcheck-%
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# Timing repair and the clock tree use every threshold, so the job reads all three.
+FINAL_VT := RVT LVT SLVT
+FINAL_CELL_LIBS := \
+  $(foreach vt,$(FINAL_VT),\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+
+# The stitched chains drive scan_out where the RTL ties it off, so the port is taken off both sides.
+FINAL_REMOVED_PORTS := scan_out
+
+.PHONY: eqcheck-final $(addprefix eqcheck-final-,$(SYNTH_LEVELS)) $(addprefix equivalence-final-,$(SYNTH_LEVELS))
+eqcheck-final: $(addprefix eqcheck-final-,$(SYNTH_LEVELS))
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call reference_rule,$(level),eqcheck_final,\
+  $(FINAL_CELL_LIBS) $(call macro_libs,$(level)),$(addprefix --remove-port ,$(FINAL_REMOVED_PORTS)))))
+
+# The reference rule empties the folder, so the netlist copy waits for the reference.
+define final_rule
+$(LEVEL_DIR_$(1))/eqcheck_final/netlist.v: $(LEVEL_DIR_$(1))/9_final.v $(LEVEL_DIR_$(1))/eqcheck_final/ref.v scripts/strip_netlist.py
+	$$(PYTHON) scripts/strip_netlist.py $$< $$@ --top $(1) \
+	  $(addprefix --remove-port ,$(FINAL_REMOVED_PORTS)) --drop-cells $(foreach cell,$(PHYSICAL_CELLS),'$(cell)') \
+	  > $(LEVEL_DIR_$(1))/eqcheck_final/strip.log || { rm -f $$@; exit 1; }
+
+eqcheck-final-$(1): $(LEVEL_DIR_$(1))/eqcheck_final/netlist.v
+	sed -e "s|@TOP@|$(1)|" \
+	    -e "s|@DIR@|eqcheck_final|g" \
+	    -e "s|@NETLIST@|eqcheck_final/netlist.v|" \
+	    -e "s|@LIBS@|$(call quoted_list,$(FINAL_CELL_LIBS) $(call macro_libs,$(1)))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(SYNTH_CLOCKS_$(1)))|" \
+	    -e "s|@CONTROL_RULE@|$(EQCHECK_CONTROL_RULE_$(1))|" \
+	    -e "s|@WALL_S@|$(EQCHECK_WALL_S)|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    tools/eqcheck.yaml.in > $(LEVEL_DIR_$(1))/eqcheck_final/job.yaml
+	cd $$$$(realpath $(LEVEL_DIR_$(1))) && $(EQCHECK) --config eqcheck_final/job.yaml
+
+equivalence-final-$(1): eqcheck-final-$(1)
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call final_rule,$(level))))
