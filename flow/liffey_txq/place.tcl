@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Every port gets a buffer of its own, between the pin and the pin register or first gate.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
