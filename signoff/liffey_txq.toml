@@ -96,3 +96,31 @@ reason = "bits 127 to 98 of the fetch request are reserved and driven 0 by the s
 what = "unread_input"
 names = ["db*_data[28]", "db*_data[29]", "db*_data[30]", "db*_data[31]"]
 reason = "bits 31 to 28 of the doorbell word are reserved and ignored by the specification's doorbell word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_master.answer", "u_cfg_master.busy", "u_ring_node.request"]
+reason = "four-phase handshake of the ring node: the request into the core and the answer and busy levels into the ring domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.reset_register_n"]
+reason = "the core reset reaches the ring node through a two-flop synchronizer, so that a core reset alone ends the handshake seen from the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_master.answer_data"]
+to = ["u_ring_node.held_data"]
+reason = "answer data is held by the core until the ring side, enabled by the synchronized answer level, has taken it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_data", "u_ring_node.request_write", "u_ring_node.request_address"]
+to = ["u_cfg_master.command_data", "u_cfg_master.command_write", "u_cfg_master.command_address", "u_cfg_master.command_target"]
+reason = "the ring slot's request fields are held by the ring side until the core, enabled by the synchronized request level, has taken them"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset.reset_register_n", "u_core_reset.u_sync.first_stage", "u_ring_reset.reset_register_n", "u_ring_reset.u_sync.first_stage"]
+reason = "each reset pin is asserted at the next edge through its reset register and released only through its two-flop synchronizer; a metastable capture at assertion resolves while the pin is held for the specification's minimum reset length"
