@@ -79,7 +79,8 @@ for level in txq_bank txq_sched; do
 done
 for level in txq_bank txq_sched; do
   step final_$level make final-$level views-$level
-  step gate_$level python3 scripts/flow_gate.py --level $level --stage 9_final --pending signoff/pending
+  step gate_route_$level python3 scripts/flow_gate.py --level $level --stage 8_route --pending signoff/pending
+  step gate_final_$level python3 scripts/flow_gate.py --level $level --stage 9_final --pending signoff/pending
 done
 step place_liffey_txq make place-liffey_txq
 step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_txq/5_place.def --out build/ci/early_liffey_txq
