@@ -116,7 +116,7 @@ module txq_bank_lookup
   logic                     dequeue_hit_pending;
   logic [1:0]               update_hit_valid;
   logic [ENTRIES-1:0]       lock;
-  logic [3:0]               draining;
+  logic [3:0]               draining;            // drained in this cycle, registered with the slice schedule
   logic [2:0]               victim_free;
 
   always_comb begin
@@ -181,16 +181,12 @@ module txq_bank_lookup
     end
   end
 
+  // An entry drained in this cycle counts as free, since a reservation takes effect at the edge
+  // after the drain has read its data.
   always_comb begin
     victim_free = 3'd0;
     for (int v = 0; v < 4; v++) begin
-      draining[v] = 1'b0;
-      victim_free = victim_free + 3'((victim_state[v] == VICTIM_FREE));
-    end
-    for (int s = 0; s < 4; s++) begin
-      if (slice_use[s] == USE_DRAIN) begin
-        draining[slice_slot[s]] = 1'b1;
-      end
+      victim_free = victim_free + 3'((victim_state[v] == VICTIM_FREE) || draining[v]);
     end
   end
 
@@ -259,7 +255,7 @@ module txq_bank_lookup
     for (int i = 0; i < 4; i++) begin
       logic [1:0] v;
       v = from_top ? 2'(3 - i) : 2'(i);
-      if (!found && (victim_state[v] == VICTIM_FREE)) begin
+      if (!found && ((victim_state[v] == VICTIM_FREE) || draining[v])) begin
         slot = v;
         found = 1'b1;
       end
@@ -525,6 +521,7 @@ module txq_bank_lookup
   logic [1:0][3:0][1:0]       case_use;
   logic [1:0][3:0][7:0]       case_row;
   logic [1:0][3:0][1:0]       case_slot;
+  logic [1:0][3:0]            case_drain;
 
   // Only the dequeue's match holds a buffer entry back from draining. A doorbell or completion
   // lookup can wait in stage 0 for a victim, and two such lookups holding their entries would
@@ -554,6 +551,7 @@ module txq_bank_lookup
       case_use[c] = '{default: USE_NONE};
       case_row[c] = '{default: 8'd0};
       case_slot[c] = '{default: 2'd0};
+      case_drain[c] = 4'd0;
       if (c == 1) begin
         busy[dequeue_queue[1:0]] = 1'b1;
         case_use[c][dequeue_queue[1:0]] = USE_DEQUEUE;
@@ -577,17 +575,20 @@ module txq_bank_lookup
         case_row[c][case_fill_slice[c]] = miss_queue[case_fill_index[c]][9:2];
       end
 
+      // An entry whose data arrives at this edge drains in the next cycle
       for (int v = 0; v < 4; v++) begin
-        if ((victim_state[v] == VICTIM_FULL) && !busy[victim_tag[v][1:0]] && !draining[v]
-            && !victim_moving[v] && !victim_hit[v]) begin
+        if (((victim_state[v] == VICTIM_FULL) || (victim_state[v] == VICTIM_WAIT)) && !busy[victim_tag[v][1:0]]
+            && !draining[v] && !victim_moving[v] && !victim_hit[v]) begin
           busy[victim_tag[v][1:0]] = 1'b1;
           case_use[c][victim_tag[v][1:0]] = USE_DRAIN;
           case_row[c][victim_tag[v][1:0]] = victim_tag[v][9:2];
           case_slot[c][victim_tag[v][1:0]] = 2'(v);
+          case_drain[c][v] = 1'b1;
         end
       end
       if (walking) begin
         case_use[c] = '{default: USE_NONE};
+        case_drain[c] = 4'd0;
       end
     end
   end
@@ -609,8 +610,10 @@ module txq_bank_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_use <= '{default: USE_NONE};
+      draining <= 4'd0;
     end else begin
       slice_use <= use_next;
+      draining <= case_drain[dequeue_claim];
     end
   end
 
