@@ -21,7 +21,9 @@ What is modelled
   way, valid) and dirty bits, and the locks of the entries that an operation
   in flight holds.
 - The four-entry victim buffer (free, data due at the next edge, full), two
-  entries of which the doorbell and completion pipelines may not take.
+  entries of which the doorbell and completion pipelines may not take. An
+  entry may drain from the cycle after its victim was chosen, and it counts
+  as free again in the cycle of its drain.
 - The miss queue in order, with replay from its head once the entry is valid,
   later operations on a queue waiting behind the earlier ones, and a dequeue
   that takes over a fill still waiting for its SRAM slot.
@@ -55,6 +57,9 @@ Properties
      - The copy at rest (entry, buffer or SRAM row) equals a reference that
        applies each operation where it takes effect. A stale SRAM row is
        undefined, so reading it fails the check.
+   * - data: a drain writes a full buffer entry
+     - A drain that was scheduled while the entry's data was still due finds
+       the data in the buffer.
    * - no release beyond the posted descriptors, the tokens, the ring end
      - Each release, against the reference.
    * - no lost doorbell: an idle queue has nothing posted
@@ -133,13 +138,13 @@ Results
      - Result
    * - resources
      - ``FOCUS`` 0
-     - 35,288
-     - 6 s
+     - 28,520
+     - 3 s
      - pass
    * - arithmetic
      - ``FOCUS`` 1
-     - 965,957
-     - 175 s
+     - 763,757
+     - 80 s
      - pass
    * - dr01
      - ``DR01`` 1
@@ -148,16 +153,16 @@ Results
      - the bank drains: violated
    * - dr02
      - ``DR02`` 1
-     - 298
+     - 331
      - under 1 s
      - ownership: a victim has no operation in flight
    * - dr07
      - ``DR07`` 1, ``FOCUS`` 1
-     - 4,493
+     - 3,102
      - under 1 s
      - no lost doorbell
 
-Times are on two threads of this machine. Each pre-review switch restores the
+Times are on three threads of this machine. Each pre-review switch restores the
 plan before the design review: ``DR01`` a victim buffer of two entries, both
 held for dequeue misses; ``DR02`` a dequeue that takes a victim whatever it
 holds, where the design returns ``RETRY``; ``DR07`` a dequeue that reads the
@@ -188,8 +193,9 @@ What the model found
   and a third in the cache entry, which the two queues of the checks above
   cannot reach, and the bench found it first. With three queues (focus 0) the
   old rule fails "the bank drains" after 1,110,971 states and the new one
-  passes in 775,819 states, 193 s on three threads. That size is
-  not part of ``make model``.
+  passes. With the drain timing of rule 9 and the free count of rule 7 that
+  check passes in 502,699 states, 105 s on three threads. That size is not
+  part of ``make model``.
 
 Rules decided here
 ------------------
@@ -211,14 +217,17 @@ should state:
    the SRAM itself and fills the entry for the waiting operations.
 7. A victim is an invalid entry, else a clean one, else a dirty one with room
    in the victim buffer. The doorbell and completion pipelines take a dirty
-   victim only while three buffer entries are free.
+   victim only while three buffer entries are free. An entry that drains in
+   that cycle counts as free, since a new victim is written at the edge after
+   the drain has read the old one.
 8. A dequeue miss without a victim returns ``RETRY``. A scrub without a victim
    is tried again in the next empty slot.
 9. Each slice's use is fixed one cycle ahead: the dequeue's read first, then
-   one miss-queue fill, then drains. A buffer entry drained in a cycle is gone
-   for that cycle's lookups, so their fill reads the SRAM after the drain.
-   Only a dequeue's match holds a buffer entry back from its drain, and only
-   for that cycle.
+   one miss-queue fill, then drains. An entry whose data is due at the edge
+   may be scheduled, since its drain comes a cycle later. A buffer entry
+   drained in a cycle is gone for that cycle's lookups, so their fill reads
+   the SRAM after the drain. Only a dequeue's match holds a buffer entry back
+   from its drain, and only for that cycle.
 10. A fill from the victim buffer moves the copy. The buffer entry is freed
     and the cache entry is dirty.
 11. An activation leaves the bank no earlier than eight cycles after its

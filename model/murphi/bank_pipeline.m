@@ -190,12 +190,13 @@ begin
   return min2(BURST, t + RATE * elapsed);
 end;
 
-function vb_free_count(buffer: array [VbSlot] of VbEntry): 0..VB_SIZE;
+-- An entry drained in this cycle counts as free, since a reservation takes effect at the edge.
+function vb_free_count(buffer: array [VbSlot] of VbEntry; drain: array [VbSlot] of boolean): 0..VB_SIZE;
 var n: 0..VB_SIZE;
 begin
   n := 0;
   for v: VbSlot do
-    if buffer[v].state = VFree then n := n + 1; endif;
+    if buffer[v].state = VFree | drain[v] then n := n + 1; endif;
   endfor;
   return n;
 end;
@@ -321,12 +322,13 @@ begin
   return best;
 end;
 
-function first_free_vb(buffer: array [VbSlot] of VbEntry; from_top: boolean): VbSlot;
+function first_free_vb(buffer: array [VbSlot] of VbEntry; drain: array [VbSlot] of boolean;
+                       from_top: boolean): VbSlot;
 var v: VbSlot;
 begin
   for i: VbSlot do
     if from_top then v := VB_SIZE - 1 - i; else v := i; endif;
-    if buffer[v].state = VFree then return v; endif;
+    if buffer[v].state = VFree | drain[v] then return v; endif;
   endfor;
   return 0;
 end;
@@ -595,6 +597,7 @@ begin
   -- SRAM SLICES: DRAINS
   for sl: Slice do
     if slice_next[sl].use = SDrain then
+      assert pre_vb[slice_next[sl].vb].state = VFull "data: a drain writes a full buffer entry";
       sram[pre_vb[slice_next[sl].vb].tag] := pre_vb[slice_next[sl].vb].data;
       undefine vb[slice_next[sl].vb];
       vb[slice_next[sl].vb].state := VFree;
@@ -686,7 +689,7 @@ begin
   endfor;
 
   -- DEQUEUE STAGE 0
-  free_now := vb_free_count(pre_vb);
+  free_now := vb_free_count(pre_vb, drain_now);
   dq_alloc := false; dq_claim := false; dq_victim := ENTRIES; scrub_dropped := false;
   new_dq[1] := dq[0];
   if dq[0].kind = DqDecision | dq[0].kind = DqScrub then
@@ -725,7 +728,7 @@ begin
         dq_alloc := true;
         new_dq[1].entry := dq_victim;
         if pre_cache[dq_victim].state = EValid & pre_cache[dq_victim].dirty & free_now >= 1 then
-          slot := first_free_vb(pre_vb, false);
+          slot := first_free_vb(pre_vb, drain_now, false);
           vb[slot].state := VWait;
           vb[slot].tag := pre_cache[dq_victim].tag;
           new_dq[1].evict := true;
@@ -820,7 +823,7 @@ begin
           new_up1[p].queue := up0[p].queue;
           new_up1[p].producer := up0[p].producer;
           if pre_cache[victim].state = EValid & pre_cache[victim].dirty then
-            slot := first_free_vb(pre_vb, true);
+            slot := first_free_vb(pre_vb, drain_now, true);
             vb[slot].state := VWait;
             vb[slot].tag := pre_cache[victim].tag;
             new_up1[p].evict := true;
@@ -878,8 +881,9 @@ begin
   endfor;
   -- Only the dequeue's match holds a buffer entry back. A doorbell or completion lookup may wait
   -- for a victim, and two that held their entries would keep three from ever being free.
+  -- An entry whose data is due at this edge is drained in the next cycle, when the data is there.
   for v: VbSlot do
-    if pre_vb[v].state = VFull & !drain_now[v] & !vb_read[v] & !busy[slice_of(pre_vb[v].tag)]
+    if pre_vb[v].state != VFree & !drain_now[v] & !vb_read[v] & !busy[slice_of(pre_vb[v].tag)]
        & v != dq_vb_hit then
       s := slice_of(pre_vb[v].tag);
       busy[s] := true;
