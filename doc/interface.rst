@@ -594,8 +594,11 @@ Throughput
   the block sends at least 990 requests and 7,920 descriptors per 1,000
   cycles.
 - One doorbell a cycle in aggregate, when the doorbells spread over the four
-  banks. A bank takes at most one doorbell a cycle.
-- One completion a cycle.
+  banks, also when nearly every doorbell misses the cache. Under the load
+  of the first item the host ports take at least 990 doorbells per 1,000
+  cycles. A bank takes at most one doorbell a cycle.
+- One completion a cycle, also when nearly every completion misses the
+  cache.
 - Traffic confined to one SRAM slice (one bank and one ``qid[3:2]``, 256
   queues) with more active queues than the bank's 32 cache entries runs at
   about half a decision a cycle, about 500 requests per 1,000 cycles. The

@@ -119,7 +119,12 @@ low two bits of ``li`` pick one of four SRAM slices and the rest is the row.
 - Dirty victims go to a four-entry victim buffer, two of whose entries are
   held for dequeue misses. It drains to its SRAM in any cycle that the
   dequeue pipeline does not use there, and a fill of a queue in the buffer
-  reads it from there.
+  reads it from there. An entry drains at the earliest in the cycle after
+  its victim is chosen and can take a new victim in the cycle of its drain,
+  so one entry can take a victim every second cycle. With every doorbell,
+  completion and dequeue missing, a bank evicts about 0.7 entries a cycle,
+  and the three free entries that a doorbell or completion miss needs are
+  then there in about three cycles of four.
 - The dequeue pipeline has eight register stages, the input and the output
   register included, hit or miss. It never stalls. Its SRAM reads come
   first, and a dequeue miss takes a clean victim when there is one. A
@@ -516,6 +521,10 @@ column.
      - none
      - about 513 x 303
      - not set
+
+The bank's RTL has since changed in its victim buffer and synthesizes to
+60,814 cells with 15,955 um² before scan (from 59,398 and 15,896 um²). The
+layout above has not been rebuilt with that netlist.
 
 At 62% the bank would be about 100 um wide and the die about 462 by 303 um
 (1.52 to 1). The scheduler is 23% larger than its estimate after the rate
