@@ -9,11 +9,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The strip and the channels get M1 rails and M5 and M6 straps at half the partitions' pitch,
+# The strip and the channels get rails on M1 and M2 and M5 and M6 straps at half the partitions' pitch,
 # since the request FIFO packs its flops tightly there. The M7 straps and the M8 and M9 meshes run
 # over the whole die, partitions included, and the M9 mesh is the supply pin that the bumps feed.
+# As in the partitions, the rails are doubled on M2, since the grid's V1 cuts need the M2 end-cap
+# (rule V1.S.3).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
+}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
@@ -22,7 +26,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
   -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
   -offset [expr {$mesh_pitch / 4}]
-add_pdn_connect -grid core -layers {M1 M5}
+set below M5
+foreach layer [lreverse $rail_layers] {
+  add_pdn_connect -grid core -layers [list $layer $below]
+  set below $layer
+}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays above M6 break the cut spacing rules: V6 and V7 cuts go 78 nm apart, V8 cuts 114 nm.

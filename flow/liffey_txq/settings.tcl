@@ -26,6 +26,7 @@ set south_pin_file south_pins.tcl
 set west_pins {ring_in_slot ring_out_slot ring_clk ring_rst_n core_clk core_rst_n}
 
 # POWER GRID
+set rail_layers {M1 M2}
 set strap_pitch 2.7
 set m7_width 0.544
 set m7_pitch 5.4
