@@ -487,11 +487,12 @@ the east under ``u_bank2`` and ``u_bank3``, and a station under each bank.
 As built
 ~~~~~~~~
 
-The synthesized netlists differ from the estimates, and the bank does not
-route at 62% (runs 005 and 006 in ``runs/``), so the outlines below replace
-the sizes above. Cell area is after the scan swap, macro area from the
-LEFs; the outline follows from the starting utilization in the last
-column.
+These are the sizes at RTL freeze. The synthesized netlists differ from
+the estimates, and the bank does not route at 62% (runs 005 and 006 in
+``runs/``), so the outlines below replace the sizes above. Cells are the
+synthesized count, cell area is after the scan swap and macro area comes
+from the LEFs. Each outline follows from the starting utilization in the
+last column.
 
 .. list-table::
    :header-rows: 1
@@ -504,10 +505,10 @@ column.
      - Outline (um)
      - Utilization
    * - ``txq_bank``
-     - 59,398
-     - 9,344
+     - 60,814
+     - 9,403
      - 7,398
-     - 115.8 x 231.7
+     - 116.4 x 231.7
      - 50%
    * - ``txq_sched``
      - 23,114
@@ -517,20 +518,19 @@ column.
      - 64%
    * - ``liffey_txq``
      - 12,016 own
-     - 2,373 (before scan)
-     - none
-     - about 513 x 303
+     - 3,367 (placed)
+     - 113,756 (partitions)
+     - 513.5 x 302.9
      - not set
 
-The bank's RTL has since changed in its victim buffer and synthesizes to
-60,814 cells with 15,955 um² before scan (from 59,398 and 15,896 um²). The
-layout above has not been rebuilt with that netlist.
-
-At 62% the bank would be about 100 um wide and the die about 462 by 303 um
-(1.52 to 1). The scheduler is 23% larger than its estimate after the rate
-and weight changes, which raises the strip to about 71 um with its two 12
-um bands, so the die is 1.69 to 1 at the 50% bank and would be 1.6 to 1 at
-a bank width of about 109 um.
+At the specification's 62% the bank's core would be 98.3 um wide (9,403
+um² of cells over 15,166 um² of free area, plus the macros, on the 229.5
+um core height), so the bank would be about 100.5 um wide and the die
+about 450 by 303 um (1.49 to 1). The die is taller than the 288 um above
+because the scheduler is 23% larger than its estimate, which raises the
+strip to 55 um with its two 12 um bands. At the 50% bank the die is 1.70
+to 1. The specification's 1.6 to 1 would need a bank about 109 um wide,
+between the two.
 
 Bank macros
 ~~~~~~~~~~~

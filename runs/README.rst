@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row a run that decided something. Slack in ps at the SS corner with 5%
-OCV and the specification's uncertainty, from the flow's own timer with
-estimated or global-route parasitics (no extraction yet). Area is standard
+One row a run that decided something. Slack is in ps with 5% OCV and the
+specification's uncertainty: setup at SS, hold at the worse corner. It comes
+from the flow's own timer at the stage named (estimated parasitics before
+detailed routing, extracted after), from the sign-off command where the
+stage says sign-off, and from flat timing where marked. Area is standard
 cell area in um2. Every figure rests on the fakerams' typical-only views.
 
 .. list-table::
@@ -145,3 +147,39 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 10,521
+   * - 013
+     - liffey_txq
+     - detailed route; flat timing, both modes
+     - +101.6 (flat +1.6)
+     - 0
+     - +10.1 (flat +10.1)
+     - 0.000
+     - 0
+     - 3,704
+   * - 014
+     - liffey_txq
+     - sign-off, all checks
+     - +105.1
+     - 0
+     - +10.1
+     - --
+     - 228
+     - 3,704
+   * - 015
+     - txq_bank
+     - sign-off, all checks, victim buffer change
+     - +19.9
+     - 0
+     - +9.5
+     - 0.385
+     - 0
+     - 10,691
+   * - 016
+     - txq_sched
+     - sign-off, all checks
+     - +11.1
+     - 0
+     - +8.8
+     - --
+     - 0
+     - 3,658

@@ -1,0 +1,62 @@
+name,figure,value
+liffey_txq,bench_cycles,70997
+liffey_txq,bench_decisions_per_kcycle,972
+liffey_txq,bench_descriptors_per_kcycle,7776.2
+liffey_txq,bench_doorbells_per_kcycle,974.2
+liffey_txq,bench_single_slice_16_queues_decisions_per_kcycle,666.7
+liffey_txq,bench_single_slice_decisions_per_kcycle,810.7
+liffey_txq,bench_single_slice_descriptors_per_kcycle,6485.3
+liffey_txq,bench_single_slice_retries,904
+liffey_txq,cell_area_um2,3704.44
+liffey_txq,core_area_um2,153147
+liffey_txq,die_area_um2,154901
+liffey_txq,excepted_endpoints,420
+liffey_txq,exceptions,10
+liffey_txq,hold_slack_ns,0.010096
+liffey_txq,max_delays_ns,15.909
+liffey_txq,period_ns,0.909
+liffey_txq,power_mw,6.22106
+liffey_txq,setup_slack_ns,0.105121
+liffey_txq,synth_cells,12011
+liffey_txq,timed_endpoints,26726
+liffey_txq,wire_length_um,269451
+txq_bank,bench_cycles,66657
+txq_bank,bench_decisions_per_kcycle,996.6
+txq_bank,bench_descriptors_per_kcycle,7972.5
+txq_bank,bench_doorbells_per_kcycle,1000
+txq_bank,bench_single_slice_16_queues_decisions_per_kcycle,666.7
+txq_bank,bench_single_slice_decisions_per_kcycle,784.7
+txq_bank,bench_single_slice_descriptors_per_kcycle,6277.3
+txq_bank,bench_single_slice_retries,1094
+txq_bank,cell_area_um2,10691.3
+txq_bank,core_area_um2,26211.2
+txq_bank,die_area_um2,26958.3
+txq_bank,excepted_endpoints,0
+txq_bank,exceptions,2
+txq_bank,hold_slack_ns,0.009455
+txq_bank,period_ns,0.909
+txq_bank,power_mw,57.9202
+txq_bank,setup_slack_ns,0.01987
+txq_bank,synth_cells,60805
+txq_bank,timed_endpoints,39766
+txq_bank,wire_length_um,910109
+txq_sched,bench_cycles,66657
+txq_sched,bench_decisions_per_kcycle,996.6
+txq_sched,bench_descriptors_per_kcycle,7972.5
+txq_sched,bench_doorbells_per_kcycle,1000
+txq_sched,bench_single_slice_16_queues_decisions_per_kcycle,666.7
+txq_sched,bench_single_slice_decisions_per_kcycle,784.7
+txq_sched,bench_single_slice_descriptors_per_kcycle,6277.3
+txq_sched,bench_single_slice_retries,1094
+txq_sched,cell_area_um2,3657.95
+txq_sched,core_area_um2,5729.42
+txq_sched,die_area_um2,5922.98
+txq_sched,excepted_endpoints,0
+txq_sched,exceptions,2
+txq_sched,hold_slack_ns,0.008764
+txq_sched,period_ns,0.909
+txq_sched,power_mw,17.5279
+txq_sched,setup_slack_ns,0.011136
+txq_sched,synth_cells,23112
+txq_sched,timed_endpoints,13906
+txq_sched,wire_length_um,223960
