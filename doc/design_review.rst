@@ -10,7 +10,8 @@ model named below had run when the table was written. Both models now pass
 still marked planned have not run. Rows RT-1 and RT-2 come from
 measurements of the RTL in the ``workload`` and ``ring_config`` runs and
 changed the scheduler's plan. Row RT-3 comes from a stall of the RTL in the
-``dma_stall`` run and changed the bank's drain rule. No reviewer outside
+``dma_stall`` run and changed the bank's drain rule, and row RT-4 from the bank's doorbell rate in
+the ``workload`` run, which changed its drain timing. No reviewer outside
 that work has checked them yet.
 Bench runs are named ``test=<run>``, cases inside a run ``case=<name>``, and
 the Murphi models run with ``make model``.
@@ -120,7 +121,7 @@ the Murphi models run with ``make model``.
        pipelined fills. An operation on a queue whose fill is pending waits
        behind it.
      - ``test=workload`` over all 4,096 queues, doorbells per kcycle at
-       least 990: it reaches about 970, listed as open (see RT-1)
+       least 990: it reaches 1,000 since the drain change of RT-4
    * - DR-10
      - A bank's macros need 546 um of pin edge. Two 232 um edge columns
        hold 420 um, and the rest did not fit inside the 1.6 to 1 outline.
@@ -230,9 +231,9 @@ the Murphi models run with ``make model``.
        free. The pool holds 20 words.
      - ``test=workload``: the scheduler takes every activation offered (an
        activation waited for the A port in 52 of 6,390 cycles), and
-       decisions reach 972 a kcycle. Doorbells (970) are now held by the
-       banks' doorbell credits, which are spent in 31% to 59% of the
-       cycles in which a host FIFO head asks for a bank (open).
+       decisions reach 972 a kcycle. Doorbells (974) were then held by the
+       banks, whose credits were spent in 31% to 59% of the cycles in
+       which a host FIFO head asked for a bank (see RT-4).
        ``make model-status`` with the table (fault ``merge``)
    * - RT-2
      - Weights 1, 2, 3 and 4 with four queues of each host, one to a word.
@@ -260,3 +261,19 @@ the Murphi models run with ``make model``.
      - ``test=dma_stall`` on seeds 1 to 20, of which seed 1 stalled
        before the fix. The pipeline model shows the stall only with three
        queues, more than ``make model`` checks (see Bank pipeline model)
+   * - RT-4
+     - Over all 4,096 queues nearly every operation misses the cache, so a
+       bank evicts about 0.58 dirty entries a cycle. A victim buffer entry
+       stayed taken for 3.2 cycles on average, from its choice to the edge
+       after its drain, and the three free entries that a doorbell or
+       completion miss needs were there in 36% of cycles. The doorbell
+       pipeline waited for a victim in 51% of cycles, its input FIFO stood
+       4 to 7 deep, and doorbells reached 974 a kcycle.
+     - serious
+     - An entry may drain in the cycle after it is chosen, while its data
+       arrives, and an entry that drains in a cycle counts as free for that
+       cycle's victim choice, since the new victim is written at the edge
+       after the drain has read the old one.
+     - ``test=workload``: 996.6 decisions, 7,972.5 descriptors and 1,000.0
+       doorbells a kcycle; three free entries in 77% of cycles.
+       ``make model`` with a property that every drain finds its data
