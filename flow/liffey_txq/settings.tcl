@@ -32,6 +32,7 @@ set m7_width 0.544
 set m7_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 25.0
+set m8_pitch 12.5
 set bump_pitch 50.0
 
 # IR ESTIMATE
