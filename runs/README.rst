@@ -183,3 +183,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 3,658
+   * - 017
+     - liffey_txq
+     - sign-off, all checks, fixed bank
+     - +87.2
+     - 0
+     - +13.4
+     - --
+     - 0
+     - 4,077
