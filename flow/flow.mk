@@ -55,6 +55,10 @@ build/$(1)/8_route.odb: build/$(1)/7_grt.odb flow/stages/route.tcl
 build/$(1)/9_final.odb: build/$(1)/8_route.odb flow/stages/final.tcl
 	$$(call run_stage,$(1),final)
 
+# The ECO stage works on the routed database and leaves the flow's own stages as they are.
+build/$(1)/10_eco.odb: build/$(1)/9_final.odb flow/stages/eco.tcl $$(wildcard eco/$(1).tcl)
+	$$(call run_stage,$(1),eco,,ECO_FILE=$$(abspath $$(wildcard eco/$(1).tcl)))
+
 build/$(1)/$(1).gds: build/$(1)/9_final.odb flow/stages/merge_gds.py
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) GDS_ALLOW_EMPTY='fake.*' $(PYTHON) flow/stages/merge_gds.py \
 	  build/$(1)/9_final.def $$@ "$(PLATFORM_LEFS) $$($(1)_macro_lefs)" "$(PLATFORM_GDS)"
@@ -76,7 +80,7 @@ build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb scripts/check_flo
 	@mv $$@.new $$@
 	@cat $$@
 
-.PHONY: floorplan-$(1) place-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-$(1)
+.PHONY: floorplan-$(1) place-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1) gds-$(1) views-$(1)
 floorplan-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/5_place.odb build/$(1)/$(1)_place.png build/$(1)/reports/check_floorplan.txt
 check-$(1): build/$(1)/reports/check_floorplan.txt
@@ -84,6 +88,7 @@ cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 final-$(1): build/$(1)/9_final.odb
+eco-$(1): build/$(1)/10_eco.odb
 gds-$(1): build/$(1)/$(1).gds
 views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1).registers $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 endef

@@ -37,6 +37,12 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/7_grt.odb flow/liffey_txq/route.tcl
 $(TOP_DIR)/9_final.odb: $(TOP_DIR)/8_route.odb flow/liffey_txq/final.tcl
 	$(call run_top_stage,final)
 
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/9_final.odb flow/stages/eco.tcl $(wildcard eco/liffey_txq.tcl)
+	@mkdir -p $(TOP_DIR)/logs; echo "liffey_txq: eco"; \
+	$(call stage_env,liffey_txq) VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched)) \
+	  ECO_FILE=$(abspath $(wildcard eco/liffey_txq.tcl)) $(PNR) $(FLOW_DIR)/stages/eco.tcl > $(TOP_DIR)/logs/eco.log 2>&1 \
+	  || { tail -n 40 $(TOP_DIR)/logs/eco.log; exit 1; }
+
 # GDS
 # The partitions' drawn layouts go in where they exist. A partition without one yet is left an
 # empty cell, and the merge says which.
@@ -94,13 +100,14 @@ clock-skew:
 	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched \
 	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv
 
-.PHONY: floorplan-liffey_txq place-liffey_txq cts-liffey_txq grt-liffey_txq route-liffey_txq final-liffey_txq gds-liffey_txq
+.PHONY: floorplan-liffey_txq place-liffey_txq cts-liffey_txq grt-liffey_txq route-liffey_txq final-liffey_txq eco-liffey_txq gds-liffey_txq
 floorplan-liffey_txq: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/3_pdn_grid.png
 place-liffey_txq: $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place_layout.png $(TOP_DIR)/reports/ir.txt
 cts-liffey_txq: $(TOP_DIR)/6_cts.odb
 grt-liffey_txq: $(TOP_DIR)/7_grt.odb
 route-liffey_txq: $(TOP_DIR)/8_route.odb
 final-liffey_txq: $(TOP_DIR)/9_final.odb $(TOP_DIR)/9_final_layout.png
+eco-liffey_txq: $(TOP_DIR)/10_eco.odb
 gds-liffey_txq: $(TOP_DIR)/liffey_txq.gds
 place: place-liffey_txq
 route: route-liffey_txq
