@@ -92,6 +92,27 @@ module liffey_txq_tb;
       tb.fail($sformatf("bench: no room to post %0d descriptors to queue %0d", count, queue));
   endfunction
 
+  // NEIGHBOURS IN ONE WORD
+  // Requests of a busy queue while the queue just below it in the same word waits with work. One pass over
+  // the word decides both, so the busy queue gets no more than a retried dequeue or two ahead.
+  int below [QUEUES];
+  int passes_waited [QUEUES];
+
+  function automatic void pair_request(int queue);
+    int lower;
+    lower = below[queue];
+    if (lower < 0)
+      return;
+    if (tb.q_fetch[lower] == tb.q_producer[lower] || tb.core_cycle - tb.q_doorbell_cycle[lower] < 2 * DOORBELL_SETTLE) begin
+      passes_waited[lower] = 0;
+      return;
+    end
+    passes_waited[lower]++;
+    if (passes_waited[lower] == 6)
+      tb.fail($sformatf("queue %0d got 6 requests while queue %0d below it in the same word waited with %0d descriptors",
+                        queue, lower, 16'(tb.q_producer[lower] - tb.q_fetch[lower])));
+  endfunction
+
   // IDLE TESTS
   function automatic bit completions_idle();
     for (int lane = 0; lane < LANES; lane++)
@@ -179,9 +200,10 @@ module liffey_txq_tb;
     req_ready_before <= req_ready;
     req_data_before <= req_data;
     if (req_valid === 1'b1 && req_ready) begin
-      if (core_rst_n)
+      if (core_rst_n) begin
         tb.request_seen(req_data);
-      else if (core_refusing())
+        pair_request(int'(req_data[75:64]));
+      end else if (core_refusing())
         tb.fail("request taken while core_rst_n is low");
     end
     req_ready <= random_inputs ? tb.chance(STREAM_START, 50) : tb.next_ready();
@@ -754,6 +776,90 @@ module liffey_txq_tb;
       tb.note($sformatf("%0d workload doorbells skipped for want of ring room", tb.workload_skipped));
     drain(4000, "workload");
     check_counters("workload");
+
+    // Every queue is still enabled, so the cases over many words need no set-up of their own.
+    cycles(2 * DOORBELL_SETTLE);
+    case_scan_pairs();
+    case_defer_alternate_words();
+    case_pool_pressure();
+    check_counters("workload cases");
+  endtask
+
+  // In each word of every host, a queue with a few descriptors rung just below a queue that is kept busy, at
+  // one position a round, so that the find-next-set of each host meets such a pair at every position.
+  task automatic case_scan_pairs();
+    int delays [LANES];
+    // Completions come back at once, so that the busy queues do not run out of ring room.
+    foreach (delays[lane]) begin
+      delays[lane] = tb.lane_delay[lane];
+      tb.lane_delay[lane] = 4;
+    end
+    for (int round = 0; round < 4; round++) begin
+      int lower [$];
+      tb.saturate_queues.delete();
+      for (int h = 0; h < HOSTS; h++)
+        for (int k = 0; k < 16; k++) begin
+          int position;
+          int queue;
+          position = 4 * k + ((k + round) & 3);
+          if (position > 62)
+            position = 62;
+          queue = queue_of_host(h, (k << 6) | position);
+          lower.push_back(queue);
+          tb.saturate_queues.push_back(queue + 1);
+          below[queue + 1] = queue;
+          passes_waited[queue] = 0;
+        end
+      tb.saturate_ahead = 32;
+      tb.saturate_on = 1'b1;
+      cycles(2 * DOORBELL_SETTLE);
+      foreach (lower[i])
+        must_post(lower[i], 8);
+      cycles(800);
+      drain(4000, $sformatf("scan_pairs round %0d", round));
+      foreach (lower[i])
+        below[lower[i] + 1] = -1;
+      cycles(DOORBELL_SETTLE);
+    end
+    tb.saturate_ahead = 192;
+    foreach (delays[lane])
+      tb.lane_delay[lane] = delays[lane];
+  endtask
+
+  // A rate-limited queue alone in every other word, so that each sweep finds words whose A copy is marked
+  // empty and whose neighbour word holds nothing deferred.
+  task automatic case_defer_alternate_words();
+    tb.setup_profile(0, 1, 1, MODE_LIMITED);
+    tb.set_tick_period(300);
+    restart_rate_checks();
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int w = parity; w < 64; w += 2)
+        must_post(queue_of_host(w >> 4, ((w & 15) << 6) | ((7 * w + 13 * parity) & 63)), 3);
+      drain(4000, $sformatf("defer_alternate_words, parity %0d", parity));
+    end
+  endtask
+
+  // Two queues of every word, one with a long backlog and one rung with a few descriptors at a time, all
+  // rate-limited with a short tick. Each sweep then holds the A port while words that an EMPTY outcome has
+  // changed, and that the long queue keeps non-zero, wait in the pool to be written back.
+  task automatic case_pool_pressure();
+    tb.setup_profile(0, 16, 16, MODE_LIMITED);
+    tb.set_tick_period(150);
+    restart_rate_checks();
+    tb.traffic_queues.delete();
+    tb.saturate_queues.delete();
+    for (int w = 0; w < 64; w++) begin
+      tb.saturate_queues.push_back(queue_of_host(w >> 4, ((w & 15) << 6) | ((5 * w) & 63)));
+      tb.traffic_queues.push_back(queue_of_host(w >> 4, ((w & 15) << 6) | ((5 * w + 21) & 63)));
+    end
+    tb.saturate_ahead = 48;
+    tb.saturate_on = 1'b1;
+    run_traffic(3000, 90, 8);
+    drain(4000, "pool_pressure");
+    tb.saturate_ahead = 192;
+    tb.setup_profile(0, 0, 0, MODE_UNLIMITED);
+    tb.set_tick_period(TICK_PERIOD_RESET);
+    restart_rate_checks();
   endtask
 
   // RESETS
@@ -1995,6 +2101,8 @@ module liffey_txq_tb;
     for (int s = 0; s < STREAMS; s++)
       tb.random_state[s] = 32'h9e3779b9 * (tb.seed + 1) + 32'h7f4a7c15 * (s + 1);
     tb.model_core_reset();
+    for (int q = 0; q < QUEUES; q++)
+      below[q] = -1;
     random_inputs = test_name == "resets";
   end
 
