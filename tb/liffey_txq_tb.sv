@@ -837,29 +837,46 @@ module liffey_txq_tb;
         must_post(queue_of_host(w >> 4, ((w & 15) << 6) | ((7 * w + 13 * parity) & 63)), 3);
       drain(4000, $sformatf("defer_alternate_words, parity %0d", parity));
     end
-  endtask
 
-  // Two queues of every word, one with a long backlog and one rung with a few descriptors at a time, all
-  // rate-limited with a short tick. Each sweep then holds the A port while words that an EMPTY outcome has
-  // changed, and that the long queue keeps non-zero, wait in the pool to be written back.
-  task automatic case_pool_pressure();
-    tb.setup_profile(0, 16, 16, MODE_LIMITED);
+    // Then every word at once, so that the sweep meets each word right after its neighbour. A queue
+    // releases one descriptor a tick, so its six are out within eight ticks of the doorbell.
     tb.set_tick_period(150);
     restart_rate_checks();
-    tb.traffic_queues.delete();
-    tb.saturate_queues.delete();
+    for (int w = 0; w < 64; w++)
+      must_post(queue_of_host(w >> 4, ((w & 15) << 6) | ((3 * w + 1) & 63)), 6);
+    quiesce_doorbells(2000, 1'b0);
+    cycles(8 * 150);
     for (int w = 0; w < 64; w++) begin
-      tb.saturate_queues.push_back(queue_of_host(w >> 4, ((w & 15) << 6) | ((5 * w) & 63)));
-      tb.traffic_queues.push_back(queue_of_host(w >> 4, ((w & 15) << 6) | ((5 * w + 21) & 63)));
+      int queue;
+      queue = queue_of_host(w >> 4, ((w & 15) << 6) | ((3 * w + 1) & 63));
+      if (tb.q_fetch[queue] != tb.q_host_producer[queue])
+        tb.fail($sformatf("defer_every_word: queue %0d at rate 1 still holds %0d of 6 descriptors eight ticks after its doorbell",
+                          queue, 16'(tb.q_host_producer[queue] - tb.q_fetch[queue])));
     end
-    tb.saturate_ahead = 48;
-    tb.saturate_on = 1'b1;
-    run_traffic(3000, 90, 8);
-    drain(4000, "pool_pressure");
-    tb.saturate_ahead = 192;
+    drain(4000, "defer_every_word");
     tb.setup_profile(0, 0, 0, MODE_UNLIMITED);
-    tb.set_tick_period(TICK_PERIOD_RESET);
     restart_rate_checks();
+  endtask
+
+  // Doorbells over four queues of every word while rate-limited queues in every other word are deferred and
+  // swept at each short tick. Each sweep holds the A port, so the words that the decisions change wait in
+  // the pool to be written back, and the pool runs full.
+  task automatic case_pool_pressure();
+    tb.setup_profile(1, 1, 1, MODE_LIMITED);
+    tb.set_tick_period(150);
+    for (int j = 0; j < 32; j++)
+      tb.setup_local_all_banks((2 * j) << 4 | (j & 15), 4 + (j & 7), 1, 1'b1);
+    restart_rate_checks();
+    for (int j = 0; j < 32; j++)
+      for (int b = 0; b < BANKS; b++)
+        must_post(queue_of(b, (2 * j) << 4 | (j & 15)), 6);
+    tb.traffic_queues.delete();
+    for (int w = 0; w < 64; w++)
+      for (int i = 0; i < 4; i++)
+        tb.traffic_queues.push_back(queue_of_host(w >> 4, ((w & 15) << 6) | ((16 * i + 3 * w + 2) & 63)));
+    run_traffic(2000, 100, 8);
+    drain(4000, "pool_pressure");
+    tb.set_tick_period(TICK_PERIOD_RESET);
   endtask
 
   // RESETS
@@ -1681,6 +1698,27 @@ module liffey_txq_tb;
       tb.fail($sformatf("rate_limit: %0d descriptors fetched with a tick period of 0 or 8", tb.q_released[queue]));
     tb.set_tick_period(9);
     wait_fetched(queue, 300, "rate_limit, tick period of 9");
+
+    // One decision slot a tick: a lone queue is decided once, once more while that decision is in flight, and
+    // no more, since its outcome is back within the 14-cycle status loop. A retried dequeue adds two.
+    for (int b = 0; b < BANKS; b++) begin
+      logic [31:0] retries_before;
+      logic [31:0] retries_after;
+      queue = queue_of_host(1, 96 + b);
+      tb.setup_queue(queue, tb.q_base[queue], 5, 0, 1'b1);
+      config_sync();
+      cycles(100);
+      read_decisions(decisions_before);
+      config_read(config_address(4'(b), int'(COUNT_RETRIES)), retries_before);
+      must_post(queue, 8);
+      wait_fetched(queue, 300, "rate_limit, lone queue with a tick period of 9");
+      cycles(100);
+      read_decisions(decisions_after);
+      config_read(config_address(4'(b), int'(COUNT_RETRIES)), retries_after);
+      if (decisions_after - decisions_before > 2 + 2 * longint'(retries_after - retries_before))
+        tb.fail($sformatf("rate_limit: %0d decisions for one doorbell of 8 descriptors to queue %0d, with %0d retried",
+                          decisions_after - decisions_before, queue, retries_after - retries_before));
+    end
     tb.set_tick_period(TICK_PERIOD_RESET);
     check_counters("rate_limit");
   endtask
@@ -1943,6 +1981,20 @@ module liffey_txq_tb;
     int held;
     logic [15:0] index;
     watchdog_cycles = 200000;
+
+    // Sixteen local indices of every bank set up through the broadcast target right after the reset walk,
+    // so that their contexts take the cache entries one after another, each with its own base, size and index
+    tb.traffic_queues.delete();
+    for (int i = 0; i < 16; i++) begin
+      tb.setup_local_all_banks_at(64 * i + 5, tb.random_base(), 3 + i % 6, 16'(tb.draw(STREAM_TEST)));
+      for (int b = 0; b < BANKS; b++)
+        tb.traffic_queues.push_back(queue_of(b, 64 * i + 5));
+    end
+    set_ready(READY_ALWAYS, 100);
+    run_traffic(1500, 60, 8);
+    drain(3000, "errors, broadcast set-up");
+    check_counters("errors, broadcast set-up");
+
     setup_spread_queues(32, 300, 0, 0);
     reenabled = '{tb.traffic_queues[1], tb.traffic_queues[6], tb.traffic_queues[7], tb.traffic_queues[0]};
     set_ready(READY_RANDOM, 70);

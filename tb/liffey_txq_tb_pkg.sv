@@ -749,6 +749,35 @@ package liffey_txq_tb_pkg;
       end
     endfunction
 
+    // Local index li in all four banks through the broadcast target, with a base and a starting index.
+    function void setup_local_all_banks_at(int local_index, logic [63:0] base, int size, logic [15:0] index);
+      int field;
+      field = local_index * 8;
+      config_write(config_address(TARGET_ALL_BANKS, field + CONTEXT_CONTROL), control_word(size, local_index >> 8, 0, 1'b0));
+      config_write(config_address(TARGET_ALL_BANKS, field + CONTEXT_BASE_LOW), {base[31:12], 12'h000});
+      config_write(config_address(TARGET_ALL_BANKS, field + CONTEXT_BASE_HIGH), base[63:32]);
+      config_write(config_address(TARGET_ALL_BANKS, field + CONTEXT_INDICES), {index, index});
+      config_write(config_address(TARGET_ALL_BANKS, field + CONTEXT_COMPLETION), {16'h0000, index});
+      config_write(config_address(TARGET_ALL_BANKS, field + CONTEXT_CONTROL), control_word(size, local_index >> 8, 0, 1'b1));
+      for (int b = 0; b < BANKS; b++) begin
+        int queue;
+        queue = queue_of(b, local_index);
+        q_base[queue] = {base[63:12], 12'h000};
+        q_size[queue] = 4'(size);
+        q_owner[queue] = 2'(local_index >> 8);
+        q_profile[queue] = '0;
+        q_enable[queue] = 1'b1;
+        q_producer[queue] = index;
+        q_fetch[queue] = index;
+        q_completion[queue] = index;
+        q_completion_safe[queue] = index;
+        q_completion_recent[queue] = index;
+        q_host_producer[queue] = index;
+        q_released[queue] = 0;
+        q_rate_checked[queue] = 1'b0;
+      end
+    endfunction
+
     function void setup_profile(int profile, int rate, int burst, int mode);
       config_write(profile_address(TARGET_ALL_BANKS, profile, 1), 32'(mode));
       config_write(profile_address(TARGET_ALL_BANKS, profile, 0), {16'(burst), 16'(rate)});
