@@ -487,6 +487,8 @@ module liffey_txq_tb;
   // CONFIGURATION ACCESS
   // One process carries out the queued accesses over the ring in order, and checks each read against the
   // value expected when it was queued.
+  logic [31:0] config_last_read = '0;
+
   initial begin : config_server
     config_op_t op;
     string what;
@@ -499,6 +501,7 @@ module liffey_txq_tb;
       op = tb.config_ops.pop_front();
       what = tb.config_whats.pop_front();
       ring_access(op.write, op.address, op.data, result, ok);
+      config_last_read = result;
       if (!ok)
         tb.fail($sformatf("configuration %s of %06h got no response", op.write ? "write" : "read", op.address));
       else if (op.check && (result & op.mask) !== op.data)
@@ -513,11 +516,10 @@ module liffey_txq_tb;
   endtask
 
   task automatic config_read(logic [23:0] address, output logic [31:0] data);
-    bit ok;
     config_sync();
-    ring_access(1'b0, address, '0, data, ok);
-    if (!ok)
-      tb.fail($sformatf("configuration read of %06h got no response", address));
+    tb.config_push(1'b0, 1'b0, address, '0, '0, "");
+    config_sync();
+    data = config_last_read;
   endtask
 
   // WAITING
@@ -537,7 +539,7 @@ module liffey_txq_tb;
                      RESET_TO_READY_MIN, RESET_TO_READY_MAX));
   endtask
 
-  task automatic quiesce_doorbells(int limit, bit settle = 1'b1);
+  task automatic quiesce_run(int limit, bit settle);
     longint start;
     config_sync();
     start = tb.core_cycle;
@@ -565,7 +567,7 @@ module liffey_txq_tb;
       end
   endtask
 
-  task automatic drain(int limit, string what);
+  task automatic drain_run(int limit, string what);
     longint start;
     config_sync();
     tb.traffic_on = 1'b0;
@@ -590,8 +592,95 @@ module liffey_txq_tb;
     cycles(64);
   endtask
 
-  // COUNTER READ-BACK
+  // SERVICES
+  // The long waits and read-backs run in processes of their own, which the test requests and waits for, so
+  // that the simulator builds each of them once rather than at every call.
+  bit          drain_pending = 1'b0;
+  int          drain_limit;
+  string       drain_what;
+  bit          counters_pending = 1'b0;
+  string       counters_what;
+  bit          quiesce_pending = 1'b0;
+  int          quiesce_limit;
+  bit          quiesce_settle;
+
+  task automatic drain(int limit, string what);
+    drain_limit = limit;
+    drain_what = what;
+    drain_pending = 1'b1;
+    wait (!drain_pending);
+  endtask
+
   task automatic check_counters(string what);
+    counters_what = what;
+    counters_pending = 1'b1;
+    wait (!counters_pending);
+  endtask
+
+  task automatic quiesce_doorbells(int limit, bit settle = 1'b1);
+    quiesce_limit = limit;
+    quiesce_settle = settle;
+    quiesce_pending = 1'b1;
+    wait (!quiesce_pending);
+  endtask
+
+  bit          fetched_pending = 1'b0;
+  int          fetched_queue;
+  int          fetched_limit;
+  string       fetched_what;
+  bit          traffic_pending = 1'b0;
+  int          traffic_length;
+  int          traffic_percent;
+  int          traffic_max_count;
+
+  task automatic wait_fetched(int queue, int limit, string what);
+    fetched_queue = queue;
+    fetched_limit = limit;
+    fetched_what = what;
+    fetched_pending = 1'b1;
+    wait (!fetched_pending);
+  endtask
+
+  task automatic run_traffic(int length, int percent, int max_count);
+    traffic_length = length;
+    traffic_percent = percent;
+    traffic_max_count = max_count;
+    traffic_pending = 1'b1;
+    wait (!traffic_pending);
+  endtask
+
+  initial forever begin
+    wait (fetched_pending);
+    wait_fetched_run(fetched_queue, fetched_limit, fetched_what);
+    fetched_pending = 1'b0;
+  end
+
+  initial forever begin
+    wait (traffic_pending);
+    run_traffic_run(traffic_length, traffic_percent, traffic_max_count);
+    traffic_pending = 1'b0;
+  end
+
+  initial forever begin
+    wait (drain_pending);
+    drain_run(drain_limit, drain_what);
+    drain_pending = 1'b0;
+  end
+
+  initial forever begin
+    wait (counters_pending);
+    check_counters_run(counters_what);
+    counters_pending = 1'b0;
+  end
+
+  initial forever begin
+    wait (quiesce_pending);
+    quiesce_run(quiesce_limit, quiesce_settle);
+    quiesce_pending = 1'b0;
+  end
+
+  // COUNTER READ-BACK
+  task automatic check_counters_run(string what);
     logic [31:0] data;
     tb.config_expect(config_address(TARGET_TOP, int'(COUNT_DOORBELLS_ACCEPTED)), 32'(tb.doorbells_accepted),
                   {what, ": doorbells accepted"});
@@ -681,7 +770,7 @@ module liffey_txq_tb;
     end
   endtask
 
-  task automatic run_traffic(int length, int percent, int max_count);
+  task automatic run_traffic_run(int length, int percent, int max_count);
     config_sync();
     tb.traffic_percent = percent;
     tb.traffic_max_count = max_count;
@@ -713,7 +802,7 @@ module liffey_txq_tb;
       $display("FIGURE %s %0.1f", name, value);
   endtask
 
-  task automatic wait_fetched(int queue, int limit, string what);
+  task automatic wait_fetched_run(int queue, int limit, string what);
     longint start;
     config_sync();
     start = tb.core_cycle;
@@ -1050,15 +1139,12 @@ module liffey_txq_tb;
     watchdog_cycles = 400000;
     ring_foreign_percent = 20;
     random_start();
-    reset_in_traffic(RESET_CORE);
-    tb.note("core reset in mid-traffic done");
-    reset_in_traffic(RESET_RING);
-    tb.note("ring reset in mid-traffic done");
-    reset_in_traffic(RESET_BOTH);
-    tb.note("both resets in mid-traffic done");
-    sweep_transfer(RESET_RING, 1);
-    sweep_transfer(RESET_CORE, 1);
-    sweep_transfer(RESET_BOTH, 1);
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      reset_in_traffic(kind);
+      tb.note({reset_name(kind), " in mid-traffic done"});
+    end
+    for (int step = 0; step < 3; step++)
+      sweep_transfer(step == 0 ? RESET_RING : step == 1 ? RESET_CORE : RESET_BOTH, 1);
     cycles(200);
     check_counters("after the reset sweeps");
 
