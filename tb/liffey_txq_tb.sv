@@ -103,7 +103,7 @@ module liffey_txq_tb;
     lower = below[queue];
     if (lower < 0)
       return;
-    if (tb.q_fetch[lower] == tb.q_producer[lower] || tb.core_cycle - tb.q_doorbell_cycle[lower] < 2 * DOORBELL_SETTLE) begin
+    if (tb.q_fetch[lower] == tb.q_producer[lower] || tb.core_cycle - tb.q_doorbell_cycle[lower] < DOORBELL_SETTLE) begin
       passes_waited[lower] = 0;
       return;
     end
@@ -904,7 +904,7 @@ module liffey_txq_tb;
       cycles(2 * DOORBELL_SETTLE);
       foreach (lower[i])
         must_post(lower[i], 8);
-      cycles(800);
+      cycles(1000);
       drain(4000, $sformatf("scan_pairs round %0d", round));
       foreach (lower[i])
         below[lower[i] + 1] = -1;
@@ -2069,16 +2069,22 @@ module liffey_txq_tb;
     watchdog_cycles = 200000;
 
     // Sixteen local indices of every bank set up through the broadcast target right after the reset walk,
-    // so that their contexts take the cache entries one after another, each with its own base, size and index
+    // so that their contexts take the cache entries one after another, each with its own base and size. Index
+    // i starts 8 below bit i of the index, so that the traffic carries one index over each bit.
     tb.traffic_queues.delete();
     for (int i = 0; i < 16; i++) begin
-      tb.setup_local_all_banks_at(64 * i + 5, tb.random_base(), 3 + i % 6, 16'(tb.draw(STREAM_TEST)));
+      tb.setup_local_all_banks_at(64 * i + 5, tb.random_base(), 3 + i % 6, (16'd1 << i) - 16'd8);
       for (int b = 0; b < BANKS; b++)
         tb.traffic_queues.push_back(queue_of(b, 64 * i + 5));
     end
     set_ready(READY_ALWAYS, 100);
     run_traffic(1500, 60, 8);
     drain(3000, "errors, broadcast set-up");
+
+    // A completion with nothing outstanding for each of them, after the index has carried
+    foreach (tb.traffic_queues[i])
+      tb.schedule_bad_completion(completion_word(tb.traffic_queues[i], 1, 1'b0, tb.q_completion[tb.traffic_queues[i]]));
+    drain(1000, "errors, completions with nothing outstanding");
     check_counters("errors, broadcast set-up");
 
     setup_spread_queues(32, 300, 0, 0);
