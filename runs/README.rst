@@ -192,3 +192,21 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 4,077
+   * - 018
+     - liffey_txq
+     - sign-off, all checks, M8 at 12.5 um
+     - +73.5 (flat +1.6)
+     - 0
+     - +13.3 (flat +10.2)
+     - --
+     - 0
+     - 3,890
+   * - 019
+     - all levels
+     - bench: mutants and run time
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

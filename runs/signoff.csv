@@ -7,19 +7,19 @@ liffey_txq,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 liffey_txq,bench_single_slice_decisions_per_kcycle,784.7
 liffey_txq,bench_single_slice_descriptors_per_kcycle,6277.3
 liffey_txq,bench_single_slice_retries,1094
-liffey_txq,cell_area_um2,4077.44
+liffey_txq,cell_area_um2,3889.55
 liffey_txq,core_area_um2,153797
 liffey_txq,die_area_um2,155555
 liffey_txq,excepted_endpoints,428
 liffey_txq,exceptions,10
-liffey_txq,hold_slack_ns,0.013422
+liffey_txq,hold_slack_ns,0.013292
 liffey_txq,max_delays_ns,15.909
 liffey_txq,period_ns,0.909
-liffey_txq,power_mw,255.674
-liffey_txq,setup_slack_ns,0.08719
+liffey_txq,power_mw,255.722
+liffey_txq,setup_slack_ns,0.073504
 liffey_txq,synth_cells,12011
 liffey_txq,timed_endpoints,26726
-liffey_txq,wire_length_um,276736
+liffey_txq,wire_length_um,276117
 txq_bank,bench_cycles,66657
 txq_bank,bench_decisions_per_kcycle,996.6
 txq_bank,bench_descriptors_per_kcycle,7972.5
