@@ -10,6 +10,9 @@ module liffey_txq_tb;
   localparam int RESET_TO_READY_MAX = 300;
   localparam int RESET_GRACE = 4;           // cycles of its own clock before a reset holds the ports
   localparam int RING_RESPONSE_CYCLES = 200;
+  localparam int WORKLOAD_REQUESTS_MIN = 990;       // per 1,000 core cycles
+  localparam int WORKLOAD_DESCRIPTORS_MIN = 7920;
+  localparam int WORKLOAD_DOORBELLS_MIN = 990;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -861,6 +864,15 @@ module liffey_txq_tb;
     print_figure("decisions_per_kcycle", 1000.0 * tb.window_requests / window);
     print_figure("descriptors_per_kcycle", 1000.0 * tb.window_descriptors / window);
     print_figure("doorbells_per_kcycle", 1000.0 * tb.window_doorbells / window);
+    if (1000 * tb.window_requests < WORKLOAD_REQUESTS_MIN * window)
+      tb.fail($sformatf("workload: %0d requests in %0d cycles, the specification gives at least %0d per 1,000",
+                        tb.window_requests, window, WORKLOAD_REQUESTS_MIN));
+    if (1000 * tb.window_descriptors < WORKLOAD_DESCRIPTORS_MIN * window)
+      tb.fail($sformatf("workload: %0d descriptors in %0d cycles, the specification gives at least %0d per 1,000",
+                        tb.window_descriptors, window, WORKLOAD_DESCRIPTORS_MIN));
+    if (1000 * tb.window_doorbells < WORKLOAD_DOORBELLS_MIN * window)
+      tb.fail($sformatf("workload: %0d doorbells taken in %0d cycles, the specification gives at least %0d per 1,000",
+                        tb.window_doorbells, window, WORKLOAD_DOORBELLS_MIN));
     tb.note($sformatf("a doorbell waited at a port that was not ready in %0.1f%% of the window's host cycles",
                       100.0 * tb.window_refused / (HOSTS * window)));
     if (tb.workload_skipped != 0)
