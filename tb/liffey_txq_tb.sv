@@ -883,6 +883,7 @@ module liffey_txq_tb;
     // Every queue is still enabled, so the cases over many words need no set-up of their own.
     cycles(2 * DOORBELL_SETTLE);
     case_scan_pairs();
+    case_word_turns();
     case_defer_alternate_words();
     case_pool_pressure();
     check_counters("workload cases");
@@ -927,6 +928,54 @@ module liffey_txq_tb;
     tb.saturate_ahead = 192;
     foreach (delays[lane])
       tb.lane_delay[lane] = delays[lane];
+  endtask
+
+  // Two backlogged queues of one word in each host, both in A before the first decision, take turns, since
+  // each pass over the word decides every queue of A once. A retried dequeue lets the other queue go twice.
+  task automatic case_word_turns();
+    int pairs [3][4][2] = '{'{'{40, 41}, '{40, 41}, '{40, 41}, '{40, 41}},
+                            '{'{8, 9}, '{29, 30}, '{44, 45}, '{56, 61}},
+                            '{'{10, 53}, '{24, 63}, '{12, 45}, '{20, 28}}};
+    for (int round = 0; round < 3; round++) begin
+      int first [HOSTS];
+      int second [HOSTS];
+      longint start_first [HOSTS];
+      longint start_second [HOSTS];
+      bit reported [HOSTS];
+      longint start;
+
+      // Decisions held by a tick period of 8 while the doorbells take effect
+      tb.set_tick_period(8);
+      config_sync();
+      for (int h = 0; h < HOSTS; h++) begin
+        first[h] = queue_of_host(h, ((5 + 3 * round + h) % 16) << 6 | pairs[round][h][0]);
+        second[h] = queue_of_host(h, ((5 + 3 * round + h) % 16) << 6 | pairs[round][h][1]);
+        start_first[h] = tb.q_released[first[h]];
+        start_second[h] = tb.q_released[second[h]];
+        reported[h] = 1'b0;
+        must_post(first[h], 48);
+        must_post(second[h], 48);
+      end
+      quiesce_doorbells(2000);
+      tb.set_tick_period(TICK_PERIOD_RESET);
+      config_sync();
+
+      start = tb.core_cycle;
+      while (tb.core_cycle - start < 2000 && tb.pending_descriptors != 0) begin
+        @(posedge core_clk);
+        for (int h = 0; h < HOSTS; h++) begin
+          longint lead;
+          lead = (tb.q_released[first[h]] - start_first[h]) - (tb.q_released[second[h]] - start_second[h]);
+          if (!reported[h] && (lead > 24 || lead < -24) && tb.q_producer[first[h]] != tb.q_fetch[first[h]]
+              && tb.q_producer[second[h]] != tb.q_fetch[second[h]]) begin
+            tb.fail($sformatf("word_turns: queue %0d has %0d more descriptors fetched than queue %0d of the same word, both backlogged",
+                              lead > 0 ? first[h] : second[h], lead > 0 ? lead : -lead, lead > 0 ? second[h] : first[h]));
+            reported[h] = 1'b1;
+          end
+        end
+      end
+      drain(4000, $sformatf("word_turns round %0d", round));
+    end
   endtask
 
   // A rate-limited queue alone in every other word, so that each sweep finds words whose A copy is marked
