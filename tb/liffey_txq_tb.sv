@@ -886,6 +886,7 @@ module liffey_txq_tb;
     case_word_turns();
     case_defer_alternate_words();
     case_pool_pressure();
+    case_pool_full();
     check_counters("workload cases");
   endtask
 
@@ -1028,6 +1029,29 @@ module liffey_txq_tb;
         tb.traffic_queues.push_back(queue_of_host(w >> 4, ((w & 15) << 6) | ((16 * i + 3 * w + 2) & 63)));
     run_traffic(2000, 100, 8);
     drain(4000, "pool_pressure");
+    tb.set_tick_period(TICK_PERIOD_RESET);
+  endtask
+
+  // A backlogged queue and a rate-limited queue in every word, with a tick of 150 cycles. Each sweep holds the A
+  // port for about 64 cycles while the words whose DEFER has cleared a bit wait in the pool to be written back,
+  // so the pool runs out of entries and a change of scan word must wait for one. The even words keep the
+  // rate-limited queues of pool_pressure.
+  task automatic case_pool_full();
+    tb.set_tick_period(150);
+    for (int j = 0; j < 32; j++)
+      tb.setup_local_all_banks((2 * j + 1) << 4 | (j & 15), 4 + (j & 7), 1, 1'b1);
+    restart_rate_checks();
+    tb.saturate_queues.delete();
+    for (int w = 0; w < 64; w++) begin
+      tb.saturate_queues.push_back(queue_of(0, w << 4 | (((w >> 1) & 15) == 7 ? 15 : 7)));
+      must_post(queue_of(1, w << 4 | ((w >> 1) & 15)), 12);
+    end
+    tb.saturate_ahead = 32;
+    tb.saturate_on = 1'b1;
+    cycles(3000);
+    tb.saturate_on = 1'b0;
+    tb.saturate_ahead = 192;
+    drain(4000, "pool_full");
     tb.set_tick_period(TICK_PERIOD_RESET);
   endtask
 
