@@ -7,6 +7,11 @@ synth = "build/liffey_txq/synth/synth.v"
 def = "build/liffey_txq/9_final.def"
 gds = "build/liffey_txq/liffey_txq.gds"
 
+# Power is taken over the workload's measured window alone, since the run goes on with other cases.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[timing.port]]
 name = "scan_*"
 input_pct = [0, 20]

@@ -6,6 +6,11 @@ synth = "build/txq_sched/synth/synth.v"
 def = "build/txq_sched/9_final.def"
 gds = "build/txq_sched/txq_sched.gds"
 
+# Power is taken over the workload's measured window alone, since the run goes on with other cases.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # Every partition port is registered on both sides; the top keeps 55% of the period.
 [[timing.port]]
 name = "*"
