@@ -604,8 +604,10 @@ Power grid
 
 - Partitions have M1 rails and M5 and M6 straps. The M5 straps cross the
   SRAMs' M4 supply pins, and the partitions' supply pins are on M6.
-- The top adds M7 straps, and M8 and M9 meshes fed at the bumps, modelled as
-  source points on a 50 um grid for each rail.
+- The top adds M7 straps at 5.4 um, an M8 mesh at 6.25 um and an M9 mesh at
+  25 um, fed at the bumps, modelled as source points on a 50 um grid for each
+  rail. The M8 pitch is set by the scheduler, which draws 21.5 mW on the
+  workload in 110 by 28 um.
 - The static IR-drop limit of 3% per rail is shared between the levels,
   since their drops add. The top takes 2% (M9 down to the partitions' M6
   pins) and each partition 1% (M6 down to M1).

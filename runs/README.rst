@@ -210,3 +210,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 020
+     - all levels
+     - bench: last mutant survivors, power window
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -32,7 +32,9 @@ set m7_width 0.544
 set m7_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 25.0
-set m8_pitch 12.5
+# M8 at a quarter of the M9 pitch: the scheduler draws 21.5 mW in 110 by 28 um, and at 12.5 um
+# the top's drop there was 2.12% on the workload, carried mostly along M8 to the nearest M9 strap.
+set m8_pitch 6.25
 set bump_pitch 50.0
 
 # IR ESTIMATE
