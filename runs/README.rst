@@ -219,3 +219,30 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 021
+     - txq_bank
+     - make signoff: PASS
+     - +19.9
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 10,691
+   * - 021
+     - txq_sched
+     - make signoff: PASS
+     - +11.1
+     - 0
+     - +8.8
+     - --
+     - 0
+     - 3,658
+   * - 021
+     - liffey_txq
+     - make signoff: IR 2.12%
+     - +73.5 (flat +1.6)
+     - 0
+     - +13.3 (flat +10.2)
+     - --
+     - 0
+     - 3,890
