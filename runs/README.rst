@@ -246,3 +246,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 3,890
+   * - 022
+     - liffey_txq
+     - sign-off PASS, M8 at 6.25 um
+     - +82.1 (flat +1.6)
+     - 0
+     - +12.8 (flat +10.2)
+     - --
+     - 0
+     - 3,859

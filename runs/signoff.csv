@@ -1,29 +1,33 @@
 name,figure,value
-liffey_txq,bench_cycles,66657
+liffey_txq,bench_cycles,94875
 liffey_txq,bench_decisions_per_kcycle,996.6
 liffey_txq,bench_descriptors_per_kcycle,7972.5
 liffey_txq,bench_doorbells_per_kcycle,1000
+liffey_txq,bench_power_from_ns,53655.1
+liffey_txq,bench_power_to_ns,59472.7
 liffey_txq,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 liffey_txq,bench_single_slice_decisions_per_kcycle,784.7
 liffey_txq,bench_single_slice_descriptors_per_kcycle,6277.3
 liffey_txq,bench_single_slice_retries,1094
-liffey_txq,cell_area_um2,3889.55
+liffey_txq,cell_area_um2,3858.89
 liffey_txq,core_area_um2,153797
 liffey_txq,die_area_um2,155555
 liffey_txq,excepted_endpoints,428
 liffey_txq,exceptions,10
-liffey_txq,hold_slack_ns,0.013292
+liffey_txq,hold_slack_ns,0.012772
 liffey_txq,max_delays_ns,15.909
 liffey_txq,period_ns,0.909
-liffey_txq,power_mw,255.722
-liffey_txq,setup_slack_ns,0.073504
+liffey_txq,power_mw,282.968
+liffey_txq,setup_slack_ns,0.082118
 liffey_txq,synth_cells,12011
 liffey_txq,timed_endpoints,26726
-liffey_txq,wire_length_um,276117
-txq_bank,bench_cycles,66657
+liffey_txq,wire_length_um,273653
+txq_bank,bench_cycles,94875
 txq_bank,bench_decisions_per_kcycle,996.6
 txq_bank,bench_descriptors_per_kcycle,7972.5
 txq_bank,bench_doorbells_per_kcycle,1000
+txq_bank,bench_power_from_ns,53655.1
+txq_bank,bench_power_to_ns,59472.7
 txq_bank,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 txq_bank,bench_single_slice_decisions_per_kcycle,784.7
 txq_bank,bench_single_slice_descriptors_per_kcycle,6277.3
@@ -35,15 +39,17 @@ txq_bank,excepted_endpoints,0
 txq_bank,exceptions,2
 txq_bank,hold_slack_ns,0.009455
 txq_bank,period_ns,0.909
-txq_bank,power_mw,57.9202
+txq_bank,power_mw,63.1566
 txq_bank,setup_slack_ns,0.01987
 txq_bank,synth_cells,60805
 txq_bank,timed_endpoints,39766
 txq_bank,wire_length_um,910109
-txq_sched,bench_cycles,66657
+txq_sched,bench_cycles,94875
 txq_sched,bench_decisions_per_kcycle,996.6
 txq_sched,bench_descriptors_per_kcycle,7972.5
 txq_sched,bench_doorbells_per_kcycle,1000
+txq_sched,bench_power_from_ns,53655.1
+txq_sched,bench_power_to_ns,59472.7
 txq_sched,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 txq_sched,bench_single_slice_decisions_per_kcycle,784.7
 txq_sched,bench_single_slice_descriptors_per_kcycle,6277.3
@@ -55,7 +61,7 @@ txq_sched,excepted_endpoints,0
 txq_sched,exceptions,2
 txq_sched,hold_slack_ns,0.008764
 txq_sched,period_ns,0.909
-txq_sched,power_mw,17.5279
+txq_sched,power_mw,21.5395
 txq_sched,setup_slack_ns,0.011136
 txq_sched,synth_cells,23112
 txq_sched,timed_endpoints,13906
