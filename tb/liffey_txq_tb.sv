@@ -1897,6 +1897,44 @@ module liffey_txq_tb;
   endtask
 
   // SINGLE SLICE
+  // Set-up writes to two idle queues of bank 1's slice 0 in turn, while 192 backlogged queues of that slice keep
+  // its SRAM busy. Each miss of one queue evicts the other, which was made dirty by the access before, into the
+  // top of the victim buffer, where it drains last under this load. The accesses therefore keep finding their
+  // queue in the buffer, and a write of base bits 63:32 must keep bits 31:12 as they were.
+  task automatic case_victim_reads();
+    tb.saturate_queues.delete();
+    for (int k = 0; k < 192; k++)
+      tb.saturate_queues.push_back(queue_of(1, 4 * k));
+    tb.saturate_on = 1'b1;
+    cycles(600);
+
+    // Doorbells go on beside the accesses, so that the load holds
+    tb.config_gate = 1'b0;
+    for (int round = 0; round < 8; round++) begin
+      int pair [2];
+      pair[0] = queue_of(1, 4 * (192 + 2 * round));
+      pair[1] = queue_of(1, 4 * (193 + 2 * round));
+      foreach (pair[i])
+        tb.disable_queue(pair[i]);
+      repeat (3)
+        foreach (pair[i]) begin
+          tb.q_base[pair[i]][63:32] = tb.draw(STREAM_TEST);
+          tb.config_write(context_address(pair[i], CONTEXT_BASE_HIGH), tb.q_base[pair[i]][63:32]);
+        end
+      foreach (pair[i])
+        tb.setup_queue(pair[i], tb.q_base[pair[i]], 12, 0, 1'b1);
+      foreach (pair[i]) begin
+        tb.config_expect(context_address(pair[i], CONTEXT_BASE_LOW), {tb.q_base[pair[i]][31:12], 12'h000},
+                         $sformatf("victim_reads: queue %0d base bits 31:12", pair[i]));
+        tb.config_expect(context_address(pair[i], CONTEXT_BASE_HIGH), tb.q_base[pair[i]][63:32],
+                         $sformatf("victim_reads: queue %0d base bits 63:32", pair[i]));
+      end
+    end
+    config_sync();
+    tb.config_gate = 1'b1;
+    drain(20000, "victim_reads");
+  endtask
+
   task automatic test_single_slice();
     longint start;
     longint requests_before;
@@ -1951,6 +1989,7 @@ module liffey_txq_tb;
       tb.check_queue_state(queue_of(b, 4 * (b + 60)), "single_slice");
     end
     tb.saturate_ahead = 192;
+    case_victim_reads();
     tb.config_write(config_address(4'd0, int'(COUNT_RETRIES)), '0);
     check_counters("single_slice");
   endtask
