@@ -1897,11 +1897,10 @@ module liffey_txq_tb;
   endtask
 
   // SINGLE SLICE
-  // Set-up writes to two idle queues of bank 1's slice 0 in turn, while 192 backlogged queues of that slice keep
-  // its SRAM busy. Each miss of one queue evicts the other, which was made dirty by the access before, into the
-  // top of the victim buffer, where it drains last under this load. The accesses therefore keep finding their
-  // queue in the buffer, and a write of base bits 63:32 must keep bits 31:12 as they were.
-  task automatic case_victim_reads();
+  // Set-up writes to two idle queues of bank 1's slice 0, taken in turn while 192 backlogged queues of that slice
+  // keep its SRAM busy. Under this load a dirty context can wait in the victim buffer for hundreds of cycles, so
+  // some of the writes find their queue there. A write of base bits 63:32 must leave bits 31:12 as they were.
+  task automatic case_victim_base_writes();
     tb.saturate_queues.delete();
     for (int k = 0; k < 192; k++)
       tb.saturate_queues.push_back(queue_of(1, 4 * k));
@@ -1925,14 +1924,14 @@ module liffey_txq_tb;
         tb.setup_queue(pair[i], tb.q_base[pair[i]], 12, 0, 1'b1);
       foreach (pair[i]) begin
         tb.config_expect(context_address(pair[i], CONTEXT_BASE_LOW), {tb.q_base[pair[i]][31:12], 12'h000},
-                         $sformatf("victim_reads: queue %0d base bits 31:12", pair[i]));
+                         $sformatf("victim_base_writes: queue %0d base bits 31:12", pair[i]));
         tb.config_expect(context_address(pair[i], CONTEXT_BASE_HIGH), tb.q_base[pair[i]][63:32],
-                         $sformatf("victim_reads: queue %0d base bits 63:32", pair[i]));
+                         $sformatf("victim_base_writes: queue %0d base bits 63:32", pair[i]));
       end
     end
     config_sync();
     tb.config_gate = 1'b1;
-    drain(20000, "victim_reads");
+    drain(20000, "victim_base_writes");
   endtask
 
   task automatic test_single_slice();
@@ -1989,7 +1988,7 @@ module liffey_txq_tb;
       tb.check_queue_state(queue_of(b, 4 * (b + 60)), "single_slice");
     end
     tb.saturate_ahead = 192;
-    case_victim_reads();
+    case_victim_base_writes();
     tb.config_write(config_address(4'd0, int'(COUNT_RETRIES)), '0);
     check_counters("single_slice");
   endtask
