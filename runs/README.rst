@@ -255,3 +255,39 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 3,859
+   * - 023
+     - txq_bank
+     - make signoff: PASS
+     - +19.9
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 10,691
+   * - 023
+     - txq_sched
+     - make signoff: PASS
+     - +11.1
+     - 0
+     - +8.8
+     - --
+     - 0
+     - 3,658
+   * - 023
+     - liffey_txq
+     - make signoff: PASS
+     - +82.1 (flat +1.6)
+     - 0
+     - +12.8 (flat +10.2)
+     - --
+     - 0
+     - 3,859
+   * - 024
+     - all levels
+     - bench: victim-buffer case
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
