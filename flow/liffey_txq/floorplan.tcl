@@ -60,8 +60,8 @@ set bank_y [expr {$strip_height + $scheduler_gap}]
 set die_height [expr {$bank_y + $bank_height + $north_margin}]
 
 # The height is fixed by the bank, the scheduler and the bands around it, and the width by the
-# banks and channels. Only the margins beside the outer banks are free: they widen the die toward
-# the target aspect ratio, up to the width of a channel.
+# banks and channels. Only the margins beside the outer banks are free: they widen the die to
+# the target aspect ratio.
 set banks_width [expr {4 * $bank_width + 3 * $bank_gap}]
 set edge_margin [expr {($aspect_target * $die_height - $banks_width) / 2}]
 set edge_margin [expr {min(max($edge_margin, $edge_margin_min), $edge_margin_max)}]

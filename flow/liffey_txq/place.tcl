@@ -6,7 +6,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # GLOBAL PLACEMENT
 # Stations stay at their partition pins through global placement, and are freed for legalization.
-global_placement -timing_driven -routability_driven -skip_io -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
     $inst setPlacementStatus PLACED

@@ -6,7 +6,7 @@ set scheduler u_sched
 set core_margin 1.08
 set aspect_target 1.6
 set edge_margin_min 6.0             ;# die edge to the outer banks
-set edge_margin_max 12.0            ;# no wider than a channel between banks
+set edge_margin_max 40.0            ;# the outer margins take the width that the aspect asks
 set north_margin 4.0                ;# banks to the north edge, for the scan ports
 set bank_gap 12.0
 set pin_band 12.0                   ;# south pins to the scheduler

@@ -4,7 +4,7 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -skip_io -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # REPAIR
 # Every port gets a buffer of its own, between the pin and the first register or gate.

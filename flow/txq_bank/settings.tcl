@@ -1,9 +1,6 @@
 # FLOORPLAN
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_256x34}
-# The specification's 62% did not route: the cache's broadcast and read-port wiring overran
-# global route in the middle of the logic region, and the router gave up at 62% and at 55%
-# with tens of thousands of shorts. At 50% it closes.
-set utilization 0.50
+set utilization 0.62
 set core_margin 1.08
 set core_height 229.5               ;# 850 rows, so the die is 231.66 um high
 set min_core_width 81.5             ;# two 16.72 um columns, the 43.65 um north row, halos
@@ -27,10 +24,9 @@ set scan_chain_limit 1000
 set sync_first_stage *first_stage*
 
 # PLACEMENT
-# The cells are spread to 55% everywhere rather than packed at 68% with free space at the edges,
-# since the overflow gathers over the cache entries in the middle of the logic region. At 0.68
-# the fixed netlist overran global route by 0.48 to 0.52 edges a um2 and did not route.
-set place_density 0.55
+# Cells and taps fill 64% of the free rows after the scan swap. They are spread evenly just
+# above that, since the wiring gathers over the cache entries in the middle of the logic region.
+set place_density 0.66
 
 # CLOCK TREE AND REPAIR
 set clock_port core_clk
