@@ -3,6 +3,42 @@ load_stage 4_scan {ss}
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# ROWS UNDER THE MACROS
+# The M5 straps stop at a macro's halo, so the VDD rail shared by the two rows just under a
+# macro's south edge is strapped only beyond the macro's sides, and cells there draw over a
+# long stretch of rail. Where the settings ask for it, those rows are kept free of cells, and
+# the taps and end caps that stood there go.
+if {[info exists rows_free_under_macros]} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set free {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {[$box yMin] - round($macro_halo * $unit)}]
+    set bottom [expr {$edge - $rows_free_under_macros * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set west [expr {max([$box xMin] - round($macro_halo * $unit), [$core xMin])}]
+    set east [expr {min([$box xMax] + round($macro_halo * $unit), [$core xMax])}]
+    lappend free [odb::dbBlockage_create $block $west $bottom $east $edge]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach blockage $free {
+      set area [$blockage getBBox]
+      if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

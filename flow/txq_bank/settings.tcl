@@ -27,6 +27,9 @@ set sync_first_stage *first_stage*
 # Cells and taps fill 64% of the free rows after the scan swap. They are spread evenly just
 # above that, since the wiring gathers over the cache entries in the middle of the logic region.
 set place_density 0.66
+# The first whole layout at 62% dropped 1.59% of VDD (limit 1%) on the rail under the west
+# column's halo, where the activation FIFO's flops stood, and nowhere else more than 0.3%.
+set rows_free_under_macros 2
 
 # CLOCK TREE AND REPAIR
 set clock_port core_clk
