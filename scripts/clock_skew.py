@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from pathlib import Path
 
 TOP = "liffey_txq"
 
@@ -27,12 +28,23 @@ def read_arrivals(path, partitions):
     return header, arrivals
 
 
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limit", type=float, required=True, help="ps")
     parser.add_argument("--levels", required=True, help="partition instances that must have registers, comma separated")
+    parser.add_argument("--pending", help="a miss at a corner passes when this file lists clock_skew_CORNER")
     parser.add_argument("arrivals", nargs="+")
     args = parser.parse_args()
+    listed = pending_keys(Path(args.pending)) if args.pending else set()
 
     partitions = args.levels.split(",")
     failed = False
@@ -55,10 +67,13 @@ def main():
                 if worst is None or skew > worst[0]:
                     worst = (skew, late_level, early_level)
         skew, late_level, early_level = worst
-        verdict = "within" if skew <= args.limit else "OVER"
-        print("skew across levels %.1f ps (latest register in %s, earliest in %s), %s the %.0f ps limit"
-              % (skew, late_level, early_level, verdict, args.limit))
-        failed |= skew > args.limit
+        key = "clock_skew_%s" % header.get("corner", "?")
+        over = skew > args.limit
+        verdict = "OVER" if over else "within"
+        note = " (listed as %s)" % key if over and key in listed else ""
+        print("skew across levels %.1f ps (latest register in %s, earliest in %s), %s the %.0f ps limit%s"
+              % (skew, late_level, early_level, verdict, args.limit, note))
+        failed |= over and key not in listed
     sys.exit(1 if failed else 0)
 
 

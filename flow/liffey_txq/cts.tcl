@@ -14,12 +14,24 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R B
 global_connect
 detailed_placement
 
+# REGISTER ARRIVAL
+# A partition's registers are clocked at its pin's late arrival at the slow corner plus the middle
+# of its own tree, which its timing view gives for the pin's slew.
+proc registers_at {name} {
+  global block clock_port
+  set pin [get_pins $name/$clock_port]
+  set master [[[$block findInst $name] getMaster] getName]
+  set slew [get_property $pin slew_max_rise]
+  set tree [expr {([internal_latency $master ss min $slew] + [internal_latency $master ss max $slew]) / 2.0}]
+  return [expr {[lindex [rise_arrival $pin ss] 1] + $tree}]
+}
+
 # BANK CLOCK PINS
-# The banks are copies of one master, so their registers are clocked alike only if their clock
-# pins are, but the tree leaves the pins up to 25 ps apart. Each pin gets a buffer of its own, and
-# the sizes of these four buffers are chosen together for the least spread. Where sizing alone
-# leaves a pin early by more than a delay buffer's delay, it gets one in front and the sizes are
-# chosen again.
+# The tree leaves the banks' clock pins up to 60 ps apart. Each pin gets a buffer of its own, and
+# the sizes of these four buffers are chosen together for the least spread of the banks' register
+# arrivals, which counts the slew that a buffer gives its pin as well as its delay. Where sizing
+# alone leaves a bank early by more than a delay buffer's delay, it gets one in front and the
+# sizes are chosen again.
 proc bank_pin_late {name} {
   global clock_port
   return [lindex [rise_arrival [get_pins $name/$clock_port] ss] 1]
@@ -57,7 +69,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach cell $pin_cells {
       replace_cell [get_cells [$driver getName]] $cell
       estimate_parasitics -placement
-      dict set choices $name $cell [bank_pin_late $name]
+      dict set choices $name $cell [registers_at $name]
     }
     replace_cell [get_cells [$driver getName]] $original
   }
@@ -86,7 +98,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach name $banks cell $picks {
     replace_cell [get_cells [[bank_pin_buffer $name] getName]] $cell
   }
-  puts [format "bank clock pins, round %d: %s, late at ss %s, spread %.1f ps" $round [join $picks { }] \
+  puts [format "bank clock pins, round %d: %s, registers at ss %s, spread %.1f ps" $round [join $picks { }] \
     [join [lmap late $lates {format %.1f $late}] { }] $spread]
   if {$spread <= $bank_pin_tolerance} {
     break
@@ -116,6 +128,32 @@ foreach name $banks {
 detailed_placement
 estimate_parasitics -placement
 puts "bank clock pins: $delay_buffers delay buffers, late at ss [join [lmap name $banks {format %.1f [bank_pin_late $name]}] { }]"
+
+# SCHEDULER CLOCK PIN
+# The scheduler's own tree is about 130 ps shorter than a bank's, and the tree builder does not
+# always reach its pin that much later: on the placement with timing-driven spreading its
+# registers were clocked 80 ps ahead of the banks'. Delay buffers go in front of its pin until
+# its registers are clocked within one buffer's delay of the mean of the banks', both at the
+# slow corner from the pins' late arrival and the middle of each partition's own tree.
+
+set scheduler_delay_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set bank_mean [expr {[tcl::mathop::+ {*}[lmap name $banks {registers_at $name}]] / [llength $banks]}]
+  set gap [expr {$bank_mean - [registers_at $scheduler]}]
+  puts [format "scheduler clock pin, round %d: registers %.1f ps ahead of the banks'" $round $gap]
+  if {$gap <= $bank_pin_delay_step} {
+    break
+  }
+  set iterm [[$block findInst $scheduler] findITerm $clock_port]
+  set box [$iterm getBBox]
+  set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $scheduler/$clock_port] \
+    -location [list [microns [$box xCenter]] [expr {[microns [$box yMin]] - 2.0}]] \
+    -buffer_name clkbuf_scheduler_delay -net_name clknet_scheduler_delay]
+  estimate_parasitics -placement
+  incr scheduler_delay_buffers
+}
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING WITH THE TREE
 set ::clock_tree_built 1

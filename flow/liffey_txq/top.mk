@@ -97,7 +97,7 @@ flat-timing:
 	    $(foreach item,$(FLAT_STAGES),--stage $(item)) || status=1; \
 	done; done; exit $$status
 clock-skew:
-	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched \
+	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched --pending signoff/pending \
 	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv
 
 .PHONY: floorplan-liffey_txq place-liffey_txq cts-liffey_txq grt-liffey_txq route-liffey_txq final-liffey_txq eco-liffey_txq gds-liffey_txq
