@@ -4,10 +4,11 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # ROWS UNDER THE MACROS
-# The M5 straps stop at a macro's halo, so the VDD rail shared by the two rows just under a
-# macro's south edge is strapped only beyond the macro's sides, and cells there draw over a
-# long stretch of rail. Where the settings ask for it, those rows are kept free of cells, and
-# the taps and end caps that stood there go.
+# The M5 straps stop at a macro's halo. Under a macro that stands against the core's west or
+# east edge, the VDD rail shared by the two rows just under its south edge is therefore strapped
+# at one end only, beyond the macro's inner side, and cells there draw over the whole stub.
+# Where the settings ask for it, those rows are kept free of cells under such macros, and the
+# taps and end caps that stood there go.
 if {[info exists rows_free_under_macros]} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -18,6 +19,10 @@ if {[info exists rows_free_under_macros]} {
       continue
     }
     set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $unit)}]
+    if {[$box xMin] - $halo > [$core xMin] && [$box xMax] + $halo < [$core xMax]} {
+      continue
+    }
     set edge [expr {[$box yMin] - round($macro_halo * $unit)}]
     set bottom [expr {$edge - $rows_free_under_macros * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     set west [expr {max([$box xMin] - round($macro_halo * $unit), [$core xMin])}]
