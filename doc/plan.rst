@@ -488,8 +488,7 @@ As built
 ~~~~~~~~
 
 These are the sizes at RTL freeze. The synthesized netlists differ from
-the estimates, and the bank does not route at 62% (runs 005 and 006 in
-``runs/``), so the outlines below replace the sizes above. Cells are the
+the estimates, so the outlines below replace the sizes above. Cells are the
 synthesized count, cell area is after the scan swap and macro area comes
 from the LEFs. Each outline follows from the starting utilization in the
 last column.
@@ -508,8 +507,8 @@ last column.
      - 60,814
      - 9,403
      - 7,398
-     - 116.4 x 231.7
-     - 50%
+     - 100.5 x 231.7
+     - 62%
    * - ``txq_sched``
      - 23,114
      - 3,366
@@ -518,19 +517,17 @@ last column.
      - 64%
    * - ``liffey_txq``
      - 12,016 own
-     - 3,367 (placed)
-     - 113,756 (partitions)
-     - 513.5 x 302.9
+     - 3,063 (placed)
+     - 99,045 (partitions)
+     - 484.6 x 302.9
      - not set
 
-At the specification's 62% the bank's core would be 98.3 um wide (9,403
-um² of cells over 15,166 um² of free area, plus the macros, on the 229.5
-um core height), so the bank would be about 100.5 um wide and the die
-about 450 by 303 um (1.49 to 1). The die is taller than the 288 um above
-because the scheduler is 23% larger than its estimate, which raises the
-strip to 55 um with its two 12 um bands. At the 50% bank the die is 1.70
-to 1. The specification's 1.6 to 1 would need a bank about 109 um wide,
-between the two.
+The bank's core is 98.3 um wide (9,403 um² of cells over 15,166 um² of
+free area, plus the macros, on the 229.5 um core height). The die is taller
+than the 288 um above because the scheduler is 23% larger than its
+estimate, which raises the strip to 55 um with its two 12 um bands. Four
+banks and three channels take 438 um, and the margins beside the outer
+banks (23.3 um each) widen the die to 1.6 to 1, 484.6 by 302.9 um.
 
 Bank macros
 ~~~~~~~~~~~
@@ -716,6 +713,12 @@ Clock tree
 - The top's tree starts at the ``core_clk`` pin on the west edge, runs along
   the strip and balances its own sinks against the partitions' insertion
   delays, so that the skew across partitions stays within 120 ps.
+- Each bank's clock pin gets a buffer of its own, sized with the other three
+  for the least spread of the banks' register arrival (the pin's arrival
+  plus the bank's own tree at the pin's slew), with a delay buffer in front
+  of a bank that sizing leaves early. The scheduler's tree is about 130 ps
+  shorter than a bank's, so its pin gets delay buffers until its registers
+  are clocked within one buffer's delay of the banks'.
 - ``ring_clk`` reaches only the ring node, next to its pin.
 - The fakerams' clock pins hang on the register tree of their partition.
 
