@@ -291,3 +291,66 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 025
+     - txq_bank
+     - detailed route at 62%, placer modes on
+     - +0.9
+     - 0
+     - +10.1
+     - 0.016
+     - 0
+     - 10,565
+   * - 025
+     - txq_sched
+     - detailed route, placer modes on
+     - +13.6
+     - 0
+     - +12.6
+     - 0.015
+     - 0
+     - 3,655
+   * - 025
+     - liffey_txq
+     - detailed route, 484.6 um die
+     - +117.6 (flat +0.9)
+     - 0
+     - +16.1 (flat +10.1)
+     - 0.004
+     - 0
+     - 3,848
+   * - 026
+     - txq_sched
+     - sign-off: PASS
+     - +19.8
+     - 0
+     - +11.9
+     - --
+     - 0
+     - 3,655
+   * - 026
+     - txq_bank
+     - sign-off: PASS
+     - +13.2
+     - 0
+     - +8.5
+     - --
+     - 0
+     - 10,565
+   * - 026
+     - liffey_txq
+     - sign-off: ended, out of memory
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 027
+     - txq_bank
+     - bench: survivors examined
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

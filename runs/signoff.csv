@@ -32,18 +32,18 @@ txq_bank,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 txq_bank,bench_single_slice_decisions_per_kcycle,784.7
 txq_bank,bench_single_slice_descriptors_per_kcycle,6277.3
 txq_bank,bench_single_slice_retries,1094
-txq_bank,cell_area_um2,10691.3
-txq_bank,core_area_um2,26211.2
-txq_bank,die_area_um2,26958.3
+txq_bank,cell_area_um2,10564.7
+txq_bank,core_area_um2,22567.7
+txq_bank,die_area_um2,23280.4
 txq_bank,excepted_endpoints,0
 txq_bank,exceptions,2
-txq_bank,hold_slack_ns,0.009455
+txq_bank,hold_slack_ns,0.00848
 txq_bank,period_ns,0.909
-txq_bank,power_mw,63.1566
-txq_bank,setup_slack_ns,0.01987
+txq_bank,power_mw,62.5024
+txq_bank,setup_slack_ns,0.013163
 txq_bank,synth_cells,60805
 txq_bank,timed_endpoints,39766
-txq_bank,wire_length_um,910109
+txq_bank,wire_length_um,767976
 txq_sched,bench_cycles,94875
 txq_sched,bench_decisions_per_kcycle,996.6
 txq_sched,bench_descriptors_per_kcycle,7972.5
@@ -54,15 +54,15 @@ txq_sched,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 txq_sched,bench_single_slice_decisions_per_kcycle,784.7
 txq_sched,bench_single_slice_descriptors_per_kcycle,6277.3
 txq_sched,bench_single_slice_retries,1094
-txq_sched,cell_area_um2,3657.95
+txq_sched,cell_area_um2,3654.71
 txq_sched,core_area_um2,5729.42
 txq_sched,die_area_um2,5922.98
 txq_sched,excepted_endpoints,0
 txq_sched,exceptions,2
-txq_sched,hold_slack_ns,0.008764
+txq_sched,hold_slack_ns,0.011923
 txq_sched,period_ns,0.909
-txq_sched,power_mw,21.5395
-txq_sched,setup_slack_ns,0.011136
+txq_sched,power_mw,21.2812
+txq_sched,setup_slack_ns,0.01977
 txq_sched,synth_cells,23112
 txq_sched,timed_endpoints,13906
-txq_sched,wire_length_um,223960
+txq_sched,wire_length_um,204490
