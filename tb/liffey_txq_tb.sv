@@ -37,8 +37,8 @@ module liffey_txq_tb;
   logic [63:0]  ring_out_slot;
   logic         scan_en;
   logic         test_mode;
-  logic [49:0]  scan_in;
-  logic [49:0]  scan_out;
+  logic [51:0]  scan_in;
+  logic [51:0]  scan_out;
 
   liffey_txq dut (
     .core_clk      (core_clk),

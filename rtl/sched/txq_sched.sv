@@ -4,8 +4,8 @@ module txq_sched (
   input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [1:0]  scan_in,
-  output logic [1:0]  scan_out,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
 
   // DECISIONS TO THE BANKS
   output logic [3:0]  dq_valid,
@@ -43,7 +43,7 @@ module txq_sched (
   assign clk = core_clk;
 
   // Scan chains are stitched after placement
-  assign scan_out = 2'b00;
+  assign scan_out = 4'b0000;
 
   // BOUNDARY REGISTERS
   logic        reset;

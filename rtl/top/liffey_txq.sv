@@ -26,8 +26,8 @@ module liffey_txq (
   output logic [63:0]  ring_out_slot,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [49:0]  scan_in,
-  output logic [49:0]  scan_out
+  input  logic [51:0]  scan_in,
+  output logic [51:0]  scan_out
 );
 
   localparam logic [4:0] RING_NODE = 5'd1;
@@ -527,8 +527,8 @@ module liffey_txq (
     .core_rst_n    (sched_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[41:40]),
-    .scan_out      (scan_out[41:40]),
+    .scan_in       (scan_in[43:40]),
+    .scan_out      (scan_out[43:40]),
     .dq_valid      (sched_dq_valid),
     .dq_queue      (sched_dq_queue),
     .dq_tick       (sched_dq_tick),
@@ -720,6 +720,6 @@ module liffey_txq (
 
   // SCAN
   // The top's own chains are stitched in the layout flow.
-  assign scan_out[49:42] = '0;
+  assign scan_out[51:44] = '0;
 
 endmodule

@@ -25,8 +25,8 @@ module liffey_txq (
   output [63:0]  ring_out_slot,
   input          scan_en,
   input          test_mode,
-  input  [49:0]  scan_in,
-  output [49:0]  scan_out
+  input  [51:0]  scan_in,
+  output [51:0]  scan_out
 );
 
   wire zero;
@@ -51,6 +51,6 @@ module liffey_txq (
 
   assign req_data = {128{zero}};
   assign ring_out_slot = {64{zero}};
-  assign scan_out = {50{zero}};
+  assign scan_out = {52{zero}};
 
 endmodule

@@ -30,7 +30,7 @@ module liffey_txq_xprop_tb;
 
   // IDLE INPUTS
   logic [63:0]  ring_out_slot;
-  logic [49:0]  scan_out;
+  logic [51:0]  scan_out;
   logic [127:0] req_data;
   logic [3:0]   db_ready;
   logic         cpl_ready;
@@ -63,7 +63,7 @@ module liffey_txq_xprop_tb;
     .ring_out_slot (ring_out_slot),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (50'd0),
+    .scan_in       (52'd0),
     .scan_out      (scan_out)
   );
 
