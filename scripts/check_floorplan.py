@@ -13,7 +13,7 @@ TARGETS = {
     "txq_sched": {
         "utilization": 0.64,
         "macros": {"fakeregfile_64x64": 2},
-        "scan_chains": 2,
+        "scan_chains": 4,
     },
 }
 CHAIN_LIMIT = 1000

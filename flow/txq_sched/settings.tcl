@@ -17,7 +17,7 @@ set m5_strap_pitch 2.7
 set m6_strap_pitch 5.4
 
 # SCAN
-set scan_chains 2
+set scan_chains 4
 set scan_chain_limit 1000
 set sync_first_stage *first_stage*
 
