@@ -165,10 +165,15 @@ the Murphi models run with ``make model``.
        (planned)
    * - DR-14
      - About 6,600 top flops in 6 chains and 8,200 bank flops in 8 chains
-       exceeded the chain length of about 1,000 flops.
+       exceeded the chain length of about 1,000 flops. The scheduler's
+       layout later had 23,114 cells against its estimate of 15,000, and
+       its two chains held 1,641 flops each.
      - minor
-     - Banks 10 chains, scheduler 2, top 8, 50 in all.
-     - The scan shift simulation (planned)
+     - Banks 10 chains, scheduler 4, top 8, 52 in all. The scheduler had 2
+       chains until its layout measured 3,282 flops, and now has about 821
+       a chain.
+     - The scan shift simulation through all 52 chains (``make
+       scan-shift``), and the chain lengths in the floorplan check
    * - SR-1
      - A queue with work, no tokens and two decisions in flight. The first
        ``DEFER`` moves it to D, the sweep reads its D word, sets its A bit,

@@ -119,12 +119,12 @@ transfer. Ready may go low at any time.
      - Test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 50
+     - 52
      - shift
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 50
+     - 52
      - shift
      - Scan chain outputs
 
@@ -852,9 +852,9 @@ Scan and test mode
   and write off, so shifting changes no memory.
 - ``test_mode`` bypasses both reset synchronizers, so the resets act at the
   next clock edge.
-- There are 50 chains. Bank ``b`` uses ``scan_in`` and ``scan_out`` bits
-  ``10b+9`` to ``10b``, the scheduler bits 41 and 40 and the top bits 49 to
-  42. A chain holds at most about 1,000 flops. The scan flops have an
+- There are 52 chains. Bank ``b`` uses ``scan_in`` and ``scan_out`` bits
+  ``10b+9`` to ``10b``, the scheduler bits 43 to 40 and the top bits 51 to
+  44. A chain holds at most about 1,000 flops. The scan flops have an
   inverting output, and the layout flow adds an inverter at the end of a
   chain with an odd number of inversions, so no chain inverts the shifted
   data at ``scan_out``.

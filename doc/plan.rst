@@ -251,7 +251,7 @@ station. The lanes have no backpressure except where credits are named.
      - 1, 32
      - One response for each access
 
-.. list-table:: txq_sched ports (besides core_clk, core_rst_n, scan_en, test_mode, and scan_in, scan_out of 2 bits)
+.. list-table:: txq_sched ports (besides core_clk, core_rst_n, scan_en, test_mode, and scan_in, scan_out of 4 bits)
    :header-rows: 1
    :widths: 18 7 7 68
 
@@ -728,7 +728,7 @@ Scan
 - Every flop is a scan flop (SDFH, whose output inverts), swapped in after
   the floorplan and stitched by location after a first global placement.
   No chain ends on the first stage of a synchronizer.
-- 50 chains with at most about 1,000 flops each.
+- 52 chains with at most about 1,000 flops each.
 
 .. list-table::
    :header-rows: 1
@@ -743,13 +743,17 @@ Scan
      - 8,200, about 820 a chain
      - ``scan_in`` and ``scan_out`` bits ``10b+9`` to ``10b``
    * - Scheduler
-     - 2
-     - 2,000, about 1,000 a chain
-     - bits 41 and 40
+     - 4
+     - 3,282 (measured), about 821 a chain
+     - bits 43 to 40
    * - Top
      - 8
      - 6,600, about 825 a chain
-     - bits 49 to 42
+     - bits 51 to 44
+
+We planned the scheduler with 2 chains for about 2,000 flops. Its layout
+has 23,114 cells against the estimate of 15,000 and 3,282 flops, 1,641 on
+each of two chains, so it now has 4.
 
 ``scan_en`` is distributed on a buffer tree, enables every clock gate and
 holds SRAM enables and writes off. Shift runs at 10 ns.
