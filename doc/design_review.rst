@@ -165,8 +165,8 @@ the Murphi models run with ``make model``.
        (planned)
    * - DR-14
      - About 6,600 top flops in 6 chains and 8,200 bank flops in 8 chains
-       exceeded the chain length of about 1,000 flops. The scheduler's
-       layout later had 23,114 cells against its estimate of 15,000, and
+       exceeded the chain length of about 1,000 flops. The scheduler
+       later had about 23,000 cells against its estimate of 15,000, and
        its two chains held 1,641 flops each.
      - minor
      - Banks 10 chains, scheduler 4, top 8, 52 in all. The scheduler had 2

@@ -751,9 +751,9 @@ Scan
      - 6,600, about 825 a chain
      - bits 51 to 44
 
-We planned the scheduler with 2 chains for about 2,000 flops. Its layout
-has 23,114 cells against the estimate of 15,000 and 3,282 flops, 1,641 on
-each of two chains, so it now has 4.
+We planned the scheduler with 2 chains for about 2,000 flops. Synthesis
+gives it about 23,000 cells against the estimate of 15,000, and 3,282 flops,
+which put 1,641 on each of two chains, so it now has 4.
 
 ``scan_en`` is distributed on a buffer tree, enables every clock gate and
 holds SRAM enables and writes off. Shift runs at 10 ns.
