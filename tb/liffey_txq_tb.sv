@@ -1222,6 +1222,36 @@ module liffey_txq_tb;
     check_reset_values("after both resets from a random start");
   endtask
 
+  // A core reset while decisions go out at full rate, one queue to a word, so that the scheduler holds many words
+  // with decisions in flight when the reset arrives. After the walk a queue in every word must be served, since
+  // a word left resident from before the reset would take its activations and never be scanned.
+  task automatic reset_under_load();
+    int queues [$];
+    set_ready(READY_ALWAYS, 100);
+    for (int w = 0; w < 64; w++) begin
+      queues.push_back(queue_of_host(w >> 4, (w & 15) << 6 | ((5 * w + 3) & 63)));
+      tb.setup_queue(queues[w], tb.q_base[queues[w]], 10, 0, 1'b1);
+    end
+    config_sync();
+    tb.saturate_queues = queues;
+    tb.saturate_ahead = 32;
+    tb.saturate_on = 1'b1;
+    cycles(800);
+    core_reset_pulse(RESET_MIN_NS);
+    tb.saturate_ahead = 192;
+    wait_core_ready();
+
+    // Completions from before the reset are dropped before the queues are enabled again
+    while (!completions_idle())
+      @(posedge core_clk);
+    foreach (queues[i])
+      tb.setup_queue(queues[i], tb.q_base[queues[i]], 10, 0, 1'b1);
+    foreach (queues[i])
+      must_post(queues[i], 1 + i % 8);
+    drain(3000, "one queue in every word after a core reset under full load");
+    check_counters("core reset under full load");
+  endtask
+
   task automatic test_resets();
     watchdog_cycles = 400000;
     ring_foreign_percent = 20;
@@ -1230,6 +1260,8 @@ module liffey_txq_tb;
       reset_in_traffic(kind);
       tb.note({reset_name(kind), " in mid-traffic done"});
     end
+    reset_under_load();
+    tb.note("core reset under full load done");
     for (int step = 0; step < 3; step++)
       sweep_transfer(step == 0 ? RESET_RING : step == 1 ? RESET_CORE : RESET_BOTH, 1);
     cycles(200);
@@ -2019,6 +2051,33 @@ module liffey_txq_tb;
       got[h] = tb.requests_of_host[h] - first[h];
   endtask
 
+  // Each host alone with two backlogged queues in one word. Its scan wraps around that word after every second
+  // decision, and each move of the scan leaves the host without a ready queue for at most two cycles, so the
+  // host alone decides in at least half of the cycles.
+  task automatic one_word_passes();
+    for (int h = 0; h < HOSTS; h++) begin
+      longint requests;
+      longint start;
+      tb.saturate_queues.delete();
+      tb.saturate_queues.push_back(queue_of_host(h, 7 << 6 | 9));
+      tb.saturate_queues.push_back(queue_of_host(h, 7 << 6 | 50));
+      foreach (tb.saturate_queues[i])
+        tb.setup_queue(tb.saturate_queues[i], tb.random_base(), 12, 0, 1'b1);
+      config_sync();
+      tb.saturate_on = 1'b1;
+      cycles(200);
+      requests = tb.requests_sent;
+      start = tb.core_cycle;
+      cycles(500);
+      if (2 * (tb.requests_sent - requests) < tb.core_cycle - start)
+        tb.fail($sformatf("host %0d alone with two queues in one word got %0d requests in %0d cycles", h,
+                          tb.requests_sent - requests, tb.core_cycle - start));
+      tb.note($sformatf("host %0d alone with two queues in one word: %0d requests in %0d cycles", h,
+                        tb.requests_sent - requests, tb.core_cycle - start));
+      drain(4000, $sformatf("one word of host %0d", h));
+    end
+  endtask
+
   task automatic test_ring_config();
     int queue;
     logic [31:0] value;
@@ -2178,6 +2237,7 @@ module liffey_txq_tb;
     if (ring_probes_passed - value != 4)
       tb.fail($sformatf("%0d of 4 requests sent to the busy node passed on", ring_probes_passed - value));
     drain(20000, "ring_config");
+    one_word_passes();
     check_counters("ring_config");
     tb.note($sformatf("%0d ring accesses, %0d passed on by a busy node, %0d time-outs, %0d core cycles to take and %0d to answer on average",
                       ring_accesses, ring_refusals, ring_timeouts, ring_wait_to_take / ring_accesses,
