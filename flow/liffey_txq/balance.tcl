@@ -34,6 +34,7 @@ foreach inst [partition_insts] {
 }
 puts $stream [format "register_window_ps %.1f" [expr {$last - $first}]]
 puts $stream "bank_pin_delay_buffers $delay_buffers"
+puts $stream "top_register_delay_buffers $top_delay_buffers"
 puts $stream "scheduler_pin_delay_buffers $scheduler_delay_buffers"
 close $stream
 puts [exec cat $reports/6_cts.balance.txt]

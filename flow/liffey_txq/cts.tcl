@@ -129,6 +129,102 @@ detailed_placement
 estimate_parasitics -placement
 puts "bank clock pins: $delay_buffers delay buffers, late at ss [join [lmap name $banks {format %.1f [bank_pin_late $name]}] { }]"
 
+# TOP REGISTERS
+# The tree builder clocks the top's own registers about 50 ps ahead of the banks' registers,
+# which with the banks' own spread took the skew across levels past its limit. Delay buffers go
+# in front of the tree buffer whose fan-out holds every register of the top and no bank, until
+# the top's mean late arrival is within half a buffer's delay of the banks' mean. The scheduler
+# may hang under the same buffer, and its own step below follows.
+proc clock_fanout {inst} {
+  global banks scheduler
+  set registers 0
+  set partitions {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[$load getName] in [concat $banks $scheduler]} {
+        lappend partitions [$load getName]
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        incr registers
+      }
+    }
+  }
+  return [list $registers $partitions]
+}
+
+proc top_registers_mean {} {
+  global banks scheduler
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock core_clk -edge_triggered] {
+    if {[lindex [split [get_full_name $pin] /] 0] ni [concat $banks $scheduler]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+
+set inst {}
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+  }
+}
+set top_count [lindex [clock_fanout $inst] 0]
+while {1} {
+  set next {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$load getMaster] getName]]} {
+      continue
+    }
+    if {[lindex [clock_fanout $load] 0] == $top_count} {
+      set next $load
+    }
+  }
+  if {$next eq {}} {
+    break
+  }
+  set inst $next
+}
+lassign [clock_fanout $inst] registers partitions
+set top_delay_buffers 0
+if {[llength [lmap name $partitions {expr {$name in $banks ? $name : [continue]}}]] > 0} {
+  puts "top registers: [$inst getName] is the last buffer ahead of all of them and also clocks [join $partitions { }]; no delay"
+} else {
+  for {set round 0} {$round < 4} {incr round} {
+    set bank_mean [expr {[tcl::mathop::+ {*}[lmap name $banks {registers_at $name}]] / [llength $banks]}]
+    set top_mean [lindex [top_registers_mean] 0]
+    set gap [expr {$bank_mean - $top_mean}]
+    puts [format "top registers, round %d: mean %.1f ps, %.1f ps ahead of the banks', behind %s" $round $top_mean $gap [$inst getName]]
+    if {$gap <= $bank_pin_delay_step / 2.0} {
+      break
+    }
+    set box [$inst getBBox]
+    set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[[$inst findITerm A] getNet] getName]] \
+      -load_pins [get_pins [$inst getName]/A] -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name clkbuf_top_delay -net_name clknet_top_delay]
+    estimate_parasitics -placement
+    incr top_delay_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # SCHEDULER CLOCK PIN
 # The scheduler's own tree is about 130 ps shorter than a bank's, and the tree builder does not
 # always reach its pin that much later: on the placement with timing-driven spreading its
