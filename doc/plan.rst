@@ -487,7 +487,7 @@ the east under ``u_bank2`` and ``u_bank3``, and a station under each bank.
 As built
 ~~~~~~~~
 
-These are the sizes at RTL freeze. The synthesized netlists differ from
+These are the sizes of the current RTL. The synthesized netlists differ from
 the estimates, so the outlines below replace the sizes above. Cells are the
 synthesized count, cell area is after the scan swap and macro area comes
 from the LEFs. Each outline follows from the starting utilization in the
@@ -510,15 +510,15 @@ last column.
      - 100.5 x 231.7
      - 62%
    * - ``txq_sched``
-     - 23,114
-     - 3,366
+     - 22,623
+     - 3,345
      - 468
-     - 137.1 x 43.2
+     - 136.3 x 43.2
      - 64%
    * - ``liffey_txq``
-     - 12,016 own
-     - 3,063 (placed)
-     - 99,045 (partitions)
+     - 12,008 own
+     - 3,392 (placed)
+     - 99,010 (partitions)
      - 484.6 x 302.9
      - not set
 
@@ -716,9 +716,12 @@ Clock tree
 - Each bank's clock pin gets a buffer of its own, sized with the other three
   for the least spread of the banks' register arrival (the pin's arrival
   plus the bank's own tree at the pin's slew), with a delay buffer in front
-  of a bank that sizing leaves early. The scheduler's tree is about 130 ps
-  shorter than a bank's, so its pin gets delay buffers until its registers
-  are clocked within one buffer's delay of the banks'.
+  of a bank that sizing leaves early. The top's own registers get delay
+  buffers in front of the last tree buffer that clocks all of them and no
+  bank, until their mean arrival is within half a buffer's delay of the
+  banks' mean. The scheduler's tree is about 130 ps shorter than a bank's,
+  so its pin gets delay buffers until its registers are clocked within one
+  buffer's delay of the banks'.
 - ``ring_clk`` reaches only the ring node, next to its pin.
 - The fakerams' clock pins hang on the register tree of their partition.
 

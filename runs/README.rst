@@ -354,3 +354,48 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 028
+     - txq_bank
+     - sign-off: PASS
+     - +13.2
+     - 0
+     - +8.5
+     - --
+     - 0
+     - 10,565
+   * - 028
+     - txq_sched
+     - sign-off: PASS
+     - +13.7
+     - 0
+     - +10.4
+     - --
+     - 0
+     - 3,579
+   * - 028
+     - liffey_txq
+     - sign-off: PASS; flat skew 121.4 ps, over
+     - +87.8
+     - 0
+     - +15.4
+     - --
+     - 0
+     - 3,916
+   * - 029
+     - liffey_txq
+     - sign-off: FAIL, levels only; flat skew 86.5 ps
+     - +89.4
+     - 0
+     - +14.9
+     - --
+     - 0
+     - 3,911
+   * - 030
+     - all levels
+     - bench: control survivors examined
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

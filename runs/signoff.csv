@@ -9,19 +9,19 @@ liffey_txq,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 liffey_txq,bench_single_slice_decisions_per_kcycle,784.7
 liffey_txq,bench_single_slice_descriptors_per_kcycle,6277.3
 liffey_txq,bench_single_slice_retries,1094
-liffey_txq,cell_area_um2,3858.89
-liffey_txq,core_area_um2,153797
-liffey_txq,die_area_um2,155555
-liffey_txq,excepted_endpoints,428
+liffey_txq,cell_area_um2,3915.65
+liffey_txq,core_area_um2,145107
+liffey_txq,die_area_um2,146804
+liffey_txq,excepted_endpoints,420
 liffey_txq,exceptions,10
-liffey_txq,hold_slack_ns,0.012772
+liffey_txq,hold_slack_ns,0.015415
 liffey_txq,max_delays_ns,15.909
 liffey_txq,period_ns,0.909
-liffey_txq,power_mw,282.968
-liffey_txq,setup_slack_ns,0.082118
-liffey_txq,synth_cells,12011
-liffey_txq,timed_endpoints,26726
-liffey_txq,wire_length_um,273653
+liffey_txq,power_mw,279.486
+liffey_txq,setup_slack_ns,0.087761
+liffey_txq,synth_cells,12003
+liffey_txq,timed_endpoints,26734
+liffey_txq,wire_length_um,254308
 txq_bank,bench_cycles,94875
 txq_bank,bench_decisions_per_kcycle,996.6
 txq_bank,bench_descriptors_per_kcycle,7972.5
@@ -54,15 +54,15 @@ txq_sched,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 txq_sched,bench_single_slice_decisions_per_kcycle,784.7
 txq_sched,bench_single_slice_descriptors_per_kcycle,6277.3
 txq_sched,bench_single_slice_retries,1094
-txq_sched,cell_area_um2,3654.71
-txq_sched,core_area_um2,5729.42
-txq_sched,die_area_um2,5922.98
+txq_sched,cell_area_um2,3578.97
+txq_sched,core_area_um2,5695.3
+txq_sched,die_area_um2,5887.99
 txq_sched,excepted_endpoints,0
 txq_sched,exceptions,2
-txq_sched,hold_slack_ns,0.011923
+txq_sched,hold_slack_ns,0.010434
 txq_sched,period_ns,0.909
-txq_sched,power_mw,21.2812
-txq_sched,setup_slack_ns,0.01977
-txq_sched,synth_cells,23112
-txq_sched,timed_endpoints,13906
-txq_sched,wire_length_um,204490
+txq_sched,power_mw,20.7867
+txq_sched,setup_slack_ns,0.013714
+txq_sched,synth_cells,22621
+txq_sched,timed_endpoints,13910
+txq_sched,wire_length_um,177808
