@@ -1707,6 +1707,53 @@ module liffey_txq_tb;
     finish_model_case("mc_case3_stale_bit");
   endtask
 
+  // A context moved out of the victim buffer and met by a decision in the cycle before its fill. After a
+  // core reset the configuration accesses fill the cache of bank 0 from the top, every entry dirty but
+  // entry 4, which a read leaves clean. With the clean entry alternating as the next victim, a doorbell to
+  // an unused queue evicts the backlogged queue from entry 31 and the queue's own doorbell in the next
+  // cycle brings it back into entry 4. A single credit returned by the DMA side times its decision.
+  task automatic case_victim_move();
+    int moved;
+    logic [31:0] data;
+    set_ready(READY_ALWAYS, 100);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    while (!completions_idle())
+      @(posedge core_clk);
+
+    // Cache fill
+    moved = queue_of(0, 700);
+    tb.setup_queue(moved, tb.random_base(), 10, 0, 1'b1);
+    config_sync();
+    for (int i = 0; i < 26; i++)
+      tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
+    config_sync();
+    config_read(context_address(queue_of(0, 760), CONTEXT_CONTROL), data);
+    for (int i = 0; i < 4; i++)
+      tb.setup_queue(queue_of(0, 770 + i), tb.q_base[queue_of(0, 770 + i)], 6, 0, 1'b0);
+    config_sync();
+
+    // Credits used up with the queue backlogged
+    set_ready(READY_NEVER, 0);
+    must_post(moved, 240);
+    cycles(160);
+
+    // Two tries a few cycles apart, since the phase of the alternation follows the ring clock. A try that
+    // meets the wrong phase fills the evicting queue into entry 4 and leaves the cache as it was.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      tb.post_from(int'(tb.q_owner[moved]), queue_of(0, 780 + attempt), 1);
+      must_post(moved, 1);
+      @(posedge core_clk);
+      tb.ready_mode = READY_ALWAYS;
+      @(posedge core_clk);
+      tb.ready_mode = READY_NEVER;
+      cycles(60);
+    end
+    set_ready(READY_ALWAYS, 100);
+    drain(4000, "victim_move");
+    tb.check_queue_state(moved, "victim_move");
+  endtask
+
   task automatic test_directed();
     watchdog_cycles = 600000;
     if (case_selected("dr01_dirty_victim")) begin
@@ -1776,6 +1823,10 @@ module liffey_txq_tb;
     if (case_selected("mc_case3_stale_bit")) begin
       case_mc_case3_stale_bit();
       tb.note("case mc_case3_stale_bit done");
+    end
+    if (case_selected("victim_move")) begin
+      case_victim_move();
+      tb.note("case victim_move done");
     end
     tb.set_tick_period(TICK_PERIOD_RESET);
     check_counters("directed");
