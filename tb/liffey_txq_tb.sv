@@ -1723,11 +1723,9 @@ module liffey_txq_tb;
 
     // Cache fill
     moved = queue_of(0, 700);
-    tb.setup_queue(moved, tb.random_base(), 10, 0, 1'b1);
-    config_sync();
+    tb.setup_queue(moved, tb.q_base[moved], 10, 0, 1'b1);
     for (int i = 0; i < 26; i++)
       tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
-    config_sync();
     config_read(context_address(queue_of(0, 760), CONTEXT_CONTROL), data);
     for (int i = 0; i < 4; i++)
       tb.setup_queue(queue_of(0, 770 + i), tb.q_base[queue_of(0, 770 + i)], 6, 0, 1'b0);
@@ -1736,7 +1734,7 @@ module liffey_txq_tb;
     // Credits used up with the queue backlogged
     set_ready(READY_NEVER, 0);
     must_post(moved, 240);
-    cycles(160);
+    cycles(100);
 
     // Two tries a few cycles apart, since the phase of the alternation follows the ring clock. A try that
     // meets the wrong phase fills the evicting queue into entry 4 and leaves the cache as it was.
