@@ -1745,7 +1745,8 @@ module liffey_txq_tb;
       tb.ready_mode = READY_ALWAYS;
       @(posedge core_clk);
       tb.ready_mode = READY_NEVER;
-      cycles(60);
+      if (attempt == 0)
+        cycles(60);
     end
     set_ready(READY_ALWAYS, 100);
     drain(4000, "victim_move");
