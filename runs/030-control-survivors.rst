@@ -108,9 +108,9 @@ and 99.35/98.59% (top) of lines and branches.
 Weaknesses
 ----------
 
-- Bank 98 can lose a context and no case reaches it. Victim moves met by
-  a decision occur at entries 29 to 31, so the same fault there would be
-  caught only by chance.
+- Bank 98 can lose a context and no case here reaches it (run 031 adds
+  one). Victim moves met by a decision occur at entries 29 to 31, so the
+  same fault there would be caught only by chance.
 - Top 92's refill of an emptied queue breaks the rule that a ``NULL``
   changes nothing, and no case shows it.
 - The rate check reads the specification's "one or two cycles" as a bound.

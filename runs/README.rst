@@ -399,3 +399,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 031
+     - txq_bank
+     - bench: control 98 caught
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
