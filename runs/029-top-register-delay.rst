@@ -79,7 +79,10 @@ one in 88 minutes (largest process 22 GB):
           fail txq_sched: no run of its own has judged this GDS; see 'signoff help levels'
   SIGNOFF FAIL liffey_txq (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The build folder of this run held no sign-off runs of the partitions, and
+Without those runs it also took the partitions' power from their Liberty
+views alone (8.7 mW for the whole top), so its power and drop figures are
+not used. The build folder of this run held no sign-off runs of the
+partitions, and
 the partitions' GDS files had been merged again from the same layouts, so
 that only the date in their headers differed from those that run 028
 judged. The partitions' GDS files and sign-off runs of run 028 were put in
@@ -87,7 +90,31 @@ the build folder, the top's GDS was merged again from them, and the levels
 check alone then passed. The whole run was started again on these files
 with ``-j 10``:
 
-The second run had not ended when this record was written.
+::
+
+  PASS  drc          3 of 3 items passed, 3580 s
+          note: the deck ran on 304 of the die's 1519 windows; --seed draws others
+  SIGNOFF PASS liffey_txq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 60 minutes with ``-j 10`` (largest process 22 GB). Setup +89.4 ps, hold
++14.9 ps, static drop 1.58% (limit 2%) with each partition at the power of
+its own run, 279.5 mW on the workload window. The IR split on this top
+(``make ir-split``) gives 2.300% on the worst path.
+
+The project's checks on this layout (``make xprop xprop-layout
+scan-shift slvt-share levels-check ir-split``), with the partitions' final
+netlists:
+
+::
+
+  XPROP_CHECK PASS: RTL
+  XPROP_CHECK PASS: netlist
+  SCAN_SHIFT PASS: txq_bank, 10 chains
+  SCAN_SHIFT PASS: txq_sched, 4 chains
+  SCAN_SHIFT PASS: liffey_txq, 52 chains
+  SLVT_SHARE PASS                       (8.49% in all, top 4.06%)
+  LEVELS_CHECK PASS
+  IR_SPLIT PASS                         (worst path 2.300%)
 
 What this run did not cover
 ---------------------------

@@ -390,6 +390,15 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - 3,911
+   * - 029
+     - liffey_txq
+     - sign-off: PASS
+     - +89.4
+     - 0
+     - +14.9
+     - --
+     - 0
+     - 3,911
    * - 030
      - all levels
      - bench: control survivors examined

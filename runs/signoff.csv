@@ -9,19 +9,19 @@ liffey_txq,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 liffey_txq,bench_single_slice_decisions_per_kcycle,784.7
 liffey_txq,bench_single_slice_descriptors_per_kcycle,6277.3
 liffey_txq,bench_single_slice_retries,1094
-liffey_txq,cell_area_um2,3915.65
+liffey_txq,cell_area_um2,3911
 liffey_txq,core_area_um2,145107
 liffey_txq,die_area_um2,146804
 liffey_txq,excepted_endpoints,420
 liffey_txq,exceptions,10
-liffey_txq,hold_slack_ns,0.015415
+liffey_txq,hold_slack_ns,0.014895
 liffey_txq,max_delays_ns,15.909
 liffey_txq,period_ns,0.909
-liffey_txq,power_mw,279.486
-liffey_txq,setup_slack_ns,0.087761
+liffey_txq,power_mw,279.462
+liffey_txq,setup_slack_ns,0.08937
 liffey_txq,synth_cells,12003
 liffey_txq,timed_endpoints,26734
-liffey_txq,wire_length_um,254308
+liffey_txq,wire_length_um,255261
 txq_bank,bench_cycles,94875
 txq_bank,bench_decisions_per_kcycle,996.6
 txq_bank,bench_descriptors_per_kcycle,7972.5
