@@ -78,3 +78,7 @@ min = 990
 [[goal]]
 figure = "bench_descriptors_per_kcycle"
 min = 7920
+
+[[goal]]
+figure = "die_area_um2"
+max = 147000
