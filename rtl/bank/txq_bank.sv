@@ -2,7 +2,7 @@
 module txq_bank
   import txq_bank_pkg::*;
 #(
-  parameter int CACHE_ENTRIES = 32
+  parameter int CACHE_ENTRIES = 34
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
