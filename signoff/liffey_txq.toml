@@ -126,6 +126,12 @@ reason = "the ring slot's request fields are held by the ring side until the cor
 
 [[crossing]]
 scheme = "other"
+modes = ["shift"]
 from = ["core_rst_n", "ring_rst_n"]
-to = ["u_core_reset.reset_register_n", "u_core_reset.u_sync.first_stage", "u_ring_reset.reset_register_n", "u_ring_reset.u_sync.first_stage"]
-reason = "each reset pin is asserted at the next edge through its reset register and released only through its two-flop synchronizer; a metastable capture at assertion resolves while the pin is held for the specification's minimum reset length"
+reason = "test mode takes each reset pin past its synchronizer to its reset register, so that scan acts on the resets at the next edge; shift times the pins as inputs of the 10 ns clocks"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each reset pin is asserted and released through its two-flop synchronizer, whose last stage feeds the reset register at the root of the reset tree"

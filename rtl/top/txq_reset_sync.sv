@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer: the pin is asserted and released through a two-flop synchronizer.
 module txq_reset_sync (
   input  logic clk,
   input  logic test_mode,
@@ -6,8 +6,8 @@ module txq_reset_sync (
   output logic reset_n
 );
 
-  logic pin_released;
-  logic combined_n;
+  logic pin_synced;
+  logic selected_n;
   logic reset_register_n;
 
   txq_sync #(
@@ -15,15 +15,15 @@ module txq_reset_sync (
   ) u_sync (
     .clk      (clk),
     .data_in  (reset_pin_n),
-    .data_out (pin_released)
+    .data_out (pin_synced)
   );
 
-  // The pin clears the reset register at the next edge without waiting for the synchronizer, and test mode releases it with the pin.
-  assign combined_n = reset_pin_n & (pin_released | test_mode);
+  // In functional mode the pin reaches only the synchronizer; test mode takes it to the reset register directly.
+  assign selected_n = test_mode ? reset_pin_n : pin_synced;
 
   // Reset register, the root of the reset tree
   always_ff @(posedge clk) begin
-    reset_register_n <= combined_n;
+    reset_register_n <= selected_n;
   end
 
   assign reset_n = reset_register_n;
