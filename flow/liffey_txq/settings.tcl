@@ -47,6 +47,7 @@ set ir_budget_pct 2.0
 # SCAN
 set scan_chains 8
 set first_scan_chain 44
+set own_chain_clock ring_clk          ;# its flops fill the first chain alone
 set scan_chain_limit 1000
 set sync_first_stage *first_stage*
 

@@ -68,15 +68,66 @@ dict for {first second} $second_of {
   lappend seconds [$second getName]
 }
 
+# CLOCK DOMAINS
+# Flops of the second clock take the first of the top's chains alone, so that no chain passes
+# from one clock to the other, where shift would have no timed hold.
+proc clock_flops {port} {
+  set found [dict create]
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        dict set found [$inst getName] 1
+      } elseif {[regexp {^(INV|BUF|ICG|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set own_clock_flops [clock_flops $own_chain_clock]
+set own_flops {}
+set other_flops {}
+foreach flop $flops {
+  if {[dict exists $own_clock_flops [[lindex $flop 0] getName]]} {
+    lappend own_flops $flop
+  } else {
+    lappend other_flops $flop
+  }
+}
+if {![llength $own_flops]} {
+  error "no flops found on $own_chain_clock"
+}
+puts "scan: [llength $own_flops] flops on $own_chain_clock in chain $first_scan_chain, [llength $other_flops] in the other chains"
+
 # CHAINS
 # The top's own chains follow the partitions' on the scan ports, from first_scan_chain on.
-# Chain i takes the i-th strip of flops from the west: down its west half and back up
-# its east half, so that it starts and ends at the strip's north side, nearest its ports.
+# Each chain takes a strip of flops from the west: down its west half and back up its east
+# half, so that it starts and ends at the strip's north side, nearest its ports.
 set stream [open $reports/scan_chains.txt w]
+set strips [list $own_flops]
+set other_count [llength $other_flops]
+for {set strip 0} {$strip < $scan_chains - 1} {incr strip} {
+  set first [expr {$strip * $other_count / ($scan_chains - 1)}]
+  set last [expr {($strip + 1) * $other_count / ($scan_chains - 1) - 1}]
+  lappend strips [lrange $other_flops $first $last]
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set strip [lrange $flops $first $last]
+  set strip [lindex $strips $chain]
+  if {[llength $strip] > $scan_chain_limit} {
+    puts "WARNING: chain $chain holds [llength $strip] flops, above $scan_chain_limit"
+  }
   set middle [expr {[llength $strip] / 2}]
   set order [concat \
     [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$middle - 1}]]] \
