@@ -83,6 +83,7 @@ for level in txq_bank txq_sched; do
   step gate_final_$level python3 scripts/flow_gate.py --level $level --stage 9_final --pending signoff/pending
 done
 step place_liffey_txq make place-liffey_txq
+step bump_sources make bump-sources-check bump-sources-bad
 step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_txq/5_place.def --out build/ci/early_liffey_txq
 step final_liffey_txq make final-liffey_txq
 step gate_liffey_txq python3 scripts/flow_gate.py --level liffey_txq --stage 9_final --pending signoff/pending

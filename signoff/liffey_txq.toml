@@ -11,6 +11,12 @@ gds = "build/liffey_txq/liffey_txq.gds"
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+# Each supply is fed at the plan's bumps, 50 um apart on its M9 straps, three points under each
+# 16 um pad.
+# BUMPS: from the power grid stage (make bump-sources); do not edit by hand
+sources.VDD = [["M9", 19.830, 7.167], ["M9", 19.830, 12.500], ["M9", 19.830, 17.833], ["M9", 19.830, 57.167], ["M9", 19.830, 62.500], ["M9", 19.830, 67.833], ["M9", 19.830, 107.167], ["M9", 19.830, 112.500], ["M9", 19.830, 117.833], ["M9", 19.830, 157.167], ["M9", 19.830, 162.500], ["M9", 19.830, 167.833], ["M9", 19.830, 207.167], ["M9", 19.830, 212.500], ["M9", 19.830, 217.833], ["M9", 19.830, 257.167], ["M9", 19.830, 262.500], ["M9", 19.830, 267.833], ["M9", 69.830, 7.167], ["M9", 69.830, 12.500], ["M9", 69.830, 17.833], ["M9", 69.830, 57.167], ["M9", 69.830, 62.500], ["M9", 69.830, 67.833], ["M9", 69.830, 107.167], ["M9", 69.830, 112.500], ["M9", 69.830, 117.833], ["M9", 69.830, 157.167], ["M9", 69.830, 162.500], ["M9", 69.830, 167.833], ["M9", 69.830, 207.167], ["M9", 69.830, 212.500], ["M9", 69.830, 217.833], ["M9", 69.830, 257.167], ["M9", 69.830, 262.500], ["M9", 69.830, 267.833], ["M9", 119.830, 7.167], ["M9", 119.830, 12.500], ["M9", 119.830, 17.833], ["M9", 119.830, 57.167], ["M9", 119.830, 62.500], ["M9", 119.830, 67.833], ["M9", 119.830, 107.167], ["M9", 119.830, 112.500], ["M9", 119.830, 117.833], ["M9", 119.830, 157.167], ["M9", 119.830, 162.500], ["M9", 119.830, 167.833], ["M9", 119.830, 207.167], ["M9", 119.830, 212.500], ["M9", 119.830, 217.833], ["M9", 119.830, 257.167], ["M9", 119.830, 262.500], ["M9", 119.830, 267.833], ["M9", 169.830, 7.167], ["M9", 169.830, 12.500], ["M9", 169.830, 17.833], ["M9", 169.830, 57.167], ["M9", 169.830, 62.500], ["M9", 169.830, 67.833], ["M9", 169.830, 107.167], ["M9", 169.830, 112.500], ["M9", 169.830, 117.833], ["M9", 169.830, 157.167], ["M9", 169.830, 162.500], ["M9", 169.830, 167.833], ["M9", 169.830, 207.167], ["M9", 169.830, 212.500], ["M9", 169.830, 217.833], ["M9", 169.830, 257.167], ["M9", 169.830, 262.500], ["M9", 169.830, 267.833], ["M9", 219.830, 7.167], ["M9", 219.830, 12.500], ["M9", 219.830, 17.833], ["M9", 219.830, 57.167], ["M9", 219.830, 62.500], ["M9", 219.830, 67.833], ["M9", 219.830, 107.167], ["M9", 219.830, 112.500], ["M9", 219.830, 117.833], ["M9", 219.830, 157.167], ["M9", 219.830, 162.500], ["M9", 219.830, 167.833], ["M9", 219.830, 207.167], ["M9", 219.830, 212.500], ["M9", 219.830, 217.833], ["M9", 219.830, 257.167], ["M9", 219.830, 262.500], ["M9", 219.830, 267.833], ["M9", 269.830, 7.167], ["M9", 269.830, 12.500], ["M9", 269.830, 17.833], ["M9", 269.830, 57.167], ["M9", 269.830, 62.500], ["M9", 269.830, 67.833], ["M9", 269.830, 107.167], ["M9", 269.830, 112.500], ["M9", 269.830, 117.833], ["M9", 269.830, 157.167], ["M9", 269.830, 162.500], ["M9", 269.830, 167.833], ["M9", 269.830, 207.167], ["M9", 269.830, 212.500], ["M9", 269.830, 217.833], ["M9", 269.830, 257.167], ["M9", 269.830, 262.500], ["M9", 269.830, 267.833], ["M9", 319.830, 7.167], ["M9", 319.830, 12.500], ["M9", 319.830, 17.833], ["M9", 319.830, 57.167], ["M9", 319.830, 62.500], ["M9", 319.830, 67.833], ["M9", 319.830, 107.167], ["M9", 319.830, 112.500], ["M9", 319.830, 117.833], ["M9", 319.830, 157.167], ["M9", 319.830, 162.500], ["M9", 319.830, 167.833], ["M9", 319.830, 207.167], ["M9", 319.830, 212.500], ["M9", 319.830, 217.833], ["M9", 319.830, 257.167], ["M9", 319.830, 262.500], ["M9", 319.830, 267.833], ["M9", 369.830, 7.167], ["M9", 369.830, 12.500], ["M9", 369.830, 17.833], ["M9", 369.830, 57.167], ["M9", 369.830, 62.500], ["M9", 369.830, 67.833], ["M9", 369.830, 107.167], ["M9", 369.830, 112.500], ["M9", 369.830, 117.833], ["M9", 369.830, 157.167], ["M9", 369.830, 162.500], ["M9", 369.830, 167.833], ["M9", 369.830, 207.167], ["M9", 369.830, 212.500], ["M9", 369.830, 217.833], ["M9", 369.830, 257.167], ["M9", 369.830, 262.500], ["M9", 369.830, 267.833], ["M9", 419.830, 7.167], ["M9", 419.830, 12.500], ["M9", 419.830, 17.833], ["M9", 419.830, 57.167], ["M9", 419.830, 62.500], ["M9", 419.830, 67.833], ["M9", 419.830, 107.167], ["M9", 419.830, 112.500], ["M9", 419.830, 117.833], ["M9", 419.830, 157.167], ["M9", 419.830, 162.500], ["M9", 419.830, 167.833], ["M9", 419.830, 207.167], ["M9", 419.830, 212.500], ["M9", 419.830, 217.833], ["M9", 419.830, 257.167], ["M9", 419.830, 262.500], ["M9", 419.830, 267.833], ["M9", 469.830, 7.167], ["M9", 469.830, 12.500], ["M9", 469.830, 17.833], ["M9", 469.830, 57.167], ["M9", 469.830, 62.500], ["M9", 469.830, 67.833], ["M9", 469.830, 107.167], ["M9", 469.830, 112.500], ["M9", 469.830, 117.833], ["M9", 469.830, 157.167], ["M9", 469.830, 162.500], ["M9", 469.830, 167.833], ["M9", 469.830, 207.167], ["M9", 469.830, 212.500], ["M9", 469.830, 217.833], ["M9", 469.830, 257.167], ["M9", 469.830, 262.500], ["M9", 469.830, 267.833]]
+sources.VSS = [["M9", 32.330, 32.167], ["M9", 32.330, 37.500], ["M9", 32.330, 42.833], ["M9", 32.330, 82.167], ["M9", 32.330, 87.500], ["M9", 32.330, 92.833], ["M9", 32.330, 132.167], ["M9", 32.330, 137.500], ["M9", 32.330, 142.833], ["M9", 32.330, 182.167], ["M9", 32.330, 187.500], ["M9", 32.330, 192.833], ["M9", 32.330, 232.167], ["M9", 32.330, 237.500], ["M9", 32.330, 242.833], ["M9", 32.330, 282.167], ["M9", 32.330, 287.500], ["M9", 32.330, 292.833], ["M9", 82.330, 32.167], ["M9", 82.330, 37.500], ["M9", 82.330, 42.833], ["M9", 82.330, 82.167], ["M9", 82.330, 87.500], ["M9", 82.330, 92.833], ["M9", 82.330, 132.167], ["M9", 82.330, 137.500], ["M9", 82.330, 142.833], ["M9", 82.330, 182.167], ["M9", 82.330, 187.500], ["M9", 82.330, 192.833], ["M9", 82.330, 232.167], ["M9", 82.330, 237.500], ["M9", 82.330, 242.833], ["M9", 82.330, 282.167], ["M9", 82.330, 287.500], ["M9", 82.330, 292.833], ["M9", 132.330, 32.167], ["M9", 132.330, 37.500], ["M9", 132.330, 42.833], ["M9", 132.330, 82.167], ["M9", 132.330, 87.500], ["M9", 132.330, 92.833], ["M9", 132.330, 132.167], ["M9", 132.330, 137.500], ["M9", 132.330, 142.833], ["M9", 132.330, 182.167], ["M9", 132.330, 187.500], ["M9", 132.330, 192.833], ["M9", 132.330, 232.167], ["M9", 132.330, 237.500], ["M9", 132.330, 242.833], ["M9", 132.330, 282.167], ["M9", 132.330, 287.500], ["M9", 132.330, 292.833], ["M9", 182.330, 32.167], ["M9", 182.330, 37.500], ["M9", 182.330, 42.833], ["M9", 182.330, 82.167], ["M9", 182.330, 87.500], ["M9", 182.330, 92.833], ["M9", 182.330, 132.167], ["M9", 182.330, 137.500], ["M9", 182.330, 142.833], ["M9", 182.330, 182.167], ["M9", 182.330, 187.500], ["M9", 182.330, 192.833], ["M9", 182.330, 232.167], ["M9", 182.330, 237.500], ["M9", 182.330, 242.833], ["M9", 182.330, 282.167], ["M9", 182.330, 287.500], ["M9", 182.330, 292.833], ["M9", 232.330, 32.167], ["M9", 232.330, 37.500], ["M9", 232.330, 42.833], ["M9", 232.330, 82.167], ["M9", 232.330, 87.500], ["M9", 232.330, 92.833], ["M9", 232.330, 132.167], ["M9", 232.330, 137.500], ["M9", 232.330, 142.833], ["M9", 232.330, 182.167], ["M9", 232.330, 187.500], ["M9", 232.330, 192.833], ["M9", 232.330, 232.167], ["M9", 232.330, 237.500], ["M9", 232.330, 242.833], ["M9", 232.330, 282.167], ["M9", 232.330, 287.500], ["M9", 232.330, 292.833], ["M9", 282.330, 32.167], ["M9", 282.330, 37.500], ["M9", 282.330, 42.833], ["M9", 282.330, 82.167], ["M9", 282.330, 87.500], ["M9", 282.330, 92.833], ["M9", 282.330, 132.167], ["M9", 282.330, 137.500], ["M9", 282.330, 142.833], ["M9", 282.330, 182.167], ["M9", 282.330, 187.500], ["M9", 282.330, 192.833], ["M9", 282.330, 232.167], ["M9", 282.330, 237.500], ["M9", 282.330, 242.833], ["M9", 282.330, 282.167], ["M9", 282.330, 287.500], ["M9", 282.330, 292.833], ["M9", 332.330, 32.167], ["M9", 332.330, 37.500], ["M9", 332.330, 42.833], ["M9", 332.330, 82.167], ["M9", 332.330, 87.500], ["M9", 332.330, 92.833], ["M9", 332.330, 132.167], ["M9", 332.330, 137.500], ["M9", 332.330, 142.833], ["M9", 332.330, 182.167], ["M9", 332.330, 187.500], ["M9", 332.330, 192.833], ["M9", 332.330, 232.167], ["M9", 332.330, 237.500], ["M9", 332.330, 242.833], ["M9", 332.330, 282.167], ["M9", 332.330, 287.500], ["M9", 332.330, 292.833], ["M9", 382.330, 32.167], ["M9", 382.330, 37.500], ["M9", 382.330, 42.833], ["M9", 382.330, 82.167], ["M9", 382.330, 87.500], ["M9", 382.330, 92.833], ["M9", 382.330, 132.167], ["M9", 382.330, 137.500], ["M9", 382.330, 142.833], ["M9", 382.330, 182.167], ["M9", 382.330, 187.500], ["M9", 382.330, 192.833], ["M9", 382.330, 232.167], ["M9", 382.330, 237.500], ["M9", 382.330, 242.833], ["M9", 382.330, 282.167], ["M9", 382.330, 287.500], ["M9", 382.330, 292.833], ["M9", 432.330, 32.167], ["M9", 432.330, 37.500], ["M9", 432.330, 42.833], ["M9", 432.330, 82.167], ["M9", 432.330, 87.500], ["M9", 432.330, 92.833], ["M9", 432.330, 132.167], ["M9", 432.330, 137.500], ["M9", 432.330, 142.833], ["M9", 432.330, 182.167], ["M9", 432.330, 187.500], ["M9", 432.330, 192.833], ["M9", 432.330, 232.167], ["M9", 432.330, 237.500], ["M9", 432.330, 242.833], ["M9", 432.330, 282.167], ["M9", 432.330, 287.500], ["M9", 432.330, 292.833], ["M9", 482.330, 32.167], ["M9", 482.330, 37.500], ["M9", 482.330, 42.833], ["M9", 482.330, 82.167], ["M9", 482.330, 87.500], ["M9", 482.330, 92.833], ["M9", 482.330, 132.167], ["M9", 482.330, 137.500], ["M9", 482.330, 142.833], ["M9", 482.330, 182.167], ["M9", 482.330, 187.500], ["M9", 482.330, 192.833], ["M9", 482.330, 232.167], ["M9", 482.330, 237.500], ["M9", 482.330, 242.833], ["M9", 482.330, 282.167], ["M9", 482.330, 287.500], ["M9", 482.330, 292.833]]
+# END BUMPS
 
 [[timing.port]]
 name = "scan_*"

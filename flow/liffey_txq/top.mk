@@ -69,6 +69,19 @@ south-pins: $(TOP_DIR)/1_floorplan.odb
 	  --margin $$(sed -n 's/^edge_margin_um //p' $(TOP_DIR)/reports/1_floorplan.txt) \
 	  --output flow/liffey_txq/south_pins.tcl
 
+# BUMP SOURCES
+# Sign-off feeds each supply at the bumps that the power grid stage lays out; the top's sign-off
+# configuration holds a copy of them, and the check fails when the copy differs.
+.PHONY: bump-sources bump-sources-check bump-sources-bad
+bump-sources: $(TOP_DIR)/3_pdn.odb
+	$(PYTHON) scripts/bump_sources.py --report $(TOP_DIR)/reports/bump_sources.toml --config signoff/liffey_txq.toml
+bump-sources-check: $(TOP_DIR)/3_pdn.odb
+	$(PYTHON) scripts/bump_sources.py --check --report $(TOP_DIR)/reports/bump_sources.toml --config signoff/liffey_txq.toml
+bump-sources-bad:
+	@$(PYTHON) scripts/bump_sources.py --check --report tests/cases/bump_sources_moved.toml \
+	  --config signoff/liffey_txq.toml 2>&1 | grep -q "bump sources differ" \
+	  && echo "bump sources check fails on a moved bump" || { echo "bump sources check missed a moved bump"; exit 1; }
+
 # PICTURES
 top_picture = $(call stage_env,liffey_txq) VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched)) \
   PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_MODE=$(3) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
