@@ -10,3 +10,6 @@ partitions. Its documents are:
   errors and resets, enough to verify the block from.
 - Design review: the faults found in the plan, their fixes and the runs
   that cover them.
+- liffey-txq integration notes: clocks, resets, pins, partition budgets,
+  power, layers, scan, timing views, hand-off views and known limitations,
+  for the chip team that integrates the block.

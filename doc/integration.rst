@@ -1,0 +1,397 @@
+liffey-txq integration notes
+============================
+
+liffey-txq is the send-queue context and transmit scheduler of the NIC. The
+chip sees one hard block, ``liffey_txq``, 484.6 by 302.9 um in the layout of
+run 029. Inside it the context bank ``txq_bank`` is placed four times
+(``u_bank0`` to ``u_bank3``, all in R0) and the scheduler ``txq_sched`` once
+(``u_sched``). Both partitions are hardened on their own and enter the top as
+abstracts. The block runs on ``core_clk`` at 909 ps and keeps its register
+ring node on a 5 ns ``ring_clk``. It has one supply pair, VDD and VSS, in one
+always-on domain.
+
+These notes give what the chip team needs to place, connect, time, power and
+test the block. Behaviour at the ports is in the liffey_txq interface. Sizes,
+budgets and the floorplan are derived in the liffey-txq plan.
+
+Every layout figure below comes from the layouts of runs 028 and 029, which
+were built with ``CACHE_ENTRIES`` at 32 and with the earlier reset
+synchronizer. The current RTL differs in two ways, both made after those
+runs. The bank holds 34 cache entries, and each reset pin is now asserted as
+well as released through its synchronizer. No layout, sign-off or flat timing
+run has been made of this RTL yet, so the bank's figures, the die width and
+the south-edge pin positions will change with the next sign-off run.
+
+Clocks
+------
+
+============  ==========  =====  ===============================================
+Pin           Functional  Shift  Reaches
+============  ==========  =====  ===============================================
+``core_clk``  909 ps      10 ns  every register but the ring side of the ring
+                                 node, both partitions and their SRAMs
+``ring_clk``  5 ns        10 ns  the ring side of the ring node, next to its pin
+============  ==========  =====  ===============================================
+
+The two clocks are asynchronous in functional mode. Uncertainty is 27 ps for
+setup and 8 ps for hold on both, with 5% early and late derates on every cell
+and net. The ring crossing uses two-flop synchronizers on the handshake lines
+and holds its data bus stable while they settle.
+
+The top's clock tree starts at the ``core_clk`` pin on the west edge and
+balances the top's own registers against the insertion delay of each
+partition, which the partition's Liberty view gives at its clock pin. The
+partitions build their own trees. The flat arrivals of ``core_clk`` at SS in
+run 029 were:
+
+==========================  ==========  ========  ==============  ======
+Level                       Registers   Earliest  Mean            Latest
+==========================  ==========  ========  ==============  ======
+top's own                   6,071       620.3     640.5           663.4
+``u_bank0`` to ``u_bank3``  9,515 each  635.3     649.1 to 673.4  706.7
+``u_sched``                 3,284       640.2     648.0           682.9
+==========================  ==========  ========  ==============  ======
+
+Arrivals are in ps after the pin. The skew across levels was 86.5 ps at SS
+and 82.2 ps at FF against the specification's 120 ps (run 029). ``ring_clk``
+reaches the ring node's port registers about 99 ps after its pin at SS (run
+029).
+
+Note that every I/O delay of the block refers to the clock at one of the
+block's registers, the one whose arrival is nearest the mean arrival, and not
+to the clock pin. The chip's tree must therefore clock the neighbour's port
+registers at about the block's mean register arrival, 640 to 673 ps after the
+``core_clk`` pin at SS in run 029. The sign-off command holds the clock of
+the top's 300 core port registers within 45 ps of their mean (16.8 ps at SS
+in run 029).
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time, with both clocks
+running. Each pin passes through a two-flop synchronizer in its own clock
+domain into a reset register, which is the root of that domain's reset tree.
+In functional mode the raw pin reaches only the synchronizer's first stage,
+so assertion and release both take three edges of the pin's own clock to reach
+the reset register. The flops have no asynchronous reset, so the reset is
+synchronous from the reset register on. The core reset reaches the partitions
+through the stations of the strip (one station for ``u_bank0``, two for
+``u_bank1``, ``u_bank2`` and ``u_sched``, three for ``u_bank3``) and then
+through the partition's own boundary and reset registers.
+
+==============  ==============  ================================================
+Pin             Minimum length  After release
+==============  ==============  ================================================
+``core_rst_n``  64 ns           Each bank writes the 256 rows of its SRAMs.
+                                ``dbH_ready`` and ``cpl_ready`` rise 256 to 300
+                                ``core_clk`` cycles after the pin.
+``ring_rst_n``  64 ns           The node takes requests again once its core
+                                side is idle.
+==============  ==============  ================================================
+
+The minimum lengths are derived in the liffey_txq interface, section Resets,
+Minimum reset length. The longest chain that a reset must clear is the abort
+of the four-phase handshake between the ring node and the core. While the
+core is in reset no port accepts a transfer, and ``dbH_ready``, ``cpl_ready``
+and ``req_valid`` are low.
+
+The reset pins may be driven asynchronously. Inside the block the
+constraints bound each reset pin to one period of its clock from the pin to
+its first register (``set_max_delay`` without clock latency) and check no
+hold on it. That register is the synchronizer's first stage in functional
+mode and the reset register in test mode.
+
+In test mode (``test_mode`` at 1) each pin goes past its synchronizer straight
+to its reset register, so scan controls the resets from the next edge. In
+functional mode ``test_mode`` must be 0.
+
+Pins
+----
+
+The block has 538 signal pins: 300 on the south edge, 132 on the west edge
+and 106 on the north edge. The east edge has none. Every pin is 24 nm wide
+and 0.5 um long, on a routing track. Every input is timed with a
+``BUFx2_ASAP7_75t_R`` driver and every output with a 4 fF load, and minimum
+external delays are 0 on every port.
+
+South edge
+~~~~~~~~~~
+
+All wide interfaces leave on the south edge, west to east in the DMA
+neighbour's order. Within each group the order is ``valid``, ``ready``, then
+``data`` from bit 0 up. The pins are on M5, 1.440 um apart (30 tracks) in
+run 029.
+
+=========  ====  ============================  ======================
+Group      Pins  Centres, x in um (run 029)    External delay, max
+=========  ====  ============================  ======================
+``db0_*``  34    27.036 to 74.556              400 ps
+``db1_*``  34    75.996 to 123.516             400 ps
+``db2_*``  34    124.956 to 172.476            400 ps
+``db3_*``  34    173.916 to 221.436            400 ps
+``cpl_*``  34    222.876 to 270.396            450 ps
+``req_*``  130   271.836 to 457.596            360 ps
+=========  ====  ============================  ======================
+
+The pin file is generated from the ports of the top's RTL for one die width,
+and the pin stage refuses a file written for another width. The pins are
+centred on the die, so their x positions move with every change of the die's
+width. The DMA neighbour must take its positions from the pin file of the run
+that is handed off, not from the table above.
+
+West and north edges
+~~~~~~~~~~~~~~~~~~~~
+
+The ring ports, both clocks and both resets stand on M4 at the south end of
+the west edge, beside the ring node, 0.288 um apart. From south to north they
+are ``ring_in_slot[0]`` to ``[63]`` (from y = 1.980 um in run 029),
+``ring_out_slot[0]`` to ``[63]``, ``ring_clk``, ``ring_rst_n``, ``core_clk``
+and ``core_rst_n`` (y = 39.708 um). The ring slots have 2.0 ns of external
+delay on ``ring_clk``, inputs and outputs.
+
+The scan ports stand on M5 on the north edge. A bank's ``scan_in`` and
+``scan_out`` bits sit straight above that bank's own scan pins. The
+scheduler's and the top's chains, ``scan_en`` and ``test_mode`` sit above the
+channels and margins beside the banks. Scan inputs and outputs have 20% of
+the period as external delay. In shift mode the functional ports keep their
+functional external delays.
+
+Partition budgets
+-----------------
+
+Every partition port is captured in a flop at the partition boundary or comes
+from one, and the top registers it again in a station of the strip. A port
+path therefore has one partition segment and one top segment in one period.
+The top keeps 55% of the period (500 ps) as external delay on each side of
+every bank and scheduler port, inputs and outputs alike. The partition keeps
+the rest, 382 ps after the uncertainty. In shift mode the same share is
+5.5 ns. One bank budget serves all four placements, because every bank meets
+the strip along its south edge in the same geometry.
+
+The derivation is in the liffey-txq plan, section Partition port budget. The
+budget measured at each bank placement and at the scheduler, at both corners,
+is tabled with its run in Partition budgets.
+
+Note that flat setup at SS was +0.9 ps on paths inside the banks, where the
+bank's own sign-off run gave +13.2 ps (runs 028 and 029). The difference is
+not yet explained. Until it is, the bank's own slack overstates its margin in
+place by about 12 ps.
+
+Power
+-----
+
+The grid runs from the bumps down to the cell rails in two parts. The top's
+part ends at the partitions' M6 supply pins, where the partition's part
+starts. A pitch below is that of one VDD and one VSS strap.
+
+=========  ==============  ==========  ===========  ==============================
+Level      Layer           Width (um)  Pitch (um)   Extent
+=========  ==============  ==========  ===========  ==============================
+partition  M1, M2          0.018       rows         rails under every row
+partition  M5              0.12        2.7          whole partition, over the SRAMs
+partition  M6              0.288       5.4          whole partition, supply pins
+top        M1, M2, M5, M6  as above    M6 at 2.7    strip and channels only
+top        M7              0.544       5.4          whole die, to the partitions'
+                                                    M6 pins
+top        M8              1.6         6.25         whole die
+top        M9              1.6         25           whole die, supply pins
+=========  ==============  ==========  ===========  ==============================
+
+The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS in run
+029. M8 runs at a quarter of the M9 pitch because of the scheduler, which
+draws 20.8 mW in 136 by 43 um (run 028).
+
+We assumed bumps on a square grid of 50 um for each rail. VDD bumps start a
+quarter pitch north of the die's south edge. VSS bumps sit half a pitch north
+of VDD's, on the VSS strap nearest half a pitch east, so that each rail has a
+row of bumps over the strip. Each bump is taken to feed the M9 straps of its
+rail under its 16 um pad at three points.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The top takes 2% (M9 down to the partitions' M6 pins) and
+each partition 1% (M6 down to M1).
+
+=============================  ============  ===============  ===
+Level                          Drop (limit)  Power, workload  Run
+=============================  ============  ===============  ===
+``txq_bank``                   0.21% (1%)    62.5 mW each     028
+``txq_sched``                  0.72% (1%)    20.8 mW          028
+``liffey_txq``                 1.58% (2%)    279.5 mW in all  029
+worst path, top and partition  2.30% (3%)                     029
+=============================  ============  ===============  ===
+
+Power is taken at the typical corner over the measured window of the
+workload run. The SRAMs count at the specification's figures (3.0 mW for each
+256x128, 1.2 mW for each 256x32 or 256x34 and 0.9 mW for each 64x64). The
+top's worst drop was 11.0 mV on VSS near ``u_sched``, against the typical
+supply of 0.7 V. Note that the sign-off command fed this drop over the whole
+length of every M9 strap. The 50 um bump model is used only by the grid
+stage's own estimate, so the drop at the assumed bumps has not been measured.
+
+Layers
+------
+
+==========  ============================  =============================  ==========================
+Level       Signals                       Signal pins                    Supply
+==========  ============================  =============================  ==========================
+partitions  M1 to M6, routed from M2      M5                             M1, M2, M5, M6 (pins)
+top         M2 to M7, M7 vertical over    M5 south and north, M4 west    M1, M2, M5 to M9 (pins)
+            the partitions
+==========  ============================  =============================  ==========================
+
+Each partition's abstract blocks M1 to M6 whole over its outline, so the top
+routes only M7 over a partition. The top has no signal wire on M8 or M9 (run
+029) and uses nothing above M9. V9 and the Pad layer are free for the chip's
+bump connection. The top's abstract blocks M1 to M9 whole, so the chip routes
+no signal over the block.
+
+Scan
+----
+
+Every flop is a scan flop, swapped in after the floorplan and stitched by
+location after a first global placement. There are 52 chains, and bank ``b``
+uses bits ``10b+9`` to ``10b``.
+
+=================================  ============  ======  =======================
+``scan_in`` and ``scan_out`` bits  Level         Chains  Flops a chain (run 029)
+=================================  ============  ======  =======================
+9 to 0                             ``u_bank0``   10      950 or 951
+19 to 10                           ``u_bank1``   10      950 or 951
+29 to 20                           ``u_bank2``   10      950 or 951
+39 to 30                           ``u_bank3``   10      950 or 951
+43 to 40                           ``u_sched``   4       820 or 821
+51 to 44                           top's own     8       775 or 776
+=================================  ============  ======  =======================
+
+The chains held 47,509 flops in run 029. The scan flops have an inverting
+output, and the flow ends a chain with an inverter where needed, so no chain
+inverts the shifted data at ``scan_out``. The bank's chains will grow with
+the 34 cache entries of the current RTL, toward the plan's limit of about
+1,000 flops a chain.
+
+To shift:
+
+- Hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at 10 ns.
+  ``scan_en`` enables every clock gate and holds every SRAM's enable and write
+  off, so shifting changes no memory.
+- ``test_mode`` takes both reset pins past their synchronizers, so the resets
+  act at the next edge. The scan shift simulation holds both reset pins high.
+- A chain is loaded or unloaded in as many cycles as it has flops, 951 cycles
+  (9.51 us) for the longest in run 029.
+
+The scan shift simulation of run 029 shifted data through all 52 chains of
+the routed netlists with one clock driving both clock pins.
+
+Timing views and corners
+------------------------
+
+======  =============  ===========================================================
+Corner  Cells          Used for
+======  =============  ===========================================================
+SS      0.63 V, 100 C  setup and hold in both modes, port budgets, skew
+TT      0.7 V, 25 C    power, IR drop and clock slew
+FF      0.77 V, 0 C    setup and hold in both modes, port budgets, skew
+======  =============  ===========================================================
+
+The modes are ``func`` and ``shift``, both analysed at SS and FF with
+extracted parasitics and 5% OCV. One set of extraction rules serves every
+corner, so the wires are the same at SS, TT and FF.
+
+The Liberty view of each level is written for each corner in a session that
+has only that corner's libraries, since a session with several corners gave
+the fast view the slow clock-to-output. Views are written from constraints
+without the port driver, because the view writer would count the driver into
+every arc.
+
+The SRAMs (``fakeram_256x128``, ``fakeram7_256x32``, ``fakeram7_256x34`` and
+``fakeregfile_64x64``) have a typical view only, and it is used at every
+corner. The constraints derate the SRAMs' arcs by 10% early and late, so the
+256x128's clock-to-output of 218 ps is timed as 240 ps at SS. Every SRAM
+output is registered at the macro, so no partition port sees an SRAM arc.
+Every slack that passes through an SRAM, and each level's Liberty view at SS
+and FF, is an estimate.
+
+In run 029 flat setup was +0.9 ps at SS, and flat hold +22.1 ps at SS and
++10.1 ps at FF, in functional mode. Shift mode was met at both corners. The
+sign-off command gave the top +89.4 ps of setup and +14.9 ps of hold on the
+partitions' Liberty views (run 029), the bank +13.2 and +8.5 ps and the
+scheduler +13.7 and +10.4 ps (run 028).
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of every level into ``build/handoff/``,
+copying what the flow has already built. A manifest lists each file with its
+level, the commit and the run that made it.
+
+============  ==================================================================
+View          Content
+============  ==================================================================
+GDS           each level. The top's GDS holds the partitions' layouts.
+Abstract LEF  each level, every layer that the level uses blocked whole
+Liberty       each level at SS, TT and FF, one corner a session
+Netlists      each level's final netlist, with and without physical-only cells
+SPEF          each level's extracted layout
+SDC           each level, one for ``func`` and one for ``shift``
+Budgets       the partitions' port budgets and their measured table
+Pin files     the south-edge pin file for the DMA neighbour (pin, direction,
+              layer, x and y, order on the edge) and the pins of each partition
+Flat timing   the whole block with extracted parasitics at every level, at SS
+              and FF, in both modes
+============  ==================================================================
+
+Note that the repository's constraints pick their mode from the
+``SIGNOFF_MODE`` environment variable and take their reference register from
+a procedure that the sign-off command installs (``at_mean_arrival``). The
+chip team should read the per-mode SDC of the hand-off.
+
+Known limitations
+-----------------
+
+These were not checked, or rest on a model that the chip team should know.
+
+- The current RTL (34 cache entries, resets asserted through the
+  synchronizer) has no layout, sign-off or flat timing run. Every layout
+  figure here comes from runs 028 and 029. No single ``make signoff`` call
+  has been made since the top's clock tree change of run 029.
+- The liffey_txq interface (section Resets) says that each reset takes effect
+  at the ports within 4 cycles of the pin's fall. With the pin now asserted
+  through the synchronizer, the top's port registers see the reset at the
+  fourth edge after the fall, and at the fifth when the first stage misses the
+  fall. No run has measured this yet.
+- The SRAM views are typical only and derated by 10% at every corner. SRAM
+  timing at SS and FF is not characterized.
+- One set of extraction rules serves every corner, and no RC corner spread is
+  analysed.
+- Only static IR drop was analysed, fed over every M9 strap. Dynamic IR drop
+  was not analysed. Current density and electromigration were not judged,
+  since the kit's LEF has no current limits.
+- Antennas were not checked at any level, because the kit has no antenna
+  rules. This includes the partitions' abstracts and the top's wires that
+  reach the partitions' pins.
+- The sign-off DRC deck ran on a sample of windows (304 of the top's 1,519 in
+  run 029), and markers of the rules that stock blocks break too were not
+  judged.
+- The kit has no LVS deck. The sign-off command traced the GDS's metal and
+  vias to the cells' pins and extracted no devices. At the top the partitions
+  were traced to their pins and not checked inside.
+- Clock-domain crossings were checked for structure only, in functional mode.
+  Data stability and pulse widths at the crossings are left to the testbench.
+  The reset pins in shift mode are listed with their reason and not
+  verified. No reset-domain crossing analysis beyond this was run.
+- The minimum reset length is a rule for the chip, and no timing check
+  covers it.
+- Scan shift hold between ``ring_clk`` and ``core_clk`` flops is not timed,
+  because the constraints declare the two clocks asynchronous in every mode.
+  The top's chains do link ring-side and core-side flops. With one tester
+  clock on both pins, a link from a ring-side flop to a core-side flop sees
+  its capture clock 460 ps or more after its launch clock at SS, and 255 ps or
+  more at FF (arrivals of run 029). This must be timed before shift patterns
+  are used.
+- Only shift is a timed test mode. Capture with ``test_mode`` at 1 and
+  ``scan_en`` at 0 is not analysed, no ATPG was run and there is no fault
+  coverage figure. The equivalence check compares the netlists with
+  ``scan_en`` at 0 only, and the scan shift simulation runs without cell
+  delays.
+- The skew across levels and flat timing are the project's own checks. The
+  sign-off command times the top on the partitions' Liberty views.
