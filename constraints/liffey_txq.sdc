@@ -63,14 +63,29 @@ set_input_delay {*}$core_reference -max 360 [get_ports req_ready]
 set_input_delay {*}$core_reference -min 0 [get_ports req_ready]
 
 # Scan
+# Chain 44 holds only the ring clock's flops, so its two ports are timed on the ring clock below.
+set ring_scan_chain 44
+set core_scan_inputs {scan_en test_mode}
+set core_scan_outputs {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  set name [get_full_name $port]
+  if {$name in [list "scan_in\[$ring_scan_chain\]" "scan_out\[$ring_scan_chain\]"]} {
+    continue
+  }
+  if {[string match scan_in* $name]} {
+    lappend core_scan_inputs $name
+  } else {
+    lappend core_scan_outputs $name
+  }
+}
 set scan_delay [expr {0.2 * $core_period}]
-set_input_delay {*}$core_reference -max $scan_delay [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_reference -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_reference -max $scan_delay [get_ports $core_scan_inputs]
+set_input_delay {*}$core_reference -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_reference -max $scan_delay [get_ports $core_scan_outputs]
+set_output_delay {*}$core_reference -min 0 [get_ports $core_scan_outputs]
 
 # Core reset
-# The core reset is asserted asynchronously and synchronized inside, so its pin is bounded to one core period with no hold check.
+# The core reset pin is asynchronous to the clock and reaches only its synchronizer, so it is bounded to one core period with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on the asynchronous core reset.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -84,8 +99,15 @@ set_input_delay {*}$ring_reference -min 0 [get_ports ring_in_slot*]
 set_output_delay {*}$ring_reference -max 2000 [get_ports ring_out_slot*]
 set_output_delay {*}$ring_reference -min 0 [get_ports ring_out_slot*]
 
+# Ring scan chain
+set ring_scan_delay [expr {0.2 * $ring_period}]
+set_input_delay {*}$ring_reference -max $ring_scan_delay [get_ports "scan_in\[$ring_scan_chain\]"]
+set_input_delay {*}$ring_reference -min 0 [get_ports "scan_in\[$ring_scan_chain\]"]
+set_output_delay {*}$ring_reference -max $ring_scan_delay [get_ports "scan_out\[$ring_scan_chain\]"]
+set_output_delay {*}$ring_reference -min 0 [get_ports "scan_out\[$ring_scan_chain\]"]
+
 # Ring reset
-# The ring reset is asserted asynchronously and synchronized inside, so its pin is bounded to one ring period with no hold check.
+# The ring reset pin is asynchronous to the clock and reaches only its synchronizer, so it is bounded to one ring period with no hold check.
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold check on the asynchronous ring reset.
 set_false_path -hold -from [get_ports ring_rst_n]
