@@ -600,7 +600,7 @@ Throughput
 - One completion a cycle, also when nearly every completion misses the
   cache.
 - Traffic confined to one SRAM slice (one bank and one ``qid[3:2]``, 256
-  queues) with more active queues than the bank's 32 cache entries runs at
+  queues) with more active queues than the bank's 34 cache entries runs at
   about half a decision a cycle, about 500 requests per 1,000 cycles. The
   other half of its decisions return ``RETRY``, which release nothing, leave
   the queue in A and are counted in the bank's ``0x2403``. No descriptor is

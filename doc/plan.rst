@@ -40,8 +40,9 @@ Levels and instances
      - 15,000
      - 2 fakeregfile_64x64
 
-The only parameter is ``CACHE_ENTRIES`` of ``txq_bank`` (32, accepted 8 to
-40), and the top instantiates the banks without overriding it. Memories,
+The only parameter is ``CACHE_ENTRIES`` of ``txq_bank`` (planned 32,
+accepted 8 to 40; set to 34, whose synthesized count is nearest the
+bank's 64,000 cells, as built below), and the top instantiates the banks without overriding it. Memories,
 clock gates and synchronizers sit behind the wrappers ``txq_sram_256x128``,
 ``txq_sram_256x32``, ``txq_sram_256x34``, ``txq_rf_64x64``,
 ``txq_clock_gate`` and ``txq_sync``.
@@ -504,10 +505,10 @@ last column.
      - Outline (um)
      - Utilization
    * - ``txq_bank``
-     - 60,814
-     - 9,403
+     - 63,952
+     - 9,880
      - 7,398
-     - 100.5 x 231.7
+     - 103.8 x 231.7
      - 62%
    * - ``txq_sched``
      - 22,623
@@ -516,18 +517,23 @@ last column.
      - 136.3 x 43.2
      - 64%
    * - ``liffey_txq``
-     - 12,008 own
-     - 3,392 (placed)
-     - 99,010 (partitions)
+     - 12,044 own
+     - 3,082 (placed)
+     - 102,112 (partitions)
      - 484.6 x 302.9
      - not set
 
-The bank's core is 98.3 um wide (9,403 um² of cells over 15,166 um² of
+``CACHE_ENTRIES`` is 34. The bank's synthesized count at each value from 32
+to 37 and at 40 is in run 035: 34 entries give 63,952 cells, the count
+nearest the estimate of 64,000 (32 gave 60,814 and 35 gave 64,940).
+
+The bank's core is 101.7 um wide (9,880 um² of cells over 15,939 um² of
 free area, plus the macros, on the 229.5 um core height). The die is taller
 than the 288 um above because the scheduler is 23% larger than its
-estimate, which raises the strip to 55 um with its two 12 um bands. Four
-banks and three channels take 438 um, and the margins beside the outer
-banks (23.3 um each) widen the die to 1.6 to 1, 484.6 by 302.9 um.
+estimate, which raises the strip to 55 um with its two 12 um bands. The top's
+outline is fixed at 484.6 by 302.9 um, 1.6 to 1. Four banks and three
+channels take 451.3 um of its width, and the margins beside the outer banks
+take the rest, 16.6 um each.
 
 Bank macros
 ~~~~~~~~~~~
