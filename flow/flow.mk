@@ -17,6 +17,7 @@ SDC_txq_sched ?= constraints/txq_sched.sdc
 VIEW_SDC_txq_bank ?= constraints/txq_bank_views.sdc
 VIEW_SDC_txq_sched ?= constraints/txq_sched_views.sdc
 VIEW_CORNERS := ss tt ff
+SDC_MODES := func shift
 
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -68,6 +69,10 @@ build/$(1)/views/$(1)_%.lib: build/$(1)/9_final.odb flow/stages/views.tcl $$(VIE
 
 build/$(1)/views/$(1).lef build/$(1)/views/$(1).registers: build/$(1)/views/$(1)_ss.lib
 
+build/$(1)/sdc/$(1)_%.sdc: build/$(1)/9_final.odb flow/stages/sdc.tcl $$(SDC_$(1))
+	@mkdir -p build/$(1)/sdc
+	$$(call run_stage,$(1),sdc,_$$*,SIGNOFF_MODE=$$*)
+
 build/$(1)/$(1)_place.png: build/$(1)/5_place.odb flow/stages/picture.tcl
 	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/$(1)/5_place.def \
 	  PICTURE=$$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
@@ -80,7 +85,7 @@ build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb scripts/check_flo
 	@mv $$@.new $$@
 	@cat $$@
 
-.PHONY: floorplan-$(1) place-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1) gds-$(1) views-$(1)
+.PHONY: floorplan-$(1) place-$(1) check-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1) gds-$(1) views-$(1) sdc-$(1)
 floorplan-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/5_place.odb build/$(1)/$(1)_place.png build/$(1)/reports/check_floorplan.txt
 check-$(1): build/$(1)/reports/check_floorplan.txt
@@ -90,6 +95,7 @@ route-$(1): build/$(1)/8_route.odb
 final-$(1): build/$(1)/9_final.odb
 eco-$(1): build/$(1)/10_eco.odb
 gds-$(1): build/$(1)/$(1).gds
+sdc-$(1): $(foreach mode,$(SDC_MODES),build/$(1)/sdc/$(1)_$(mode).sdc)
 views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1).registers $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
