@@ -87,6 +87,7 @@ step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_t
 step final_liffey_txq make final-liffey_txq
 step gate_liffey_txq python3 scripts/flow_gate.py --level liffey_txq --stage 9_final --pending signoff/pending
 step flat_timing make flat-timing
+step budget_check make budget-check
 step clock_skew make clock-skew
 for level in txq_bank txq_sched liffey_txq; do
   step equivalence_final_$level make equivalence-final-$level

@@ -179,6 +179,74 @@ foreach instance $::env(FLAT_INSTANCES) {
 }
 close $stream
 
+# PARTITION PORTS
+# The worst setup and hold path through every partition pin, with the pin's arrival, which is that
+# of its net's driver, and the leaf pins that the pin's net reaches on each side. The budget check
+# splits each path at the pin into the partition's segment and the top's.
+proc leaf_pins {net} {
+  set found {}
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_leaf]} {
+      lappend found $pin
+    }
+  }
+  $pins finish
+  return $found
+}
+
+set stream [open $output/ports.tsv w]
+puts $stream "# mode $::env(SIGNOFF_MODE) corner $corner"
+puts $stream [format "# period_ps %.3f" [get_property [get_clocks core_clk] period]]
+puts $stream [join {instance pin direction partition_pins top_pins driver check slack_ps pin_arrival_ps end_arrival_ps \
+  end_required_ps startpoint endpoint} \t]
+foreach instance $::env(FLAT_INSTANCES) {
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    set direction [get_property $pin direction]
+    set outer [get_nets -quiet -of_objects $pin]
+    set inside 0
+    set outside 0
+    set driver none
+    foreach leaf [leaf_pins [expr {[llength $outer] ? $outer : [[$pin term] net]}]] {
+      if {[string match $instance/* [get_full_name $leaf]]} {
+        incr inside
+      } else {
+        incr outside
+      }
+      if {[$leaf is_driver]} {
+        set driver [get_property [$leaf instance] ref_name]
+      }
+    }
+    set connection [list $instance $name $direction $inside $outside $driver]
+    foreach check {max min} {
+      set ends [find_timing_paths -through $pin -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        puts $stream [join [concat $connection $check none] \t]
+        continue
+      }
+      set end [lindex $ends 0]
+      set points [$end points]
+      set pin_arrival none
+      set outer_name [expr {[llength $outer] ? [get_full_name $outer] : ""}]
+      for {set index 0} {$index < [llength $points]} {incr index} {
+        set net [get_nets -quiet -of_objects [[lindex $points $index] pin]]
+        if {[llength $net] && [get_full_name $net] eq $outer_name} {
+          set at [expr {$direction eq "input" ? $index : $index - 1}]
+          set pin_arrival [format "%.3f" [sta::time_sta_ui [[lindex $points $at] arrival]]]
+          break
+        }
+      }
+      puts $stream [join [concat $connection $check [format "%.3f" [get_property $end slack]] $pin_arrival \
+        [format "%.3f" [sta::time_sta_ui [$end data_arrival_time]]] [format "%.3f" [sta::time_sta_ui [$end data_required_time]]] \
+        [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]] \t]
+    }
+  }
+}
+puts $stream "# end"
+close $stream
+
 check_setup -verbose > $output/check_setup.txt
 report_parasitic_annotation -report_unannotated > $output/parasitics.txt
 

@@ -100,6 +100,30 @@ clock-skew:
 	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched --pending signoff/pending \
 	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv
 
+# PORT BUDGETS
+# Each partition port's path in flat timing, split at the pin, against the budgets in the
+# partition's constraints as written for its routed layout in each mode. The table in the
+# documents is written from the check's summary for the run named in BUDGET_RUN.
+BUDGET_DIR := $(TOP_DIR)/budgets
+BUDGET_SDC = $(foreach level,$(PARTITIONS),$(foreach mode,$(SDC_MODES),build/$(level)/sdc/$(level)_$(mode).sdc))
+BUDGET_CHECK = $(PYTHON) scripts/budget_check.py
+
+.PHONY: budget-check budget-check-bad budget-table
+budget-check: $(BUDGET_SDC)
+	$(BUDGET_CHECK) --flat $(FLAT_DIR) --sdc build --output $(BUDGET_DIR)
+
+budget-table:
+	@test -n "$(BUDGET_RUN)" || { echo "name the run whose figures these are: make budget-table BUDGET_RUN=NNN"; exit 1; }
+	$(PYTHON) scripts/budget_table.py --summary $(BUDGET_DIR)/budgets.tsv --run $(BUDGET_RUN) --output doc/budgets.rst
+
+budget-check-bad:
+	@$(call catch_check,budget_over,OVERRUN u_bank2/db_valid top setup segment by 12.0 ps,\
+	  $(BUDGET_CHECK) --flat tests/cases/budget_over/flat --sdc tests/cases/budget_over/sdc \
+	  --output $(CHECKS_DIR)/budget_over --modes func --corners ss)
+	@$(call catch_check,budget_missing,u_sched has no pins in the port report,\
+	  $(BUDGET_CHECK) --flat tests/cases/budget_missing/flat --sdc tests/cases/budget_over/sdc \
+	  --output $(CHECKS_DIR)/budget_missing --modes func --corners ss)
+
 .PHONY: floorplan-liffey_txq place-liffey_txq cts-liffey_txq grt-liffey_txq route-liffey_txq final-liffey_txq eco-liffey_txq gds-liffey_txq
 floorplan-liffey_txq: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/3_pdn_grid.png
 place-liffey_txq: $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place_layout.png $(TOP_DIR)/reports/ir.txt
