@@ -27,7 +27,7 @@ test:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := checks flat-timing budget-check clock-skew
+SIGNOFF_CHECKS := checks flat-timing budget-check clock-skew south-pins-check
 signoff_run = $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(1).toml > build/signoff_$(1).log 2>&1; \
   code=$$?; tail -n 3 build/signoff_$(1).log; exit $$code
 signoff:

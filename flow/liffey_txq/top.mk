@@ -61,13 +61,21 @@ $(TOP_DIR)/reports/ir.txt: $(TOP_DIR)/5_place.odb flow/liffey_txq/ir.tcl
 
 # PIN FILE
 # The south-edge pin file is committed; it is written again only on request, for the die of the
-# current floorplan, and the pin stage refuses a file written for another die.
-.PHONY: south-pins
+# current floorplan, and the pin stage refuses a file written for another die. The same run
+# writes the table that the DMA neighbour gets, and the check holds the routed top to it.
+.PHONY: south-pins south-pins-check south-pins-check-bad
 south-pins: $(TOP_DIR)/1_floorplan.odb
 	$(PYTHON) flow/liffey_txq/south_pins.py --rtl rtl/top/liffey_txq.sv \
 	  --die-width $$(sed -n 's/^die_width_um //p' $(TOP_DIR)/reports/1_floorplan.txt) \
 	  --margin $$(sed -n 's/^edge_margin_um //p' $(TOP_DIR)/reports/1_floorplan.txt) \
-	  --output flow/liffey_txq/south_pins.tcl
+	  --output flow/liffey_txq/south_pins.tcl --pin-file flow/liffey_txq/south_pins.txt
+
+south-pins-check:
+	$(PYTHON) scripts/pin_files.py check --def $(TOP_DIR)/9_final.def --pin-file flow/liffey_txq/south_pins.txt
+
+south-pins-check-bad:
+	@$(call catch_check,south_pins_swapped,order broken: cpl_valid at x 135.036 stands west of db2_data[6],\
+	  $(PYTHON) scripts/pin_files.py check --def tests/cases/south_pins_swapped.def --pin-file flow/liffey_txq/south_pins.txt)
 
 # PICTURES
 top_picture = $(call stage_env,liffey_txq) VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched)) \
