@@ -50,8 +50,14 @@ def read_sdc(path):
     if not os.path.exists(path):
         raise InputError("missing constraints %s" % path)
     budget = {"period": None, "setup": None, "hold": None, "ports": {}, "constants": set(), "file": path}
+    # A command that the timer wrote over several lines is joined first.
+    lines = []
     for number, line in enumerate(open(path), 1):
-        line = line.strip()
+        if lines and lines[-1][1].endswith("\\"):
+            lines[-1] = (lines[-1][0], lines[-1][1][:-1] + " " + line.strip())
+        else:
+            lines.append((number, line.strip()))
+    for number, line in lines:
         if not line or line.startswith("#"):
             continue
         words = line.split()
