@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 -include flow/liffey_txq/top.mk
+include flow/handoff.mk
 -include model/murphi/model.mk
 -include model/murphi/status.mk
 
