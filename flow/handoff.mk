@@ -67,7 +67,17 @@ handoff: $(handoff_built)
 # READ-BACK
 # The top's hand-off views read in a fresh session of the open timer, which takes no file from
 # the build folder.
-.PHONY: handoff-check
+HANDOFF_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) READBACK_TOOL="$(OPENROAD)" $(PYTHON) scripts/handoff_check.py
+
+.PHONY: handoff-check handoff-check-bad
 handoff-check:
-	PLATFORM_DIR=$(PLATFORM_DIR) READBACK_TOOL="$(OPENROAD)" $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_DIR) \
-	  --output build/handoff_check
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_DIR) --output build/handoff_check
+
+# The hand-off as it stands, with constraints that name a port the top does not have.
+handoff-check-bad:
+	@rm -rf build/handoff_bad; mkdir -p build/handoff_bad; \
+	for level in $(HANDOFF_LEVELS); do mkdir -p build/handoff_bad/$$level; \
+	  for file in $(HANDOFF_DIR)/$$level/*.*; do ln -s $(CURDIR)/$$file build/handoff_bad/$$level/; done; done; \
+	rm build/handoff_bad/liffey_txq/liffey_txq_func.sdc; cp tests/cases/handoff_unknown_port.sdc build/handoff_bad/liffey_txq/liffey_txq_func.sdc
+	@$(call catch_check,handoff_unknown_port,FAIL while reading: [WARNING STA-0366] port,\
+	  $(HANDOFF_CHECK) --handoff build/handoff_bad --output build/handoff_bad_check --modes func --corners ss)

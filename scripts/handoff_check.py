@@ -15,7 +15,7 @@ NOT_CHECKED = [
     "the GDS, and whether it matches the abstracts and the netlist (DRC and LVS are the sign-off's)",
     "the partitions' own netlists, parasitics and constraints, which only their timing views stand for here",
     "the netlists with physical-only cells, the pin files, the budgets and the flat timing reports",
-    "slack against any limit: the slacks below are for comparison with the top's sign-off",
+    "slack against any limit: the slacks above are for comparison with the top's sign-off",
     "that each timing view models its partition correctly, beyond its pins linking to the top's nets",
 ]
 
@@ -80,6 +80,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--modes", nargs="+", default=MODES)
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
     args = parser.parse_args()
 
     tool = shlex.split(os.environ.get("READBACK_TOOL", "openroad -no_init -exit"))
@@ -89,8 +91,8 @@ def main():
     print("Read-back of the top's hand-off views in %s: Liberty of the partitions, abstracts, the netlist"
           " without physical-only cells, SPEF and SDC, linked and timed in a fresh session for each mode"
           " and corner." % args.handoff)
-    for mode in MODES:
-        for corner in CORNERS:
+    for mode in args.modes:
+        for corner in args.corners:
             folder = os.path.abspath(os.path.join(args.output, "%s_%s" % (mode, corner)))
             os.makedirs(folder, exist_ok=True)
             environment = dict(os.environ, HANDOFF_DIR=os.path.abspath(args.handoff), CORNER=corner, SIGNOFF_MODE=mode,
