@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 -include flow/liffey_txq/top.mk
+include flow/handoff.mk
 -include model/murphi/model.mk
 -include model/murphi/status.mk
 
@@ -27,7 +28,7 @@ test:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := checks flat-timing clock-skew bump-sources-check
+SIGNOFF_CHECKS := checks flat-timing budget-check clock-skew south-pins-check bump-sources-check
 signoff_run = $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(1).toml > build/signoff_$(1).log 2>&1; \
   code=$$?; tail -n 3 build/signoff_$(1).log; exit $$code
 signoff:
