@@ -54,6 +54,7 @@ def main():
     chosen = dict(item.split("=", 1) for item in args.stage)
 
     pnr = shlex.split(os.environ.get("PNR", "openroad -no_init -exit"))
+    openroad = shlex.split(os.environ.get("OPENROAD", "openroad -no_init -exit"))
     script = os.path.abspath(os.path.join(os.path.dirname(__file__), "flat_timing.tcl"))
     flow_dir = os.path.abspath(os.environ.get("FLOW_DIR", "flow"))
     levels_dir = os.path.abspath(os.path.join(args.output, "levels"))
@@ -74,12 +75,18 @@ def main():
             stage_time = os.path.getmtime(path)
         if stage is None:
             sys.exit("flat timing: %s has not reached placement (no %s/5_place.odb)" % (level, folder))
+        routed = stage.startswith(("8_", "9_"))
+        if routed:
+            layout = os.path.join(folder, stage + ".def")
+            if not os.path.exists(layout):
+                sys.exit("flat timing: %s has no %s to extract" % (level, layout))
+            stage_time = max(stage_time, os.path.getmtime(layout))
         stamp = os.path.join(levels_dir, level + ".stage")
         fresh = os.path.exists(stamp) and os.path.getmtime(stamp) > max(stage_time, os.path.getmtime(script))
         if not fresh or "stage %s\n" % stage not in open(stamp).read():
             env = dict(os.environ, FLAT_STEP="export", FLAT_OUTPUT=levels_dir, FLAT_STAGE=stage, LEVEL=level,
                        FLOW_DIR=flow_dir, RESULTS_DIR=folder, REPORTS_DIR=os.path.join(levels_dir, level + "_reports"))
-            run(pnr + [script], env, os.path.join(levels_dir, level + ".log"))
+            run((openroad if routed else pnr) + [script], env, os.path.join(levels_dir, level + ".log"))
         states[level] = dict(line.split(" ", 1) for line in open(stamp).read().splitlines())
 
     # FLAT SESSION

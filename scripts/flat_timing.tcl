@@ -26,18 +26,27 @@ if {$::env(FLAT_STEP) eq "export"} {
   } else {
     source $::env(FLOW_DIR)/stages/load.tcl
   }
-  load_stage $stage {ss}
   switch -glob -- $stage {
     8_* - 9_* {
+      # A routed level is extracted from its DEF in OpenROAD, with the platform's rules and via
+      # resistances, as the sign-off extracts it. The router's own extraction gave 7.9% more wire
+      # capacitance on the bank and 12 ps less slack inside it than the bank's own sign-off.
+      read_libraries {ss}
+      read_def $results/$stage.def
+      foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      }
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
       write_spef $output/$level.spef
       set parasitics extracted
     }
     7_* {
+      load_stage $stage {ss}
       estimate_parasitics -global_routing -spef_file $output/$level.spef
       set parasitics "estimated from global routes"
     }
     default {
+      load_stage $stage {ss}
       estimate_parasitics -placement -spef_file $output/$level.spef
       set parasitics "estimated from placement"
     }

@@ -87,7 +87,7 @@ $(TOP_DIR)/9_final_layout.png: $(TOP_DIR)/9_final.odb flow/liffey_txq/picture.tc
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_STAGES ?=
 CLOCK_SKEW_LIMIT_PS := 120
-flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)" PNR_THREADS=$(PNR_THREADS) \
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)" OPENROAD="$(OPENROAD)" PNR_THREADS=$(PNR_THREADS) \
   VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched))
 
 .PHONY: flat-timing clock-skew
