@@ -417,3 +417,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 034
+     - all levels
+     - flat timing with the sign-off's extraction; top tree trial to global route
+     - flat +13.0
+     - 0
+     - flat +8.4
+     - --
+     - --
+     - --
