@@ -81,7 +81,13 @@ set_output_delay {*}$core_reference -max $top_share $configuration_outputs
 set_output_delay {*}$core_reference -min 0 $configuration_outputs
 
 # Scan
-set_input_delay {*}$core_reference -max $top_share [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_reference -max $top_share [get_ports scan_out*]
+# The top's scan ports are on its north edge, about 250 um of wire from the scheduler's pins in the
+# strip, so the top keeps 70% of the period on scan_in and scan_out; a chain's first and last flops
+# stand at the scheduler's pins.
+set scan_top_share [expr {round(0.70 * $core_period)}]
+set_input_delay {*}$core_reference -max $top_share [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_reference -max $scan_top_share [get_ports scan_in*]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_reference -max $scan_top_share [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]

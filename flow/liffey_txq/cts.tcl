@@ -229,15 +229,17 @@ estimate_parasitics -placement
 # The scheduler's own tree is about 130 ps shorter than a bank's, and the tree builder does not
 # always reach its pin that much later: on the placement with timing-driven spreading its
 # registers were clocked 80 ps ahead of the banks'. Delay buffers go in front of its pin until
-# its registers are clocked within one buffer's delay of the mean of the banks', both at the
-# slow corner from the pins' late arrival and the middle of each partition's own tree.
+# its registers are clocked within half a buffer's delay of the mean of the banks', as the top's
+# own registers are, both at the slow corner from the pins' late arrival and the middle of each
+# partition's own tree. At a full buffer's delay the scheduler stayed 28.5 ps ahead, and the top's
+# stations that capture its outputs missed the hold budget by up to 1.9 ps.
 
 set scheduler_delay_buffers 0
 for {set round 0} {$round < 6} {incr round} {
   set bank_mean [expr {[tcl::mathop::+ {*}[lmap name $banks {registers_at $name}]] / [llength $banks]}]
   set gap [expr {$bank_mean - [registers_at $scheduler]}]
   puts [format "scheduler clock pin, round %d: registers %.1f ps ahead of the banks'" $round $gap]
-  if {$gap <= $bank_pin_delay_step} {
+  if {$gap <= $bank_pin_delay_step / 2.0} {
     break
   }
   set iterm [[$block findInst $scheduler] findITerm $clock_port]
