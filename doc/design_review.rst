@@ -282,3 +282,101 @@ the Murphi models run with ``make model``.
      - ``test=workload``: 996.6 decisions, 7,972.5 descriptors and 1,000.0
        doorbells a kcycle; three free entries in 77% of cycles.
        ``make model`` with a property that every drain finds its data
+
+Closure review
+--------------
+
+A later review read the project as an integrator would, once every level
+had sign-off on its layout (runs 028 and 029), and found the rows below.
+Each fault was shown from the project's own figures, reports or scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The bank was sized at 32 cache entries as "the value nearest 64,000
+       cells", but the recorded counts put 40 nearer than 32, and the RTL of
+       the time gave 60,814 cells at 32, 5% under the estimate a bank and
+       9% under the subsystem's 305,000 cells.
+     - moderate
+     - ``CACHE_ENTRIES`` set to 34 from the counts at 32 to 37 and 40 on the
+       current RTL (63,952 cells). The wider bank keeps 62% starting
+       utilization and takes the outer margins of the fixed top outline.
+     - run 035 (``scripts/cache_entries_sweep.sh``), run 036
+   * - CR-2
+     - Each reset pin went through a gate into the reset register in one
+       flop, so a metastable capture at assertion went straight into the
+       reset tree of every level, and the module's claim of asynchronous
+       assertion was untrue. Both crossings were declared scheme
+       ``other`` and not verified.
+     - serious
+     - The pin is asserted and released through the two-flop
+       synchronizer; test mode still takes it to the reset register. Both
+       pins are listed under scheme ``reset`` in functional mode.
+     - sign-off ``crossings`` (run 036); ``test=resets`` measures the
+       assertion latency at the ports and an access in the first cycle
+       after each reset (run 033)
+   * - CR-3
+     - Ten mutants of the all draws and four of the control draws survived
+       with no case, three catches rested on timing that the
+       specification leaves free, and the top's mutant 7 was called
+       equivalent on a proof that the project did not keep.
+     - moderate
+     - A case for each survivor, cases that set up the fragile catches
+       directly, and re-runnable proofs where a mutant changes no port.
+     - runs 032 and 033
+   * - CR-4
+     - Flat setup at SS was +0.9 ps inside the banks where the bank's own
+       sign-off gave +13.2 ps, so the bank's constraints did not describe
+       the clock that the top delivers.
+     - moderate
+     - The cause was the extraction, not the clock: flat timing used the
+       router's extraction (about 8% more wire capacitance, 12.1 ps on the
+       worst bank path) and the sign-off its own. Flat timing now extracts
+       each routed level as the sign-off does. The bank's clock pin is
+       budgeted at 60 ps of transition at SS. A top tree of larger buffers
+       clocked every level later and was not taken.
+     - run 034; ``make flat-timing`` (run 036)
+   * - CR-5
+     - No single ``make signoff`` call had been made since the top's clock
+       tree change, so no run showed every level and every project check
+       passing together.
+     - moderate
+     - One ``make signoff`` from a clean checkout.
+     - run 036
+   * - CR-6
+     - Scan chain 44 held ring-clock and core-clock flops, with eight links
+       between the clocks. Shift mode times the two clocks as unrelated, so
+       no hold was checked on those links, and with one tester clock on
+       both pins the core side is clocked about 460 ps after the ring side
+       at SS.
+     - serious
+     - The ring clock's 132 flops fill chain 44 alone, and its ports are
+       timed on the ring clock.
+     - ``make scan-shift`` through 52 chains; flat timing in shift mode
+       (run 036)
+   * - CR-7
+     - The top's sign-off fed each supply along the full length of every M9
+       strap, not at the plan's bumps, so its 1.58% drop was not the drop
+       at the bumps.
+     - moderate
+     - Sign-off feeds VDD and VSS at the bump points that the power grid
+       stage lays out, and a check keeps the copy in the configuration
+       equal to them.
+     - ``make bump-sources-check``; sign-off ``ir`` (run 036)
+   * - CR-8
+     - The partition budget check, run on the flat timing of the new
+       layouts, found the scheduler's scan inputs 61.9 ps over the top's
+       500 ps (the wire from the north edge to the strip) and five of its
+       outputs up to 1.9 ps short of the top's hold budget.
+     - moderate
+     - The scheduler's scan ports give the top 70% of the period, and the
+       top's clock tree stage delays the scheduler's clock pin to within
+       half a buffer's delay of the banks.
+     - ``make budget-check`` (run 036)

@@ -68,7 +68,7 @@ from the register that the partition's own constraints refer to (the register ne
 clock arrival of the partition), paired with the clock edge on the same side of the analysis as
 a timer's common-path credit would pair them. The budgets are read from the constraints written
 for each partition in each mode: 500 ps of 909 in the functional mode and 5,500 ps of 10,000 in
-scan shift for the top, the rest of the period less the uncertainty for the partition, and 0
+scan shift for the top (636 and 7,000 ps on the scheduler's scan ports), the rest of the period less the uncertainty for the partition, and 0
 for hold. A port that has no load on the receiving side is listed, not timed.
 
 Read-back

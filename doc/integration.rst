@@ -163,19 +163,23 @@ Every partition port is captured in a flop at the partition boundary or comes
 from one, and the top registers it again in a station of the strip. A port
 path therefore has one partition segment and one top segment in one period.
 The top keeps 55% of the period (500 ps) as external delay on each side of
-every bank and scheduler port, inputs and outputs alike. The partition keeps
-the rest, 382 ps after the uncertainty. In shift mode the same share is
-5.5 ns. One bank budget serves all four placements, because every bank meets
+every bank and scheduler port, inputs and outputs alike, except the
+scheduler's scan ports, where it keeps 70% (636 ps) for the wire from the
+north edge. The partition keeps the rest, 382 ps after the uncertainty (246
+ps on the scheduler's scan ports). In shift mode the same shares are 5.5 and
+7 ns. One bank budget serves all four placements, because every bank meets
 the strip along its south edge in the same geometry.
 
 The derivation is in the liffey-txq plan, section Partition port budget. The
 budget measured at each bank placement and at the scheduler, at both corners,
-is tabled with its run in Partition budgets.
+is tabled with its run in Partition port budgets, from the project's
+budget check (``make budget-check``), which fails on any overrun.
 
-Note that flat setup at SS was +0.9 ps on paths inside the banks, where the
-bank's own sign-off run gave +13.2 ps (runs 028 and 029). The difference is
-not yet explained. Until it is, the bank's own slack overstates its margin in
-place by about 12 ps.
+Flat setup at SS once read +0.9 ps on paths inside the banks, where the
+bank's own sign-off run gave +13.2 ps. The difference was the extraction:
+flat timing used the router's, which gives about 8% more wire capacitance,
+and now extracts as the sign-off does (run 034). The bank's clock pin is
+budgeted at 60 ps of transition at SS; the top delivers 11 to 18 ps.
 
 Power
 -----

@@ -647,7 +647,7 @@ Timing budgets
      - BUFx2_ASAP7_75t_R, 4 fF
    * - Partition ports
      - 500 ps external (55% of the period) on every bank and scheduler port,
-       inputs and outputs
+       inputs and outputs, but 636 ps (70%) on the scheduler's scan ports
    * - Core-clock skew across partitions
      - 120 ps
    * - SLVT cells
@@ -708,7 +708,12 @@ skew, which is shorter.
 The one bank budget therefore holds at all four placements, with at least
 220 ps to spare at the worst (``u_bank1`` and ``u_bank2``). The scheduler's
 ports take the same 500 ps, and its stations lie directly beside its west,
-east and south edges. A run along the strip between two top stations (at
+east and south edges. Its scan ports are the exception: the top's scan ports
+are on the north edge, and the wire from there down the channel between
+``u_bank1`` and ``u_bank2`` to the strip took the top's segment to 562 ps at
+SS (run 035), so the top keeps 70% of the period (636 ps) on them, and the
+scheduler, whose first and last flops of a chain stand at its pins, the
+rest. A run along the strip between two top stations (at
 most 150 um) has the whole period less the uncertainty, about 320 ps used.
 
 Clock tree
