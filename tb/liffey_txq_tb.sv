@@ -253,6 +253,10 @@ module liffey_txq_tb;
   localparam int RING_SEND = 1;
   localparam int RING_TAKE = 2;
   localparam int RING_WAIT = 3;
+  localparam int RING_MARK_NONE = 0;
+  localparam int RING_MARK_PASSED = 1;
+  localparam int RING_MARK_TAKEN = 2;
+  localparam int RING_MARK_OTHER = 3;
 
   logic [63:0] ring_sampled = '0;        // slot the node took in at the last ring edge
   bit          ring_sampled_ours = 1'b0;
@@ -290,6 +294,10 @@ module liffey_txq_tb;
   longint      ring_wait_to_take = 0;
   longint      ring_take_to_answer = 0;
   logic [31:0] scratch_value = '0;
+  int          ring_mark_countdown = -1;  // ring edges until a marked read of the scratch register is driven
+  bit          ring_driving_mark = 1'b0;
+  bit          ring_sampled_mark = 1'b0;
+  int          ring_mark_seen = RING_MARK_NONE;
 
   function automatic logic [63:0] foreign_slot();
     logic [4:0] node;
@@ -321,6 +329,7 @@ module liffey_txq_tb;
     logic [63:0] next_slot;
     bit next_ours;
     bit next_probe;
+    bit next_mark;
     observed = ring_out_slot;
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n)
@@ -332,7 +341,9 @@ module liffey_txq_tb;
     if (!ring_rst_n && ring_reset_age >= RESET_GRACE)
       ring_started = 1'b1;
     if (ring_started) begin
-      if (!ring_rst_n && ring_reset_age >= RESET_GRACE) begin
+      if (ring_sampled_mark) begin
+        ring_mark_seen = observed === ring_sampled ? RING_MARK_PASSED : observed === '0 ? RING_MARK_TAKEN : RING_MARK_OTHER;
+      end else if (!ring_rst_n && ring_reset_age >= RESET_GRACE) begin
         if (observed !== ring_sampled)
           tb.fail($sformatf("ring slot %h came out as %h while ring_rst_n is low", ring_sampled, observed));
         else if (ring_sampled_probe)
@@ -409,6 +420,7 @@ module liffey_txq_tb;
     // Next slot
     next_ours = 1'b0;
     next_probe = 1'b0;
+    next_mark = 1'b0;
     if (ring_state == RING_IDLE && ring_request_id != ring_done_id) begin
       ring_state = RING_SEND;
       ring_gap = 0;
@@ -424,6 +436,9 @@ module liffey_txq_tb;
       next_probe = slot_is_request_for_node(next_slot);
       if (next_probe)
         ring_probes_sent++;
+    end else if (ring_mark_countdown == 0) begin
+      next_slot = ring_slot(1'b1, 1'b0, 1'b0, NODE_ID, config_address(TARGET_TOP, int'(SCRATCH)), '0);
+      next_mark = 1'b1;
     end else if (ring_state == RING_SEND && ring_gap == 0 && ring_rst_n) begin
       next_slot = ring_slot(1'b1, 1'b0, ring_cmd_write, NODE_ID, ring_cmd_address, ring_cmd_write ? ring_cmd_data : '0);
       next_ours = 1'b1;
@@ -444,11 +459,15 @@ module liffey_txq_tb;
     end
     if (ring_gap > 0)
       ring_gap--;
+    if (ring_mark_countdown >= 0)
+      ring_mark_countdown--;
     ring_sampled <= ring_in_slot;
     ring_sampled_ours <= ring_driving_ours;
     ring_sampled_probe <= ring_driving_probe;
+    ring_sampled_mark <= ring_driving_mark;
     ring_driving_ours <= next_ours;
     ring_driving_probe <= next_probe;
+    ring_driving_mark <= next_mark;
     ring_in_slot <= next_slot;
   end
 
@@ -1236,7 +1255,8 @@ module liffey_txq_tb;
     tb.saturate_queues = queues;
     tb.saturate_ahead = 32;
     tb.saturate_on = 1'b1;
-    cycles(800);
+    cycles(768);
+    expect_decisions_in_flight("core reset under full load");
     core_reset_pulse(RESET_MIN_NS);
     tb.saturate_ahead = 192;
     wait_core_ready();
@@ -1252,10 +1272,118 @@ module liffey_txq_tb;
     check_counters("core reset under full load");
   endtask
 
+  // Core reset assertion at the ports. A doorbell port and the completion port are ready and a request is held
+  // by req_ready low when the pin falls half a cycle before an edge. The ports must show reset within the
+  // specification's bound. Doorbells and a completion are then held through the reset and the walk, and each
+  // port must take its transfer in the first cycle that it is ready.
+  task automatic core_reset_assertion();
+    int queue;
+    int latency;
+    realtime fall;
+    longint accepted;
+    queue = queue_of_host(1, 517);
+    tb.setup_queue(queue, tb.q_base[queue], 6, 0, 1'b1);
+    set_ready(READY_NEVER, 0);
+    must_post(queue, 8);
+    quiesce_doorbells(1000, 1'b0);
+    while (req_valid !== 1'b1)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    if (!(db_ready[0] && db_ready[1] && db_ready[2] && db_ready[3] && cpl_ready && req_valid))
+      tb.fail("core_reset_assertion: a port was not active before the core reset");
+    fall = $realtime;
+    assert_core_reset();
+    latency = 0;
+    while (latency < 4 * RESET_GRACE) begin
+      @(posedge core_clk);
+      latency++;
+      #(0.1);
+      if (db_ready[0] === 1'b0 && db_ready[1] === 1'b0 && db_ready[2] === 1'b0 && db_ready[3] === 1'b0
+          && cpl_ready === 1'b0 && req_valid === 1'b0)
+        break;
+    end
+    hold_transfers_through_reset();
+    print_figure("core_reset_assert_cycles", latency);
+    if (latency > RESET_GRACE)
+      tb.fail($sformatf("core_reset_assertion: the ports showed reset %0d cycles after core_rst_n fell, the specification gives %0d",
+                        latency, RESET_GRACE));
+    #(RESET_MIN_NS - ($realtime - fall));
+    release_core_reset();
+
+    // First cycle after the walk
+    accepted = tb.doorbells_accepted;
+    while (!(db_ready[0] === 1'b1 || db_ready[1] === 1'b1 || db_ready[2] === 1'b1 || db_ready[3] === 1'b1
+             || cpl_ready === 1'b1) && tb.core_cycle - core_release_cycle < 4 * RESET_TO_READY_MAX)
+      @(negedge core_clk);
+    if (!(db_valid[0] && db_valid[1] && db_valid[2] && db_valid[3] && cpl_valid))
+      tb.fail("core_reset_assertion: a doorbell or the completion was not held through the walk");
+    @(negedge core_clk);
+    if (tb.doorbells_accepted - accepted != HOSTS || cpl_valid)
+      tb.fail($sformatf("core_reset_assertion: %0d of %0d held doorbells and %0d of 1 completion taken in the first ready cycle",
+                        tb.doorbells_accepted - accepted, HOSTS, !cpl_valid));
+    wait_core_ready();
+    print_figure("core_reset_release_ready_cycles", last_ready_delay);
+    set_ready(READY_ALWAYS, 100);
+    drain(3000, "core_reset_assertion");
+    check_counters("core_reset_assertion");
+  endtask
+
+  // Ring reset assertion at the node. In each try one read for the node is sampled at a given ring edge after
+  // the pin falls. The node takes it until its reset acts and passes it on from then. A write offered in the
+  // first slot after the pin rises must be carried out.
+  task automatic ring_reset_assertion();
+    int latency;
+    logic [31:0] written;
+    latency = 0;
+    for (int edge_index = 1; edge_index <= 2 * RESET_GRACE && latency == 0; edge_index++) begin
+      config_sync();
+      cycles(100);
+      @(posedge ring_clk);
+      #(0.1);
+      ring_mark_seen = RING_MARK_NONE;
+      ring_mark_countdown = edge_index - 1;
+      @(posedge ring_clk);
+      #(0.1);
+      ring_rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      ring_rst_n = 1'b1;
+      if (ring_mark_seen == RING_MARK_PASSED)
+        latency = edge_index;
+      else if (ring_mark_seen != RING_MARK_TAKEN)
+        tb.fail($sformatf("ring_reset_assertion: the read sampled %0d ring edges after ring_rst_n fell came out as neither taken nor passed on",
+                          edge_index));
+    end
+    print_figure("ring_reset_assert_cycles", latency);
+    if (latency == 0 || latency > RESET_GRACE)
+      tb.fail($sformatf("ring_reset_assertion: the node took requests up to %0d ring edges after ring_rst_n fell, the specification gives %0d",
+                        latency == 0 ? 2 * RESET_GRACE : latency - 1, RESET_GRACE));
+
+    // First slot after the reset
+    config_sync();
+    cycles(100);
+    written = 32'h0f1e_0000 | 32'(tb.draw(STREAM_TEST) & 16'hffff);
+    @(posedge ring_clk);
+    #(0.1);
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    background_write(config_address(TARGET_TOP, int'(SCRATCH)), written);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(0.1);
+    if (!ring_driving_ours)
+      tb.fail("ring_reset_assertion: the write was not offered in the first slot after ring_rst_n rose");
+    wait (background_done);
+    if (!background_ok)
+      tb.fail("ring_reset_assertion: no response to the write offered in the first slot after the ring reset");
+    expect_scratch(written, written, "write in the first slot after a ring reset");
+  endtask
+
   task automatic test_resets();
     watchdog_cycles = 400000;
     ring_foreign_percent = 20;
     random_start();
+    core_reset_assertion();
+    ring_reset_assertion();
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
       reset_in_traffic(kind);
       tb.note({reset_name(kind), " in mid-traffic done"});
@@ -2433,6 +2561,29 @@ module liffey_txq_tb;
       tb.expected_completions_dropped[b] = 0;
       tb.expected_dma_errors[b] = 0;
     end
+  endtask
+
+  // SCHEDULER SURVIVOR CASES
+  // A reset meant to meet decisions in flight on many words checks its load at the ports first. The queues lie one
+  // to a word and the load is steady, so requests from nearly as many words as cycles just before the pin falls
+  // mean that the scheduler holds about as many words whose outcomes are still to come.
+  task automatic expect_decisions_in_flight(string what);
+    int window = 32;
+    int needed = 24;
+    longint requests;
+    bit [63:0] words;
+    requests = tb.requests_sent;
+    words = '0;
+    repeat (window) begin
+      @(negedge core_clk);
+      if (req_valid === 1'b1 && req_ready)
+        words[req_data[75:70]] = 1'b1;
+    end
+    tb.note($sformatf("%s: %0d requests from %0d words in the %0d cycles before the reset", what,
+                      tb.requests_sent - requests, $countones(words), window));
+    if ($countones(words) < needed)
+      tb.fail($sformatf("%s: requests from %0d words in the %0d cycles before the reset, the case needs %0d", what,
+                        $countones(words), window, needed));
   endtask
 
   task automatic run_test();
