@@ -1355,7 +1355,7 @@ module liffey_txq_tb;
     end
     print_figure("ring_reset_assert_cycles", latency);
     if (latency == 0 || latency > RESET_GRACE)
-      tb.fail($sformatf("ring_reset_assertion: the node took requests up to %0d ring edges after ring_rst_n fell, the specification gives %0d",
+      tb.fail($sformatf("ring_reset_assertion: the node still took a request sampled %0d ring edges after ring_rst_n fell, the specification passes them on from edge %0d",
                         latency == 0 ? 2 * RESET_GRACE : latency - 1, RESET_GRACE));
 
     // First slot after the reset
