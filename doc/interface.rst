@@ -738,9 +738,12 @@ Errors
 Resets
 ------
 
-Both clocks run during reset. Each reset takes effect at the ports within 4
-cycles of its own clock after the pin falls, and a transfer taken in those
-cycles is lost in the reset. ``test_mode`` bypasses the synchronizers.
+Both clocks run during reset. Each pin is asserted and released through a
+two-flop synchronizer and a reset register, so a reset reaches its reset
+register 3 cycles of its own clock after the pin falls or rises. It takes
+effect at the ports within 4 cycles of the fall, and a transfer taken in
+those cycles is lost in the reset. ``test_mode`` bypasses the
+synchronizers.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -756,9 +759,10 @@ Core reset alone
   profile and token word is 0. ``dbH_ready`` and ``cpl_ready`` stay low until
   every bank has finished. The time from the rise of ``core_rst_n`` to
   ``dbH_ready`` high is at least 256 and at most 300 ``core_clk`` cycles.
-  It is made up of 3 cycles in the synchronizer, about 6 to reach the banks,
-  256 for the walk, 8 while the banks return their doorbell credits, and
-  about 3 back to the ports. The resets run measures it.
+  It is made up of 3 cycles in the synchronizer and the reset register,
+  about 6 to reach the banks, 256 for the walk, 8 while the banks return
+  their doorbell credits, and about 3 back to the ports. The resets run
+  measures it.
 - Completions for requests made before the reset arrive at disabled queues,
   and are dropped and counted in ``0x2401`` of their bank.
 - Configuration requests that arrive at the node while the core is in reset
@@ -778,7 +782,8 @@ Ring reset alone
   ignored. A write taken just before a ring reset may or may not take
   effect.
 - After the reset ends the node takes requests again once its core side is
-  idle. Until then requests for node 1 go on unchanged.
+  idle and its reset register has released, 3 ``ring_clk`` cycles after the
+  pin rises. Until then requests for node 1 go on unchanged.
 - Doorbells, completions, decisions and requests go on undisturbed.
 
 Both resets behave as each one alone, together.
@@ -797,7 +802,7 @@ abort of the four-phase handshake between the ring node and the core.
    * - Core reset, step
      - Cycles
      - ns
-   * - Core synchronizer, two flops plus the asynchronous sample
+   * - Core synchronizer and reset register, three flops from the pin
      - 3 core
      - 2.7
    * - Core-in-reset indication crosses to the ring side
@@ -826,9 +831,10 @@ takes about 9 ns.
    * - Ring reset, step
      - Cycles
      - ns
-   * - Ring synchronizer, the request line goes low
-     - 3 ring
-     - 15.0
+   * - Ring synchronizer and reset register, three flops from the pin, then
+       the node's request line goes low
+     - 4 ring
+     - 20.0
    * - Core side sees the request line low and drops or finishes its access
      - 3 core
      - 2.7
@@ -837,11 +843,13 @@ takes about 9 ns.
      - 15.0
    * - Total
      -
-     - 32.7
+     - 37.7
 
-We require 64 ns, about twice the longer chain, to leave a spare sample at
-each synchronizer. A core access that waits for the walk can outlast a ring
-reset, which is why the node also waits for its core side to be idle.
+The ring reset's chain is the longer one. We require 64 ns, which covers
+it with a spare sample at each of its three synchronizers (48.6 ns) and
+leaves about 15 ns more. A core access that waits for the walk can outlast
+a ring reset, which is why the node also waits for its core side to be
+idle.
 
 Scan and test mode
 ------------------
