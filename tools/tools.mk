@@ -158,3 +158,39 @@ eqcheck-final-$(1): $(LEVEL_DIR_$(1))/eqcheck_final/netlist.v
 equivalence-final-$(1): eqcheck-final-$(1)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call final_rule,$(level))))
+
+# MUTANT PROOFS
+# A surviving mutant that no port shows is proved equal to the RTL from a reset, outside CI. Its patch
+# (tests/cases/mutants/LEVEL-NUMBER.patch) is applied to a copy of the sources, the copy is lowered to
+# Yosys's gate cells and compared with the reference of the RTL, macros at their pins.
+MUTANT_PROOF_DIR := build/mutant_proof
+MUTANT_PROOF_WALL_S := 900
+MUTANT_PROOF_RESET_CYCLES := 2
+MUTANT_PROOFS := $(patsubst tests/cases/mutants/%.patch,%,$(wildcard tests/cases/mutants/*.patch))
+mutant_level = $(firstword $(subst -, ,$(1)))
+
+.PHONY: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: tests/cases/mutants/%.patch tools/eqcheck_mutant.yaml.in
+	@rm -rf $(MUTANT_PROOF_DIR)/$*
+	@mkdir -p $(MUTANT_PROOF_DIR)/$*/source $(MUTANT_PROOF_DIR)/$*/proof
+	cp -r rtl $(MUTANT_PROOF_DIR)/$*/source/
+	patch -s -p1 -d $(MUTANT_PROOF_DIR)/$*/source < tests/cases/mutants/$*.patch
+	$(GATESYN) ref --top $(call mutant_level,$*) \
+	  $(foreach lib,$(SYNTH_CELL_LIBS) $(call macro_libs,$(call mutant_level,$*)),--lib $(lib)) \
+	  -o $(MUTANT_PROOF_DIR)/$*/proof/golden.v $(SYNTH_FILES_$(call mutant_level,$*)) \
+	  > $(MUTANT_PROOF_DIR)/$*/golden.log 2>&1 || (tail -20 $(MUTANT_PROOF_DIR)/$*/golden.log; exit 1)
+	cd $(MUTANT_PROOF_DIR)/$*/source && $(GATESYN) ref --top $(call mutant_level,$*) \
+	  $(foreach lib,$(SYNTH_CELL_LIBS) $(call macro_libs,$(call mutant_level,$*)),--lib $(lib)) \
+	  -o ../mutant_words.v $(SYNTH_FILES_$(call mutant_level,$*)) > ../mutant.log 2>&1 || (tail -20 ../mutant.log; exit 1)
+	TMPDIR=/tmp yosys -q -l $(MUTANT_PROOF_DIR)/$*/lower.log -p "read_liberty -lib \
+	  $(filter %.lib,$(SYNTH_CELL_LIBS)) $(call macro_libs,$(call mutant_level,$*)); \
+	  read_verilog -icells $(MUTANT_PROOF_DIR)/$*/mutant_words.v; hierarchy -top $(call mutant_level,$*); \
+	  proc; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(MUTANT_PROOF_DIR)/$*/proof/mutant.v"
+	sed -e "s|@TOP@|$(call mutant_level,$*)|" \
+	    -e "s|@LIBS@|$(call quoted_list,$(SYNTH_CELL_LIBS) $(call macro_libs,$(call mutant_level,$*)))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(SYNTH_CLOCKS_$(call mutant_level,$*)))|" \
+	    -e "s|@RESET_CYCLES@|$(MUTANT_PROOF_RESET_CYCLES)|" \
+	    -e "s|@WALL_S@|$(MUTANT_PROOF_WALL_S)|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    tools/eqcheck_mutant.yaml.in > $(MUTANT_PROOF_DIR)/$*/proof/job.yaml
+	cd $$(realpath $(MUTANT_PROOF_DIR)/$*) && $(EQCHECK) --config proof/job.yaml
