@@ -7,6 +7,7 @@
   "rtl/common/txq_sram_256x32.sv",
   "rtl/common/txq_sram_256x34.sv",
   "rtl/common/txq_sync.sv",
+  "rtl/common/txq_test_gate.sv",
   "rtl/bank/txq_bank_pkg.sv",
   "rtl/bank/txq_bank.sv",
   "rtl/bank/txq_bank_activation.sv",

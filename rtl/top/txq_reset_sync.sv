@@ -7,6 +7,7 @@ module txq_reset_sync (
 );
 
   logic pin_synced;
+  logic test_pin_n;
   logic selected_n;
   logic reset_register_n;
 
@@ -19,7 +20,13 @@ module txq_reset_sync (
   );
 
   // In functional mode the pin reaches only the synchronizer; test mode takes it to the reset register directly.
-  assign selected_n = test_mode ? reset_pin_n : pin_synced;
+  txq_test_gate u_test_pin (
+    .test_mode (test_mode),
+    .data_in   (reset_pin_n),
+    .data_out  (test_pin_n)
+  );
+
+  assign selected_n = test_pin_n | (~test_mode & pin_synced);
 
   // Reset register, the root of the reset tree
   always_ff @(posedge clk) begin
