@@ -131,12 +131,6 @@ to = ["u_cfg_master.command_data", "u_cfg_master.command_write", "u_cfg_master.c
 reason = "the ring slot's request fields are held by the ring side until the core, enabled by the synchronized request level, has taken them"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "ring_rst_n"]
-reason = "test mode takes each reset pin past its synchronizer to its reset register, so that scan acts on the resets at the next edge; shift times the pins as inputs of the 10 ns clocks"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
