@@ -22,10 +22,9 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# CLOCK GATES AND KEPT CELLS
-# Gates that are always enabled are kept as well. Every gate is the wrapper's u_icg, and every
-# cell that a wrapper instantiates to hold a structure is its u_keep.
-set gates [get_cells -quiet -hier {*.u_icg *.u_keep}]
+# CLOCK GATES
+# Gates that are always enabled are kept as well. Every gate is the wrapper's u_icg.
+set gates [get_cells -quiet -hier *.u_icg]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
