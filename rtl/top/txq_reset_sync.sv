@@ -7,7 +7,7 @@ module txq_reset_sync (
 );
 
   logic pin_synced;
-  logic test_pin_n;
+  (* keep *) logic test_pin_n;
   logic selected_n;
   logic reset_register_n;
 
