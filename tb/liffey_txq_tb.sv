@@ -1827,6 +1827,10 @@ module liffey_txq_tb;
       case_victim_move();
       tb.note("case victim_move done");
     end
+    if (case_selected("null_doorbell")) begin
+      case_null_doorbell();
+      tb.note("case null_doorbell done");
+    end
     tb.set_tick_period(TICK_PERIOD_RESET);
     check_counters("directed");
   endtask
@@ -2433,6 +2437,81 @@ module liffey_txq_tb;
       tb.expected_completions_dropped[b] = 0;
       tb.expected_dma_errors[b] = 0;
     end
+  endtask
+
+  // BANK AND TOP SURVIVOR CASES
+  localparam int NULL_DOORBELL_OFFSET = 4;    // cycles from the returned credit to the doorbell that meets its decision
+
+  // A decision that finds its queue idle, met by a doorbell that posts nothing, in each bank. The queue waits in
+  // A for a credit while set-up writes take its posted descriptor back, and one credit from the DMA side times
+  // its decision. The token word is written above the burst, so that a refill would cut it.
+  task automatic case_null_doorbell();
+    int spender;
+    int queue;
+    logic [15:0] index;
+    logic [31:0] credits;
+    set_ready(READY_ALWAYS, 100);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    while (!completions_idle())
+      @(posedge core_clk);
+
+    // Queues
+    tb.setup_profile(9, 1, 2, MODE_UNLIMITED);
+    spender = queue_of_host(0, 512);
+    tb.setup_queue(spender, tb.q_base[spender], 12, 0, 1'b1);
+    for (int b = 0; b < BANKS; b++) begin
+      queue = queue_of(b, 960 + b);
+      tb.setup_queue(queue, tb.random_base(), 8, 9, 1'b1);
+      tb.config_write(context_address(queue, CONTEXT_TOKENS), 32'h005a_00c8);
+    end
+    config_sync();
+    set_ready(READY_NEVER, 0);
+
+    for (int b = 0; b < BANKS; b++)
+      for (int offset = NULL_DOORBELL_OFFSET - 1; offset <= NULL_DOORBELL_OFFSET + 1; offset++) begin
+        queue = queue_of(b, 960 + b);
+        index = tb.q_fetch[queue];
+
+        // Credits that the last try returned are spent again
+        config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+        while (credits != 0) begin
+          must_post(spender, MAX_RELEASE * int'(credits));
+          cycles(60);
+          config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+        end
+
+        // Activation waiting for a credit, then the descriptor taken back
+        must_post(queue, 1);
+        quiesce_doorbells(1000, 1'b0);
+        cycles(8);
+        tb.pending_descriptors -= 1;
+        tb.q_producer[queue] = index;
+        tb.q_host_producer[queue] = index;
+        tb.config_write(context_address(queue, CONTEXT_CONTROL),
+                        tb.control_word(tb.q_size[queue], tb.q_owner[queue], tb.q_profile[queue], 1'b0));
+        tb.config_write(context_address(queue, CONTEXT_INDICES), {index, index});
+        tb.config_write(context_address(queue, CONTEXT_CONTROL),
+                        tb.control_word(tb.q_size[queue], tb.q_owner[queue], tb.q_profile[queue], 1'b1));
+        config_sync();
+
+        // One credit, then the doorbell
+        tb.ready_mode = READY_ALWAYS;
+        @(posedge core_clk);
+        tb.ready_mode = READY_NEVER;
+        cycles(offset);
+        tb.post_from(int'(tb.q_owner[queue]), queue, 0);
+        quiesce_doorbells(100, 1'b0);
+      end
+
+    for (int b = 0; b < BANKS; b++) begin
+      queue = queue_of(b, 960 + b);
+      tb.config_expect(context_address(queue, CONTEXT_TOKENS), 32'h005a_00c8,
+                       $sformatf("null_doorbell: queue %0d token word after NULL decisions", queue));
+      tb.check_queue_state(queue, "null_doorbell");
+    end
+    set_ready(READY_ALWAYS, 100);
+    drain(4000, "null_doorbell");
   endtask
 
   task automatic run_test();
