@@ -158,3 +158,43 @@ eqcheck-final-$(1): $(LEVEL_DIR_$(1))/eqcheck_final/netlist.v
 equivalence-final-$(1): eqcheck-final-$(1)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call final_rule,$(level))))
+
+# MUTANT PROOFS
+# A copy of the sources named for the proof takes the mutation patch, is synthesized, and is proved equal to
+# the original RTL from a reset, with every input free. The names, patches, tops, sources and resets are set
+# in the Makefile, and the targets are not part of CI.
+MUTANT_PROOF_DIR := build/mutant_proofs
+MUTANT_PROOF_LIBS := $(SYNTH_CELL_LIBS) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,$(ASAP7_LIB_DIR)/$(macro).lib)
+MUTANT_PROOF_WALL_S ?= 1800
+
+.PHONY: mutant-proofs
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proof-%:
+	@rm -rf $(MUTANT_PROOF_DIR)/$*
+	@mkdir -p $(MUTANT_PROOF_DIR)/$*/mutated $(MUTANT_PROOF_DIR)/$*/proof
+	@tar cf - $(MUTANT_FILES_$*) | tar xf - -C $(MUTANT_PROOF_DIR)/$*/mutated
+	patch -s -d $(MUTANT_PROOF_DIR)/$*/mutated -p1 < $(MUTANT_PATCH_$*)
+	$(GATESYN) ref --top $(MUTANT_TOP_$*) $(foreach lib,$(MUTANT_PROOF_LIBS),--lib $(lib)) \
+	  --findings $(MUTANT_PROOF_DIR)/$*/proof/findings.txt -o $(MUTANT_PROOF_DIR)/$*/proof/ref.v $(MUTANT_FILES_$*) \
+	  > $(MUTANT_PROOF_DIR)/$*/proof/ref.log 2>&1 || (tail -20 $(MUTANT_PROOF_DIR)/$*/proof/ref.log; exit 1)
+	cd $(MUTANT_PROOF_DIR)/$*/mutated && $(GATESYN) --top $(MUTANT_TOP_$*) $(foreach lib,$(MUTANT_PROOF_LIBS),--lib $(lib)) \
+	  --threads $(SYNTH_THREADS) --same-polarity --stages ../proof/stages -o ../proof/mutated.v $(MUTANT_FILES_$*) \
+	  > ../proof/synth.log 2>&1 || (tail -20 ../proof/synth.log; exit 1)
+	sed -e "s|@TOP@|$(MUTANT_TOP_$*)|" \
+	    -e "s|@LIBS@|$(call quoted_list,$(MUTANT_PROOF_LIBS))|" \
+	    -e "s|@CLOCK@|$(MUTANT_CLOCK_$*)|" \
+	    -e "s|@RESET@|$(MUTANT_RESET_$*)|" \
+	    -e "s|@RESET_CYCLES@|$(MUTANT_RESET_CYCLES_$*)|" \
+	    -e "s|@CONSTANTS@|$(MUTANT_CONSTANTS_$*)|" \
+	    -e "s|@WALL_S@|$(MUTANT_PROOF_WALL_S)|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    tools/mutant_proof.yaml.in > $(MUTANT_PROOF_DIR)/$*/proof/job.yaml
+	cd $$(realpath $(MUTANT_PROOF_DIR)/$*) && $(EQCHECK) --config proof/job.yaml
+
+# A mutation that changes an output must fail its proof.
+.PHONY: mutant-proof-bad
+mutant-proof-bad:
+	@$(call catch_check,mutant_proof_bad,Verdict: NOT-EQUIVALENT,\
+	  $(MAKE) --no-print-directory mutant-proof-$(MUTANT_PROOF_BAD))
