@@ -8,6 +8,38 @@ export THREADS
 
 all: place
 
+# MUTANT PROOFS
+# Survivors of the mutant check that no port can show, each proved equal to the RTL of the module that holds
+# it, with every input of that module free (make mutant-proof-NAME, outside CI). The patch gives the mutation
+# as the sign-off command draws it. The bad case moves the same constant further and must fail.
+MUTANT_PROOFS := liffey_txq-7 liffey_txq-17
+MUTANT_PROOF_BAD := liffey_txq-7-word-60
+SWEEP_FILES := rtl/common/txq_rf_64x64.sv rtl/sched/txq_sched_first.sv rtl/sched/txq_sched_sweep.sv
+
+MUTANT_PATCH_liffey_txq-7 := tests/cases/mutants/liffey_txq-7.patch
+MUTANT_TOP_liffey_txq-7 := txq_sched_sweep
+MUTANT_FILES_liffey_txq-7 := $(SWEEP_FILES)
+MUTANT_CLOCK_liffey_txq-7 := clk
+MUTANT_RESET_liffey_txq-7 := reset: 1
+MUTANT_RESET_CYCLES_liffey_txq-7 := 1
+MUTANT_CONSTANTS_liffey_txq-7 := scan_en: 0
+
+MUTANT_PATCH_liffey_txq-7-word-60 := tests/cases/mutants/liffey_txq-7-word-60.patch
+MUTANT_TOP_liffey_txq-7-word-60 := txq_sched_sweep
+MUTANT_FILES_liffey_txq-7-word-60 := $(SWEEP_FILES)
+MUTANT_CLOCK_liffey_txq-7-word-60 := clk
+MUTANT_RESET_liffey_txq-7-word-60 := reset: 1
+MUTANT_RESET_CYCLES_liffey_txq-7-word-60 := 1
+MUTANT_CONSTANTS_liffey_txq-7-word-60 := scan_en: 0
+
+MUTANT_PATCH_liffey_txq-17 := tests/cases/mutants/liffey_txq-17.patch
+MUTANT_TOP_liffey_txq-17 := txq_sched_arbiter
+MUTANT_FILES_liffey_txq-17 := rtl/sched/txq_sched_arbiter.sv
+MUTANT_CLOCK_liffey_txq-17 := clk
+MUTANT_RESET_liffey_txq-17 := reset: 1
+MUTANT_RESET_CYCLES_liffey_txq-17 := 1
+MUTANT_CONSTANTS_liffey_txq-17 :=
+
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
