@@ -1710,7 +1710,7 @@ module liffey_txq_tb;
   // A context moved out of the victim buffer and met by a decision in the cycle before its fill. After a
   // core reset the configuration accesses fill the cache of bank 0 from the top, every entry dirty but
   // entry 4, which a read leaves clean. With the clean entry alternating as the next victim, a doorbell to
-  // an unused queue evicts the backlogged queue from entry 31 and the queue's own doorbell in the next
+  // an unused queue evicts the backlogged queue from the top entry and the queue's own doorbell in the next
   // cycle brings it back into entry 4. A single credit returned by the DMA side times its decision.
   task automatic case_victim_move();
     int moved;
@@ -1724,7 +1724,7 @@ module liffey_txq_tb;
     // Cache fill
     moved = queue_of(0, 700);
     tb.setup_queue(moved, tb.q_base[moved], 10, 0, 1'b1);
-    for (int i = 0; i < 26; i++)
+    for (int i = 0; i < CACHE_ENTRIES - 6; i++)
       tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
     config_read(context_address(queue_of(0, 760), CONTEXT_CONTROL), data);
     for (int i = 0; i < 4; i++)

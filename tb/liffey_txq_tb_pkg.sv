@@ -11,6 +11,7 @@ package liffey_txq_tb_pkg;
   localparam int PROFILES = 256;
   localparam int REQUEST_CREDITS = 24;
   localparam int MAX_RELEASE = 8;
+  localparam int CACHE_ENTRIES = 34;      // per bank, as built; cases that arrange the cache depend on it
 
   // RING SLOT
   localparam logic [4:0] NODE_ID = 5'd1;
