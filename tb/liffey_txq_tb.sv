@@ -1866,6 +1866,7 @@ module liffey_txq_tb;
     set_ready(READY_ALWAYS, 100);
     drain(20000, "dma_stall");
     check_counters("dma_stall");
+    case_completion_burst();
   endtask
 
   // RATE LIMITS
@@ -2512,6 +2513,50 @@ module liffey_txq_tb;
     end
     set_ready(READY_ALWAYS, 100);
     drain(4000, "null_doorbell");
+  endtask
+
+  // Completions held by the DMA side and then returned back to back, every one for a queue whose context bank 2
+  // holds in its cache. The completion port takes one a cycle. A core reset first leaves the cache to these
+  // queues, since misses while every entry is dirty may wait for the victim buffer.
+  task automatic case_completion_burst();
+    int queues [$];
+    int refused;
+    int taken;
+    set_ready(READY_ALWAYS, 100);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    while (!completions_idle())
+      @(posedge core_clk);
+
+    for (int i = 0; i < 16; i++) begin
+      queues.push_back(queue_of(2, 4 * i + 1));
+      tb.setup_queue(queues[i], tb.q_base[queues[i]], 8, 0, 1'b1);
+    end
+    config_sync();
+    tb.cpl_hold = 1'b1;
+    repeat (3)
+      foreach (queues[i])
+        must_post(queues[i], MAX_RELEASE);
+    quiesce_doorbells(2000, 1'b0);
+    wait_requests_out(2000);
+    cycles(400);
+
+    refused = 0;
+    taken = 0;
+    tb.cpl_hold = 1'b0;
+    @(posedge core_clk);
+    while (!completions_idle()) begin
+      @(posedge core_clk);
+      if (cpl_valid && cpl_ready !== 1'b1)
+        refused++;
+      else if (cpl_valid)
+        taken++;
+    end
+    if (refused != 0)
+      tb.fail($sformatf("completion_burst: %0d cycles with a completion refused in a burst of %0d to cached queues of one bank, expected one taken every cycle",
+                        refused, taken));
+    drain(4000, "completion_burst");
+    check_counters("completion_burst");
   endtask
 
   task automatic run_test();
