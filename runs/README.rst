@@ -417,3 +417,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 032
+     - txq_bank, liffey_txq
+     - bench: control 92 and 94 caught, 7 and 17 proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
