@@ -62,15 +62,15 @@ is the one that holds the mutant, so a pass covers every design around it.
    * - ``mutant-proof-liffey_txq-7``
      - ``txq_sched_sweep``
      - 3 s
-     - equivalent, mode reset, registers free
+     - equivalent from a reset, registers not paired by name
    * - ``mutant-proof-liffey_txq-17``
      - ``txq_sched_arbiter``
      - 2 s
-     - equivalent, mode reset, registers free
+     - equivalent from a reset, registers not paired by name
    * - ``mutant-proof-bad``
      - ``txq_sched_sweep``, word 58 taken for 60
      - 5 s
-     - ``Verdict: NOT-EQUIVALENT``, as it must
+     - a difference found, as it must be
 
 Mutant 7 holds because the pointer is 59 with the sweep active only in the
 cycle after the sweep took word 58, when word 58 is in the read stage and
