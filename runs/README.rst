@@ -417,6 +417,15 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 032
+     - txq_bank, liffey_txq
+     - bench: control 92 and 94 caught, 7 and 17 proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - 034
      - all levels
      - flat timing with the sign-off's extraction; top tree trial to global route

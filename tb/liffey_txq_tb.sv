@@ -1838,7 +1838,7 @@ module liffey_txq_tb;
   // A context moved out of the victim buffer and met by a decision in the cycle before its fill. After a
   // core reset the configuration accesses fill the cache of bank 0 from the top, every entry dirty but
   // entry 4, which a read leaves clean. With the clean entry alternating as the next victim, a doorbell to
-  // an unused queue evicts the backlogged queue from entry 31 and the queue's own doorbell in the next
+  // an unused queue evicts the backlogged queue from the top entry and the queue's own doorbell in the next
   // cycle brings it back into entry 4. A single credit returned by the DMA side times its decision.
   task automatic case_victim_move();
     int moved;
@@ -1852,7 +1852,7 @@ module liffey_txq_tb;
     // Cache fill
     moved = queue_of(0, 700);
     tb.setup_queue(moved, tb.q_base[moved], 10, 0, 1'b1);
-    for (int i = 0; i < 26; i++)
+    for (int i = 0; i < CACHE_ENTRIES - 6; i++)
       tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
     config_read(context_address(queue_of(0, 760), CONTEXT_CONTROL), data);
     for (int i = 0; i < 4; i++)
@@ -1955,6 +1955,10 @@ module liffey_txq_tb;
       case_victim_move();
       tb.note("case victim_move done");
     end
+    if (case_selected("null_doorbell")) begin
+      case_null_doorbell();
+      tb.note("case null_doorbell done");
+    end
     tb.set_tick_period(TICK_PERIOD_RESET);
     check_counters("directed");
   endtask
@@ -1990,6 +1994,7 @@ module liffey_txq_tb;
     set_ready(READY_ALWAYS, 100);
     drain(20000, "dma_stall");
     check_counters("dma_stall");
+    case_completion_burst();
   endtask
 
   // RATE LIMITS
@@ -2584,6 +2589,125 @@ module liffey_txq_tb;
     if ($countones(words) < needed)
       tb.fail($sformatf("%s: requests from %0d words in the %0d cycles before the reset, the case needs %0d", what,
                         $countones(words), window, needed));
+  endtask
+
+  // BANK AND TOP SURVIVOR CASES
+  localparam int NULL_DOORBELL_OFFSET = 4;    // cycles from the returned credit to the doorbell that meets its decision
+
+  // A decision that finds its queue idle, met by a doorbell that posts nothing, in each bank. The queue waits in
+  // A for a credit while set-up writes take its posted descriptor back, and one credit from the DMA side times
+  // its decision. The token word is written above the burst, so that a refill would cut it.
+  task automatic case_null_doorbell();
+    int spender;
+    int queue;
+    logic [15:0] index;
+    logic [31:0] credits;
+    set_ready(READY_ALWAYS, 100);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    while (!completions_idle())
+      @(posedge core_clk);
+
+    // Queues
+    tb.setup_profile(9, 1, 2, MODE_UNLIMITED);
+    spender = queue_of_host(0, 512);
+    tb.setup_queue(spender, tb.q_base[spender], 12, 0, 1'b1);
+    for (int b = 0; b < BANKS; b++) begin
+      queue = queue_of(b, 960 + b);
+      tb.setup_queue(queue, tb.random_base(), 8, 9, 1'b1);
+      tb.config_write(context_address(queue, CONTEXT_TOKENS), 32'h005a_00c8);
+    end
+    config_sync();
+    set_ready(READY_NEVER, 0);
+
+    for (int b = 0; b < BANKS; b++)
+      for (int offset = NULL_DOORBELL_OFFSET - 1; offset <= NULL_DOORBELL_OFFSET + 1; offset++) begin
+        queue = queue_of(b, 960 + b);
+        index = tb.q_fetch[queue];
+
+        // Credits that the last try returned are spent again
+        config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+        while (credits != 0) begin
+          must_post(spender, MAX_RELEASE * int'(credits));
+          cycles(60);
+          config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+        end
+
+        // Activation waiting for a credit, then the descriptor taken back
+        must_post(queue, 1);
+        quiesce_doorbells(1000, 1'b0);
+        cycles(8);
+        tb.pending_descriptors -= 1;
+        tb.q_producer[queue] = index;
+        tb.q_host_producer[queue] = index;
+        tb.config_write(context_address(queue, CONTEXT_CONTROL),
+                        tb.control_word(tb.q_size[queue], tb.q_owner[queue], tb.q_profile[queue], 1'b0));
+        tb.config_write(context_address(queue, CONTEXT_INDICES), {index, index});
+        tb.config_write(context_address(queue, CONTEXT_CONTROL),
+                        tb.control_word(tb.q_size[queue], tb.q_owner[queue], tb.q_profile[queue], 1'b1));
+        config_sync();
+
+        // One credit, then the doorbell
+        tb.ready_mode = READY_ALWAYS;
+        @(posedge core_clk);
+        tb.ready_mode = READY_NEVER;
+        cycles(offset);
+        tb.post_from(int'(tb.q_owner[queue]), queue, 0);
+        quiesce_doorbells(100, 1'b0);
+      end
+
+    for (int b = 0; b < BANKS; b++) begin
+      queue = queue_of(b, 960 + b);
+      tb.config_expect(context_address(queue, CONTEXT_TOKENS), 32'h005a_00c8,
+                       $sformatf("null_doorbell: queue %0d token word after NULL decisions", queue));
+      tb.check_queue_state(queue, "null_doorbell");
+    end
+    set_ready(READY_ALWAYS, 100);
+    drain(4000, "null_doorbell");
+  endtask
+
+  // Completions held by the DMA side and then returned back to back, every one for a queue whose context bank 2
+  // holds in its cache. The completion port takes one a cycle. A core reset first leaves the cache to these
+  // queues, since misses while every entry is dirty may wait for the victim buffer.
+  task automatic case_completion_burst();
+    int queues [$];
+    int refused;
+    int taken;
+    set_ready(READY_ALWAYS, 100);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    while (!completions_idle())
+      @(posedge core_clk);
+
+    for (int i = 0; i < 16; i++) begin
+      queues.push_back(queue_of(2, 4 * i + 1));
+      tb.setup_queue(queues[i], tb.q_base[queues[i]], 8, 0, 1'b1);
+    end
+    config_sync();
+    tb.cpl_hold = 1'b1;
+    repeat (3)
+      foreach (queues[i])
+        must_post(queues[i], MAX_RELEASE);
+    quiesce_doorbells(2000, 1'b0);
+    wait_requests_out(2000);
+    cycles(400);
+
+    refused = 0;
+    taken = 0;
+    tb.cpl_hold = 1'b0;
+    @(posedge core_clk);
+    while (!completions_idle()) begin
+      @(posedge core_clk);
+      if (cpl_valid && cpl_ready !== 1'b1)
+        refused++;
+      else if (cpl_valid)
+        taken++;
+    end
+    if (refused != 0)
+      tb.fail($sformatf("completion_burst: %0d cycles with a completion refused in a burst of %0d to cached queues of one bank, expected one taken every cycle",
+                        refused, taken));
+    drain(4000, "completion_burst");
+    check_counters("completion_burst");
   endtask
 
   task automatic run_test();
