@@ -1883,6 +1883,11 @@ module liffey_txq_tb;
 
   task automatic test_directed();
     watchdog_cycles = 600000;
+    // The pool's timing that this case needs holds from a fresh start only, so it goes first.
+    if (case_selected("pool_full_activations")) begin
+      case_pool_full_activations();
+      tb.note("case pool_full_activations done");
+    end
     if (case_selected("dr01_dirty_victim")) begin
       case_dr01_dirty_victim();
       tb.note("case dr01_dirty_victim done");
@@ -2584,6 +2589,42 @@ module liffey_txq_tb;
     if ($countones(words) < needed)
       tb.fail($sformatf("%s: requests from %0d words in the %0d cycles before the reset, the case needs %0d", what,
                         $countones(words), window, needed));
+  endtask
+
+  // SCHEDULER MUTANT 29 CASE
+  // Every word holds a backlogged queue and a queue limited to one descriptor a tick, so that each sweep holds the A
+  // port while the words whose DEFER cleared a bit wait in the pool to be written back, and the pool fills. Four idle
+  // queues in every word are rung meanwhile with up to 24 descriptors, so that activations land in resident words
+  // and a change of scan word finds the pool full. Every rung queue must still drain.
+  task automatic case_pool_full_activations();
+    int limited [$];
+    int busy [$];
+    int rung [$];
+    tb.setup_profile(21, 1, 1, MODE_LIMITED);
+    tb.set_tick_period(150);
+    for (int w = 0; w < 64; w++) begin
+      limited.push_back(queue_of_host(w >> 4, (w & 15) << 6 | 2));
+      busy.push_back(queue_of_host(w >> 4, (w & 15) << 6 | 62));
+      tb.setup_queue(limited[w], tb.q_base[limited[w]], 6, 21, 1'b1);
+      tb.setup_queue(busy[w], tb.q_base[busy[w]], 8, 0, 1'b1);
+    end
+    for (int w = 0; w < 64; w++) begin
+      tb.setup_local_all_banks((w >> 4) << 8 | (w & 15) << 4 | 5, 6, 0, 1'b1);
+      for (int b = 0; b < BANKS; b++)
+        rung.push_back(queue_of(b, (w >> 4) << 8 | (w & 15) << 4 | 5));
+    end
+    restart_rate_checks();
+    foreach (limited[i])
+      must_post(limited[i], 4);
+    tb.saturate_queues = busy;
+    tb.saturate_ahead = 32;
+    tb.saturate_on = 1'b1;
+    tb.traffic_queues = rung;
+    run_traffic(3 * 150, 100, 24);
+    tb.saturate_on = 1'b0;
+    tb.saturate_ahead = 192;
+    drain(4000, "pool_full_activations");
+    tb.set_tick_period(TICK_PERIOD_RESET);
   endtask
 
   task automatic run_test();
