@@ -12,7 +12,7 @@ all: place
 # Survivors of the mutant check that no port can show, each proved equal to the RTL of the module that holds
 # it, with every input of that module free (make mutant-proof-NAME, outside CI). The patch gives the mutation
 # as the sign-off command draws it. The bad case moves the same constant further and must fail.
-MUTANT_PROOFS := liffey_txq-7 liffey_txq-17 txq_sched-27
+MUTANT_PROOFS := liffey_txq-7 liffey_txq-17
 MUTANT_PROOF_BAD := liffey_txq-7-word-60
 SWEEP_FILES := rtl/common/txq_rf_64x64.sv rtl/sched/txq_sched_first.sv rtl/sched/txq_sched_sweep.sv
 
@@ -40,8 +40,8 @@ MUTANT_RESET_liffey_txq-17 := reset: 1
 MUTANT_RESET_CYCLES_liffey_txq-17 := 1
 MUTANT_CONSTANTS_liffey_txq-17 :=
 
-# The scheduler's survivors are proved on the whole scheduler from its reset. 27 is proved; the patches of 4, 6,
-# 15 and control 108 are kept for their targets, which change an output (4, 108) or end undecided (6, 15).
+# The scheduler's survivors are tried on the whole scheduler from its reset. None is proved: 27 ends undecided
+# at 1,288 s, 6 and 15 ran out of time in earlier tries, and 4 and control 108 change an output.
 SCHED_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/txq_sched.json"))["files"]))')
 define sched_proof
 MUTANT_PATCH_txq_sched-$(1) := tests/cases/mutants/txq_sched-$(1).patch

@@ -105,11 +105,14 @@ written.
      - Verdict and evidence
    * - 27
      - Host 2's slot clock gate always enabled
-     - Proved equal. ``make mutant-proof-txq_sched-27`` ends ``EQUIVALENT
-       (exit 0): the Lean checker accepted the certificate of mode reset``
-       in about 70 s. Every cycle in which the slot's flops would take a new
-       value is already in the enable, since a decision needs
-       ``candidate_valid``.
+     - Survives, not proved. A first form of the proof target, which
+       lowered the mutated copy to gate cells without synthesis, ended
+       equal in about 70 s. The project keeps one proof target (the form
+       of run 032, which synthesizes the mutated copy), and under it
+       ``make mutant-proof-txq_sched-27`` ended undecided after 1,288 s,
+       so no claim stands. The argument: every cycle in which the slot's
+       flops would take a new value is already in the enable, since a
+       decision needs ``candidate_valid``.
    * - 15
      - Pool entry 6 valid after reset, with its word and data from before
      - Survives, not proved. No outcome, activation, sweep or change of scan
