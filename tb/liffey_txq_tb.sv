@@ -2596,12 +2596,15 @@ module liffey_txq_tb;
   // port while the words whose DEFER cleared a bit wait in the pool to be written back, and the pool fills. Four idle
   // queues in every word are rung meanwhile with up to 24 descriptors, so that activations land in resident words
   // and a change of scan word finds the pool full. Every rung queue must still drain.
+  // The pool fills while the load builds up from drained queues, so the case does that three times, at three tick
+  // periods that move the sweeps against the build-up.
   task automatic case_pool_full_activations();
+    int periods [3] = '{150, 170, 130};
     int limited [$];
     int busy [$];
     int rung [$];
     tb.setup_profile(21, 1, 1, MODE_LIMITED);
-    tb.set_tick_period(150);
+    tb.set_tick_period(periods[0]);
     for (int w = 0; w < 64; w++) begin
       limited.push_back(queue_of_host(w >> 4, (w & 15) << 6 | 2));
       busy.push_back(queue_of_host(w >> 4, (w & 15) << 6 | 62));
@@ -2614,16 +2617,23 @@ module liffey_txq_tb;
         rung.push_back(queue_of(b, (w >> 4) << 8 | (w & 15) << 4 | 5));
     end
     restart_rate_checks();
-    foreach (limited[i])
-      must_post(limited[i], 4);
-    tb.saturate_queues = busy;
-    tb.saturate_ahead = 32;
-    tb.saturate_on = 1'b1;
-    tb.traffic_queues = rung;
-    run_traffic(3 * 150, 100, 24);
-    tb.saturate_on = 1'b0;
-    tb.saturate_ahead = 192;
-    drain(4000, "pool_full_activations");
+
+    foreach (periods[round]) begin
+      if (round != 0) begin
+        tb.set_tick_period(periods[round]);
+        restart_rate_checks();
+      end
+      foreach (limited[i])
+        must_post(limited[i], 4);
+      tb.saturate_queues = busy;
+      tb.saturate_ahead = 32;
+      tb.saturate_on = 1'b1;
+      tb.traffic_queues = rung;
+      run_traffic(450, 100, 24);
+      tb.saturate_on = 1'b0;
+      tb.saturate_ahead = 192;
+      drain(4000, "pool_full_activations");
+    end
     tb.set_tick_period(TICK_PERIOD_RESET);
   endtask
 
