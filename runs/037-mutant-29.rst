@@ -171,11 +171,29 @@ catch at seed 1.
      - 996.9, 7,975, 1,000
      - unchanged
 
-The simulation seconds depend on the machine's load. The top and bank
-mutant checks were not run on this bench. The new case runs first in the
-directed run, so every directed case after it starts from a different
-state, and the catches of the other levels that rest on those cases were not
-checked again.
+The simulation seconds depend on the machine's load. The new case runs
+first in the directed run, so every directed case after it starts from a
+different state. The other two levels were therefore checked again on
+1bffbb8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+   * - ``liffey_txq`` (744 s)
+     - 26 of 30 (0, 7, 10, 17 survive), as in run 033
+     - 18 of 20 (92, 97 survive), as in run 033
+   * - ``txq_bank`` (425 s)
+     - 26 of 30 (0, 2, 21, 27 survive, 10 proved, 12 set aside)
+     - 16 of 20 (94, 96, 97, 99 survive, 95 and 100 proved, 104 set aside)
+
+The bank's control 94, 97 and 99 are not among the survivors of run 031.
+They also pass the directed run of the bench before these commits, built
+against the same mutated netlist, and the directed run is the only run that
+changed. They come with the draw on the RTL of run 035, not with this case,
+and were not examined.
 
 What stays fragile
 ------------------
