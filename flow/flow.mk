@@ -78,6 +78,11 @@ build/$(1)/$(1)_place.png: build/$(1)/5_place.odb flow/stages/picture.tcl
 	  PICTURE=$$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/stages/picture.tcl > build/$(1)/logs/picture.log 2>&1
 
+build/$(1)/$(1)_route.png: build/$(1)/9_final.odb flow/stages/picture.tcl
+	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=build/$(1)/9_final.def \
+	  PICTURE=$$@ PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/stages/picture.tcl > build/$(1)/logs/picture_route.log 2>&1
+
 build/$(1)/reports/check_floorplan.txt: build/$(1)/5_place.odb scripts/check_floorplan.py
 	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def build/$(1)/5_place.def \
 	  --settings flow/$(1)/settings.tcl --pending signoff/pending --lef $(PLATFORM_LEFS) $$($(1)_macro_lefs) > $$@.new \
@@ -93,6 +98,7 @@ cts-$(1): build/$(1)/6_cts.odb
 grt-$(1): build/$(1)/7_grt.odb
 route-$(1): build/$(1)/8_route.odb
 final-$(1): build/$(1)/9_final.odb
+picture-$(1): build/$(1)/$(1)_route.png
 eco-$(1): build/$(1)/10_eco.odb
 gds-$(1): build/$(1)/$(1).gds
 sdc-$(1): $(foreach mode,$(SDC_MODES),build/$(1)/sdc/$(1)_$(mode).sdc)

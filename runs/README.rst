@@ -426,12 +426,39 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 033
+     - txq_sched, liffey_txq
+     - bench: reset latency measured; scheduler survivors weighed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - 034
      - all levels
      - flat timing with the sign-off's extraction; top tree trial to global route
      - flat +13.0
      - 0
      - flat +8.4
+     - --
+     - --
+     - --
+   * - 035
+     - txq_bank
+     - detailed route at 34 cache entries (global route overflow 0.135 per um2)
+     - +4.1
+     - 0
+     - +10.2
+     - 3,159
+     - 0
+     - 10,952
+   * - 037
+     - txq_sched
+     - bench: mutant 29 caught (12 of 24 seeds)
+     - --
+     - --
+     - --
      - --
      - --
      - --
