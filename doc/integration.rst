@@ -2,25 +2,24 @@ liffey-txq integration notes
 ============================
 
 liffey-txq is the send-queue context and transmit scheduler of the NIC. The
-chip sees one hard block, ``liffey_txq``, 484.6 by 302.9 um in the layout of
-run 029. Inside it the context bank ``txq_bank`` is placed four times
-(``u_bank0`` to ``u_bank3``, all in R0) and the scheduler ``txq_sched`` once
-(``u_sched``). Both partitions are hardened on their own and enter the top as
-abstracts. The block runs on ``core_clk`` at 909 ps and keeps its register
-ring node on a 5 ns ``ring_clk``. It has one supply pair, VDD and VSS, in one
-always-on domain.
+chip sees one hard block, ``liffey_txq``, 484.6 by 302.9 um. Inside it the
+context bank ``txq_bank`` (103.8 by 231.7 um, 34 cache entries) is placed
+four times (``u_bank0`` to ``u_bank3``, all in R0, 11.98 um apart) and the
+scheduler ``txq_sched`` (136.3 by 43.2 um) once (``u_sched``). Both
+partitions are hardened on their own and enter the top as abstracts. The
+block runs on ``core_clk`` at 909 ps and keeps its register ring node on a
+5 ns ``ring_clk``. It has one supply pair, VDD and VSS, in one always-on
+domain.
 
 These notes give what the chip team needs to place, connect, time, power and
 test the block. Behaviour at the ports is in the liffey_txq interface. Sizes,
 budgets and the floorplan are derived in the liffey-txq plan.
 
-Every layout figure below comes from the layouts of runs 028 and 029, which
-were built with ``CACHE_ENTRIES`` at 32 and with the earlier reset
-synchronizer. The current RTL differs in two ways, both made after those
-runs. The bank holds 34 cache entries, and each reset pin is now asserted as
-well as released through its synchronizer. No layout, sign-off or flat timing
-run has been made of this RTL yet, so the bank's figures, the die width and
-the south-edge pin positions will change with the next sign-off run.
+Run 036 is one ``make signoff`` call on a clean checkout of commit ff987d1.
+Every layout figure below (sizes, pins, clock arrivals, chains, flat timing
+and budgets) is of its layouts. Sign-off figures that run 036 has not yet
+reported are those of runs 028 and 029, which were made on the earlier
+32-entry bank, and each names its run.
 
 Clocks
 ------
@@ -42,26 +41,26 @@ The top's clock tree starts at the ``core_clk`` pin on the west edge and
 balances the top's own registers against the insertion delay of each
 partition, which the partition's Liberty view gives at its clock pin. The
 partitions build their own trees. The flat arrivals of ``core_clk`` at SS in
-run 029 were:
+run 036 are:
 
 ==========================  ==========  ========  ==============  ======
 Level                       Registers   Earliest  Mean            Latest
 ==========================  ==========  ========  ==============  ======
-top's own                   6,071       620.3     640.5           663.4
-``u_bank0`` to ``u_bank3``  9,515 each  635.3     649.1 to 673.4  706.7
-``u_sched``                 3,284       640.2     648.0           682.9
+top's own                   6,071       673.0     692.4           711.6
+``u_bank0`` to ``u_bank3``  9,850 each  673.4     687.2 to 720.8  753.5
+``u_sched``                 3,284       713.6     721.0           753.1
 ==========================  ==========  ========  ==============  ======
 
-Arrivals are in ps after the pin. The skew across levels was 86.5 ps at SS
-and 82.2 ps at FF against the specification's 120 ps (run 029). ``ring_clk``
-reaches the ring node's port registers about 99 ps after its pin at SS (run
-029).
+Arrivals are late arrivals in ps after the pin, and the registers include the
+SRAMs' clock pins. The skew across levels is 80.4 ps at SS and 72.7 ps at FF
+against the specification's 120 ps (run 036). ``ring_clk`` reaches the ring
+node's registers 93 to 109 ps after its pin at SS (run 036).
 
 Note that every I/O delay of the block refers to the clock at one of the
 block's registers, the one whose arrival is nearest the mean arrival, and not
 to the clock pin. The chip's tree must therefore clock the neighbour's port
-registers at about the block's mean register arrival, 640 to 673 ps after the
-``core_clk`` pin at SS in run 029. The sign-off command holds the clock of
+registers at about the block's mean register arrival, 692 to 721 ps after the
+``core_clk`` pin at SS in run 036. The sign-off command holds the clock of
 the top's 300 core port registers within 45 ps of their mean (16.8 ps at SS
 in run 029).
 
@@ -86,14 +85,18 @@ Pin             Minimum length  After release
                                 ``dbH_ready`` and ``cpl_ready`` rise 256 to 300
                                 ``core_clk`` cycles after the pin.
 ``ring_rst_n``  64 ns           The node takes requests again once its core
-                                side is idle.
+                                side is idle, at the earliest 3 ``ring_clk``
+                                cycles after the pin.
 ==============  ==============  ================================================
 
 The minimum lengths are derived in the liffey_txq interface, section Resets,
-Minimum reset length. The longest chain that a reset must clear is the abort
-of the four-phase handshake between the ring node and the core. While the
-core is in reset no port accepts a transfer, and ``dbH_ready``, ``cpl_ready``
-and ``req_valid`` are low.
+Minimum reset length. The longest chain that a reset must clear is the ring
+reset's abort of the four-phase handshake between the ring node and the core.
+While the core is in reset no port accepts a transfer, and ``dbH_ready``,
+``cpl_ready`` and ``req_valid`` are low. The ports show a reset within 4
+cycles of the pin's fall. The resets run of the testbench measured 4 cycles
+for both pins and 278 cycles from the rise of ``core_rst_n`` to ``dbH_ready``
+(run 033).
 
 The reset pins may be driven asynchronously. Inside the block the
 constraints bound each reset pin to one period of its clock from the pin to
@@ -101,9 +104,12 @@ its first register (``set_max_delay`` without clock latency) and check no
 hold on it. That register is the synchronizer's first stage in functional
 mode and the reset register in test mode.
 
-In test mode (``test_mode`` at 1) each pin goes past its synchronizer straight
-to its reset register, so scan controls the resets from the next edge. In
-functional mode ``test_mode`` must be 0.
+In test mode (``test_mode`` at 1) each pin reaches its reset register past
+the synchronizer, through an AND with ``test_mode`` whose output net is kept
+through synthesis, so scan controls the resets from the next edge. In
+functional mode ``test_mode`` must be 0, and the AND then holds the raw pin
+away from the reset register. The crossing check of the sign-off command
+passes both reset pins as a reset scheme in functional mode.
 
 Pins
 ----
@@ -119,18 +125,18 @@ South edge
 
 All wide interfaces leave on the south edge, west to east in the DMA
 neighbour's order. Within each group the order is ``valid``, ``ready``, then
-``data`` from bit 0 up. The pins are on M5, 1.440 um apart (30 tracks) in
-run 029.
+``data`` from bit 0 up. The pins are on M5, 1.488 um apart (31 tracks), from
+x = 19.836 um.
 
 =========  ====  ============================  ======================
-Group      Pins  Centres, x in um (run 029)    External delay, max
+Group      Pins  Centres, x in um (run 036)    External delay, max
 =========  ====  ============================  ======================
-``db0_*``  34    27.036 to 74.556              400 ps
-``db1_*``  34    75.996 to 123.516             400 ps
-``db2_*``  34    124.956 to 172.476            400 ps
-``db3_*``  34    173.916 to 221.436            400 ps
-``cpl_*``  34    222.876 to 270.396            450 ps
-``req_*``  130   271.836 to 457.596            360 ps
+``db0_*``  34    19.836 to 68.940              400 ps
+``db1_*``  34    70.428 to 119.532             400 ps
+``db2_*``  34    121.020 to 170.124            400 ps
+``db3_*``  34    171.612 to 220.716            400 ps
+``cpl_*``  34    222.204 to 271.308            450 ps
+``req_*``  130   272.796 to 464.748            360 ps
 =========  ====  ============================  ======================
 
 The pin file is generated from the ports of the top's RTL for one die width,
@@ -144,17 +150,18 @@ West and north edges
 
 The ring ports, both clocks and both resets stand on M4 at the south end of
 the west edge, beside the ring node, 0.288 um apart. From south to north they
-are ``ring_in_slot[0]`` to ``[63]`` (from y = 1.980 um in run 029),
-``ring_out_slot[0]`` to ``[63]``, ``ring_clk``, ``ring_rst_n``, ``core_clk``
-and ``core_rst_n`` (y = 39.708 um). The ring slots have 2.0 ns of external
-delay on ``ring_clk``, inputs and outputs.
+are ``ring_in_slot[0]`` to ``[63]`` (from y = 1.980 um), ``ring_out_slot[0]``
+to ``[63]``, ``ring_clk``, ``ring_rst_n``, ``core_clk`` and ``core_rst_n``
+(y = 39.708 um). The ring slots have 2.0 ns of external delay on
+``ring_clk``, inputs and outputs.
 
 The scan ports stand on M5 on the north edge. A bank's ``scan_in`` and
 ``scan_out`` bits sit straight above that bank's own scan pins. The
 scheduler's and the top's chains, ``scan_en`` and ``test_mode`` sit above the
 channels and margins beside the banks. Scan inputs and outputs have 20% of
-the period as external delay. In shift mode the functional ports keep their
-functional external delays.
+their clock's period as external delay, on ``ring_clk`` for ``scan_in[44]``
+and ``scan_out[44]`` and on ``core_clk`` for the others. In shift mode the
+functional ports keep their functional external delays.
 
 Partition budgets
 -----------------
@@ -171,15 +178,17 @@ ps on the scheduler's scan ports). In shift mode the same shares are 5.5 and
 the strip along its south edge in the same geometry.
 
 The derivation is in the liffey-txq plan, section Partition port budget. The
-budget measured at each bank placement and at the scheduler, at both corners,
-is tabled with its run in Partition port budgets, from the project's
-budget check (``make budget-check``), which fails on any overrun.
+project's budget check (``make budget-check``) splits each port path of flat
+timing into the two segments and fails on any overrun. It passes in both
+modes at SS and FF (run 036). The tightest top segment is the scheduler's
+``scan_in[3]``, 540.5 ps of 636 at SS, and the tightest partition segment is
+the same port inside the scheduler, 189.7 ps of 246. The least hold margin is
+5.2 ps, on the top's side of ``u_bank1``'s request outputs at FF. The figures
+of every port group are tabled in Partition port budgets.
 
-Flat setup at SS once read +0.9 ps on paths inside the banks, where the
-bank's own sign-off run gave +13.2 ps. The difference was the extraction:
-flat timing used the router's, which gives about 8% more wire capacitance,
-and now extracts as the sign-off does (run 034). The bank's clock pin is
-budgeted at 60 ps of transition at SS; the top delivers 11 to 18 ps.
+The bank's clock pin is budgeted at 60 ps of transition at SS (run 034). The
+top delivers 11 to 17 ps at SS, 307 to 342 ps after the ``core_clk`` pin
+(run 036).
 
 Power
 -----
@@ -201,15 +210,17 @@ top        M8              1.6         6.25         whole die
 top        M9              1.6         25           whole die, supply pins
 =========  ==============  ==========  ===========  ==============================
 
-The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS in run
-029. M8 runs at a quarter of the M9 pitch because of the scheduler, which
+The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS (run
+036). M8 runs at a quarter of the M9 pitch because of the scheduler, which
 draws 20.8 mW in 136 by 43 um (run 028).
 
 We assumed bumps on a square grid of 50 um for each rail. VDD bumps start a
 quarter pitch north of the die's south edge. VSS bumps sit half a pitch north
 of VDD's, on the VSS strap nearest half a pitch east, so that each rail has a
-row of bumps over the strip. Each bump is taken to feed the M9 straps of its
-rail under its 16 um pad at three points.
+row of bumps over the strip. Each bump feeds the M9 strap of its rail under
+its 16 um pad at three points, 5.3 um apart. The sign-off command feeds each
+supply at these points, 60 bumps and 180 points for each rail, which the
+power grid stage writes into the top's sign-off configuration.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add. The top takes 2% (M9 down to the partitions' M6 pins) and
@@ -227,10 +238,9 @@ worst path, top and partition  2.30% (3%)                     029
 Power is taken at the typical corner over the measured window of the
 workload run. The SRAMs count at the specification's figures (3.0 mW for each
 256x128, 1.2 mW for each 256x32 or 256x34 and 0.9 mW for each 64x64). The
-top's worst drop was 11.0 mV on VSS near ``u_sched``, against the typical
-supply of 0.7 V. Note that the sign-off command fed this drop over the whole
-length of every M9 strap. The 50 um bump model is used only by the grid
-stage's own estimate, so the drop at the assumed bumps has not been measured.
+top's worst drop in run 029 was 11.0 mV on VSS near ``u_sched``, against the
+typical supply of 0.7 V. Run 029 fed the supplies along the whole length of
+every M9 strap, before the feed at the bumps.
 
 Layers
 ------
@@ -245,7 +255,7 @@ top         M2 to M7, M7 vertical over    M5 south and north, M4 west    M1, M2,
 
 Each partition's abstract blocks M1 to M6 whole over its outline, so the top
 routes only M7 over a partition. The top has no signal wire on M8 or M9 (run
-029) and uses nothing above M9. V9 and the Pad layer are free for the chip's
+036) and uses nothing above M9. V9 and the Pad layer are free for the chip's
 bump connection. The top's abstract blocks M1 to M9 whole, so the chip routes
 no signal over the block.
 
@@ -257,21 +267,22 @@ location after a first global placement. There are 52 chains, and bank ``b``
 uses bits ``10b+9`` to ``10b``.
 
 =================================  ============  ======  =======================
-``scan_in`` and ``scan_out`` bits  Level         Chains  Flops a chain (run 029)
+``scan_in`` and ``scan_out`` bits  Level         Chains  Flops a chain (run 036)
 =================================  ============  ======  =======================
-9 to 0                             ``u_bank0``   10      950 or 951
-19 to 10                           ``u_bank1``   10      950 or 951
-29 to 20                           ``u_bank2``   10      950 or 951
-39 to 30                           ``u_bank3``   10      950 or 951
+9 to 0                             ``u_bank0``   10      984 or 985
+19 to 10                           ``u_bank1``   10      984 or 985
+29 to 20                           ``u_bank2``   10      984 or 985
+39 to 30                           ``u_bank3``   10      984 or 985
 43 to 40                           ``u_sched``   4       820 or 821
-51 to 44                           top's own     8       775 or 776
+44                                 top's own     1       132, ``ring_clk`` only
+51 to 45                           top's own     7       867 or 868
 =================================  ============  ======  =======================
 
-The chains held 47,509 flops in run 029. The scan flops have an inverting
-output, and the flow ends a chain with an inverter where needed, so no chain
-inverts the shifted data at ``scan_out``. The bank's chains will grow with
-the 34 cache entries of the current RTL, toward the plan's limit of about
-1,000 flops a chain.
+The chains hold 48,849 flops. Chain 44 holds the 132 flops of the ring
+clock and nothing else, and its two ports are timed on ``ring_clk``, so no
+chain links the two clocks and shift needs no timing between them. The scan
+flops have an inverting output, and the flow ends a chain with an inverter
+where needed, so no chain inverts the shifted data at ``scan_out``.
 
 To shift:
 
@@ -280,8 +291,8 @@ To shift:
   off, so shifting changes no memory.
 - ``test_mode`` takes both reset pins past their synchronizers, so the resets
   act at the next edge. The scan shift simulation holds both reset pins high.
-- A chain is loaded or unloaded in as many cycles as it has flops, 951 cycles
-  (9.51 us) for the longest in run 029.
+- A chain is loaded or unloaded in as many cycles as it has flops, 985 cycles
+  (9.85 us) for the longest.
 
 The scan shift simulation of run 029 shifted data through all 52 chains of
 the routed netlists with one clock driving both clock pins.
@@ -315,18 +326,37 @@ output is registered at the macro, so no partition port sees an SRAM arc.
 Every slack that passes through an SRAM, and each level's Liberty view at SS
 and FF, is an estimate.
 
-In run 029 flat setup was +0.9 ps at SS, and flat hold +22.1 ps at SS and
-+10.1 ps at FF, in functional mode. Shift mode was met at both corners. The
-sign-off command gave the top +89.4 ps of setup and +14.9 ps of hold on the
-partitions' Liberty views (run 029), the bank +13.2 and +8.5 ps and the
-scheduler +13.7 and +10.4 ps (run 028).
+Flat timing extracts every routed level as the sign-off does (run 034).
+The Liberty views and the SPEF of the hand-off come from the router's own
+extraction, which gives about 8% more wire capacitance. Inside the bank that
+was about 12 ps pessimistic for setup at SS and 1.7 ps optimistic for hold at
+FF (run 034).
+
+Flat timing of run 036 in functional mode:
+
+==============  ==========  ========  =========
+Figure          Registers   SS        FF
+==============  ==========  ========  =========
+setup           banks       +21.5 ps  +282.9 ps
+setup           top's own   +64.8 ps  +248.2 ps
+setup           scheduler   +35.5 ps  +340.0 ps
+hold            banks       +19.1 ps  +8.7 ps
+hold            top's own   +39.3 ps  +13.8 ps
+hold            scheduler   +23.8 ps  +10.9 ps
+==============  ==========  ========  =========
+
+Shift mode is met at both corners, with +7,222.8 ps of setup at SS and
++8.7 ps of hold at FF. The sign-off command gave the top +89.4 ps of setup
+and +14.9 ps of hold on the partitions' Liberty views (run 029), the bank
++13.2 and +8.5 ps and the scheduler +13.7 and +10.4 ps (run 028).
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of every level into ``build/handoff/``,
 copying what the flow has already built. A manifest lists each file with its
-level, the commit and the run that made it.
+level, the commit and the run that made it. The hand-off notes describe the
+files and how they are read back.
 
 ============  ==================================================================
 View          Content
@@ -335,7 +365,7 @@ GDS           each level. The top's GDS holds the partitions' layouts.
 Abstract LEF  each level, every layer that the level uses blocked whole
 Liberty       each level at SS, TT and FF, one corner a session
 Netlists      each level's final netlist, with and without physical-only cells
-SPEF          each level's extracted layout
+SPEF          each level's extracted layout, from the router's extraction
 SDC           each level, one for ``func`` and one for ``shift``
 Budgets       the partitions' port budgets and their measured table
 Pin files     the south-edge pin file for the DMA neighbour (pin, direction,
@@ -354,22 +384,21 @@ Known limitations
 
 These were not checked, or rest on a model that the chip team should know.
 
-- The current RTL (34 cache entries, resets asserted through the
-  synchronizer) has no layout, sign-off or flat timing run. Every layout
-  figure here comes from runs 028 and 029. No single ``make signoff`` call
-  has been made since the top's clock tree change of run 029.
-- The liffey_txq interface (section Resets) says that each reset takes effect
-  at the ports within 4 cycles of the pin's fall. With the pin now asserted
-  through the synchronizer, the top's port registers see the reset at the
-  fourth edge after the fall, and at the fifth when the first stage misses the
-  fall. No run has measured this yet.
+- The sign-off figures of runs 028 and 029 above are of the 32-entry bank and
+  the top built on it.
+- The resets run measured the ports' reset 4 cycles after a fall half a
+  cycle before an edge. A fall that the synchronizer's first stage misses
+  reaches the ports at the fifth edge, just over the 4 cycles of the
+  liffey_txq interface. Simulation cannot show that case.
 - The SRAM views are typical only and derated by 10% at every corner. SRAM
   timing at SS and FF is not characterized.
 - One set of extraction rules serves every corner, and no RC corner spread is
-  analysed.
-- Only static IR drop was analysed, fed over every M9 strap. Dynamic IR drop
-  was not analysed. Current density and electromigration were not judged,
-  since the kit's LEF has no current limits.
+  analysed. The Liberty views and the SPEF of the hand-off come from another
+  extraction than the sign-off's.
+- Only static IR drop was analysed, fed at the assumed bumps. The chip's
+  bump map must be held to that model. Dynamic IR drop was not analysed.
+  Current density and electromigration were not judged, since the kit's LEF
+  has no current limits.
 - Antennas were not checked at any level, because the kit has no antenna
   rules. This includes the partitions' abstracts and the top's wires that
   reach the partitions' pins.
@@ -380,22 +409,16 @@ These were not checked, or rest on a model that the chip team should know.
   vias to the cells' pins and extracted no devices. At the top the partitions
   were traced to their pins and not checked inside.
 - Clock-domain crossings were checked for structure only, in functional mode.
-  Data stability and pulse widths at the crossings are left to the testbench.
-  The reset pins in shift mode are listed with their reason and not
-  verified. No reset-domain crossing analysis beyond this was run.
+  Shift mode was not searched, since only the chains move there. Data
+  stability and pulse widths at the crossings are left to the testbench. No
+  reset-domain crossing analysis beyond this was run.
 - The minimum reset length is a rule for the chip, and no timing check
   covers it.
-- Scan shift hold between ``ring_clk`` and ``core_clk`` flops is not timed,
-  because the constraints declare the two clocks asynchronous in every mode.
-  The top's chains do link ring-side and core-side flops. With one tester
-  clock on both pins, a link from a ring-side flop to a core-side flop sees
-  its capture clock 460 ps or more after its launch clock at SS, and 255 ps or
-  more at FF (arrivals of run 029). This must be timed before shift patterns
-  are used.
 - Only shift is a timed test mode. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not analysed, no ATPG was run and there is no fault
   coverage figure. The equivalence check compares the netlists with
   ``scan_en`` at 0 only, and the scan shift simulation runs without cell
   delays.
-- The skew across levels and flat timing are the project's own checks. The
-  sign-off command times the top on the partitions' Liberty views.
+- The skew across levels, flat timing and the port budgets are the project's
+  own checks. The sign-off command times the top on the partitions' Liberty
+  views.
