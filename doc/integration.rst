@@ -106,10 +106,11 @@ mode and the reset register in test mode.
 
 In test mode (``test_mode`` at 1) each pin reaches its reset register past
 the synchronizer, through an AND with ``test_mode`` whose output net is kept
-through synthesis, so scan controls the resets from the next edge. In
-functional mode ``test_mode`` must be 0, and the AND then holds the raw pin
-away from the reset register. The crossing check of the sign-off command
-passes both reset pins as a reset scheme in functional mode.
+through synthesis. The reset register then follows the pin at the next edge
+and the top's port registers one edge later. In functional mode
+``test_mode`` must be 0, and the AND then holds the raw pin away from the
+reset register. The crossing check of the sign-off command passes both reset
+pins as a reset scheme in functional mode.
 
 Pins
 ----
@@ -289,8 +290,9 @@ To shift:
 - Hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at 10 ns.
   ``scan_en`` enables every clock gate and holds every SRAM's enable and write
   off, so shifting changes no memory.
-- ``test_mode`` takes both reset pins past their synchronizers, so the resets
-  act at the next edge. The scan shift simulation holds both reset pins high.
+- ``test_mode`` takes both reset pins past their synchronizers, so the reset
+  registers follow the pins at the next edge. The scan shift simulation
+  holds both reset pins high.
 - A chain is loaded or unloaded in as many cycles as it has flops, 985 cycles
   (9.85 us) for the longest.
 
@@ -414,6 +416,9 @@ These were not checked, or rest on a model that the chip team should know.
   reset-domain crossing analysis beyond this was run.
 - The minimum reset length is a rule for the chip, and no timing check
   covers it.
+- Flat timing lists the synchronizers' first stages, and in shift mode the
+  reset registers, as unconstrained endpoints, so the one-period bound on the
+  reset pins is not timed there.
 - Only shift is a timed test mode. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not analysed, no ATPG was run and there is no fault
   coverage figure. The equivalence check compares the netlists with
