@@ -213,7 +213,7 @@ top        M9              1.6         25           whole die, supply pins
 
 The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS (run
 036). M8 runs at a quarter of the M9 pitch because of the scheduler, which
-draws 20.8 mW in 136 by 43 um (run 028).
+draws 20.6 mW in 136 by 43 um (run 036).
 
 We assumed bumps on a square grid of 50 um for each rail. VDD bumps start a
 quarter pitch north of the die's south edge. VSS bumps sit half a pitch north
@@ -231,7 +231,7 @@ each partition 1% (M6 down to M1).
 Level                          Drop (limit)  Power, workload  Run
 =============================  ============  ===============  ===
 ``txq_bank``                   0.21% (1%)    62.5 mW each     028
-``txq_sched``                  0.72% (1%)    20.8 mW          028
+``txq_sched``                  0.72% (1%)    20.6 mW          036
 ``liffey_txq``                 1.58% (2%)    279.5 mW in all  029
 worst path, top and partition  2.30% (3%)                     029
 =============================  ============  ===============  ===
@@ -349,8 +349,9 @@ hold            scheduler   +23.8 ps  +10.9 ps
 
 Shift mode is met at both corners, with +7,222.8 ps of setup at SS and
 +8.7 ps of hold at FF. The sign-off command gave the top +89.4 ps of setup
-and +14.9 ps of hold on the partitions' Liberty views (run 029), the bank
-+13.2 and +8.5 ps and the scheduler +13.7 and +10.4 ps (run 028).
+and +14.9 ps of hold on the partitions' Liberty views (run 029), and the
+bank +13.2 and +8.5 ps (run 028). The scheduler has +23.6 ps of setup and
++10.9 ps of hold (run 036).
 
 Hand-off views
 --------------
