@@ -17,9 +17,9 @@ budgets and the floorplan are derived in the liffey-txq plan.
 
 Run 036 is one ``make signoff`` call on a clean checkout of commit ff987d1.
 Every layout figure below (sizes, pins, clock arrivals, chains, flat timing
-and budgets) is of its layouts. Sign-off figures that run 036 has not yet
-reported are those of runs 028 and 029, which were made on the earlier
-32-entry bank, and each names its run.
+and budgets) is of its layouts. It gave SIGNOFF PASS for the bank and the
+scheduler. The top's sign-off figures below are still those of run 029,
+which was made on the earlier 32-entry bank, and each names its run.
 
 Clocks
 ------
@@ -230,7 +230,7 @@ each partition 1% (M6 down to M1).
 =============================  ============  ===============  ===
 Level                          Drop (limit)  Power, workload  Run
 =============================  ============  ===============  ===
-``txq_bank``                   0.21% (1%)    62.5 mW each     028
+``txq_bank``                   0.22% (1%)    62.8 mW each     036
 ``txq_sched``                  0.72% (1%)    20.6 mW          036
 ``liffey_txq``                 1.58% (2%)    279.5 mW in all  029
 worst path, top and partition  2.30% (3%)                     029
@@ -349,9 +349,9 @@ hold            scheduler   +23.8 ps  +10.9 ps
 
 Shift mode is met at both corners, with +7,222.8 ps of setup at SS and
 +8.7 ps of hold at FF. The sign-off command gave the top +89.4 ps of setup
-and +14.9 ps of hold on the partitions' Liberty views (run 029), and the
-bank +13.2 and +8.5 ps (run 028). The scheduler has +23.6 ps of setup and
-+10.9 ps of hold (run 036).
+and +14.9 ps of hold on the partitions' Liberty views (run 029). It gives
+the bank +24.2 ps of setup and +8.7 ps of hold, and the scheduler +23.6 and
++10.9 ps (run 036).
 
 Hand-off views
 --------------
@@ -387,8 +387,8 @@ Known limitations
 
 These were not checked, or rest on a model that the chip team should know.
 
-- The sign-off figures of runs 028 and 029 above are of the 32-entry bank and
-  the top built on it.
+- The top's sign-off figures of run 029 above are of the top built on the
+  32-entry bank.
 - The resets run measured the ports' reset 4 cycles after a fall half a
   cycle before an edge. A fall that the synchronizer's first stage misses
   reaches the ports at the fifth edge, just over the 4 cycles of the
@@ -405,8 +405,9 @@ These were not checked, or rest on a model that the chip team should know.
 - Antennas were not checked at any level, because the kit has no antenna
   rules. This includes the partitions' abstracts and the top's wires that
   reach the partitions' pins.
-- The sign-off DRC deck ran on a sample of windows (304 of the top's 1,519 in
-  run 029), and markers of the rules that stock blocks break too were not
+- The sign-off DRC deck ran on a sample of windows (53 of the bank's 264
+  and 36 of the scheduler's 70 in run 036, 304 of the top's 1,519 in run
+  029), and markers of the rules that stock blocks break too were not
   judged.
 - The kit has no LVS deck. The sign-off command traced the GDS's metal and
   vias to the cells' pins and extracted no devices. At the top the partitions
