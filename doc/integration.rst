@@ -16,10 +16,11 @@ test the block. Behaviour at the ports is in the liffey_txq interface. Sizes,
 budgets and the floorplan are derived in the liffey-txq plan.
 
 Run 036 is one ``make signoff`` call on a clean checkout of commit ff987d1.
-Every layout figure below (sizes, pins, clock arrivals, chains, flat timing
-and budgets) is of its layouts. It gave SIGNOFF PASS for the bank and the
-scheduler. The top's sign-off figures below are still those of run 029,
-which was made on the earlier 32-entry bank, and each names its run.
+Every figure below is of its layouts and reports unless another run is
+named. The run gave SIGNOFF PASS for the bank and the
+scheduler. The top passes every check of the sign-off command but static IR
+drop, where VSS drops 2.26% against the top's share of 2% (see Power), so
+the block is not signed off.
 
 Clocks
 ------
@@ -40,8 +41,8 @@ and holds its data bus stable while they settle.
 The top's clock tree starts at the ``core_clk`` pin on the west edge and
 balances the top's own registers against the insertion delay of each
 partition, which the partition's Liberty view gives at its clock pin. The
-partitions build their own trees. The flat arrivals of ``core_clk`` at SS in
-run 036 are:
+partitions build their own trees. The flat arrivals of ``core_clk`` at SS
+are:
 
 ==========================  ==========  ========  ==============  ======
 Level                       Registers   Earliest  Mean            Latest
@@ -53,16 +54,19 @@ top's own                   6,071       673.0     692.4           711.6
 
 Arrivals are late arrivals in ps after the pin, and the registers include the
 SRAMs' clock pins. The skew across levels is 80.4 ps at SS and 72.7 ps at FF
-against the specification's 120 ps (run 036). ``ring_clk`` reaches the ring
-node's registers 93 to 109 ps after its pin at SS (run 036).
+against the specification's 120 ps. ``ring_clk`` reaches the ring node's
+registers 93 to 109 ps after its pin at SS.
 
 Note that every I/O delay of the block refers to the clock at one of the
 block's registers, the one whose arrival is nearest the mean arrival, and not
 to the clock pin. The chip's tree must therefore clock the neighbour's port
-registers at about the block's mean register arrival, 692 to 721 ps after the
-``core_clk`` pin at SS in run 036. The sign-off command holds the clock of
-the top's 300 core port registers within 45 ps of their mean (16.8 ps at SS
-in run 029).
+registers at about the mean arrival of the block's port registers. In the
+top's sign-off the 298 core port registers are clocked on average 650 ps
+after the ``core_clk`` pin at SS, 465 ps at TT and 359 ps at FF, each
+within 17.8 ps of that mean at SS, where the sign-off command allows 45 ps.
+The 124 ring port registers are clocked 100.8 ps after the ``ring_clk`` pin
+at SS, within 3.1 ps. The flat arrivals in the table above are late arrivals,
+with the 5% derate, over every register.
 
 Resets
 ------
@@ -130,7 +134,7 @@ neighbour's order. Within each group the order is ``valid``, ``ready``, then
 x = 19.836 um.
 
 =========  ====  ============================  ======================
-Group      Pins  Centres, x in um (run 036)    External delay, max
+Group      Pins  Centres, x in um              External delay, max
 =========  ====  ============================  ======================
 ``db0_*``  34    19.836 to 68.940              400 ps
 ``db1_*``  34    70.428 to 119.532             400 ps
@@ -181,15 +185,14 @@ the strip along its south edge in the same geometry.
 The derivation is in the liffey-txq plan, section Partition port budget. The
 project's budget check (``make budget-check``) splits each port path of flat
 timing into the two segments and fails on any overrun. It passes in both
-modes at SS and FF (run 036). The tightest top segment is the scheduler's
+modes at SS and FF. The tightest top segment is the scheduler's
 ``scan_in[3]``, 540.5 ps of 636 at SS, and the tightest partition segment is
 the same port inside the scheduler, 189.7 ps of 246. The least hold margin is
 5.2 ps, on the top's side of ``u_bank1``'s request outputs at FF. The figures
 of every port group are tabled in Partition port budgets.
 
 The bank's clock pin is budgeted at 60 ps of transition at SS (run 034). The
-top delivers 11 to 17 ps at SS, 307 to 342 ps after the ``core_clk`` pin
-(run 036).
+top delivers 11 to 17 ps at SS, 307 to 342 ps after the ``core_clk`` pin.
 
 Power
 -----
@@ -211,9 +214,9 @@ top        M8              1.6         6.25         whole die
 top        M9              1.6         25           whole die, supply pins
 =========  ==============  ==========  ===========  ==============================
 
-The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS (run
-036). M8 runs at a quarter of the M9 pitch because of the scheduler, which
-draws 20.6 mW in 136 by 43 um (run 036).
+The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS. M8
+runs at a quarter of the M9 pitch because of the scheduler, which draws
+20.6 mW in 136 by 43 um.
 
 We assumed bumps on a square grid of 50 um for each rail. VDD bumps start a
 quarter pitch north of the die's south edge. VSS bumps sit half a pitch north
@@ -232,16 +235,19 @@ Level                          Drop (limit)  Power, workload  Run
 =============================  ============  ===============  ===
 ``txq_bank``                   0.22% (1%)    62.8 mW each     036
 ``txq_sched``                  0.72% (1%)    20.6 mW          036
-``liffey_txq``                 1.58% (2%)    279.5 mW in all  029
-worst path, top and partition  2.30% (3%)                     029
+``liffey_txq``                 2.26% (2%)    280.7 mW in all  036
+worst path, top and partition  2.98% (3%)                     036
 =============================  ============  ===============  ===
 
 Power is taken at the typical corner over the measured window of the
 workload run. The SRAMs count at the specification's figures (3.0 mW for each
 256x128, 1.2 mW for each 256x32 or 256x34 and 0.9 mW for each 64x64). The
-top's worst drop in run 029 was 11.0 mV on VSS near ``u_sched``, against the
-typical supply of 0.7 V. Run 029 fed the supplies along the whole length of
-every M9 strap, before the feed at the bumps.
+top's worst drop is 15.8 mV on VSS (2.26%) and 12.8 mV on VDD (1.83%), both
+over the middle of ``u_sched`` (x 242.3, y 32.0 um), against the typical
+supply of 0.7 V. VSS is over the top's 2% share, so the top's sign-off
+fails, while the worst path through the top and the scheduler stays within
+the specification's 3% (``make ir-split``). Run 029, which fed every M9
+strap along its whole length instead of at the bumps, gave the top 1.58%.
 
 Layers
 ------
@@ -255,9 +261,9 @@ top         M2 to M7, M7 vertical over    M5 south and north, M4 west    M1, M2,
 ==========  ============================  =============================  ==========================
 
 Each partition's abstract blocks M1 to M6 whole over its outline, so the top
-routes only M7 over a partition. The top has no signal wire on M8 or M9 (run
-036) and uses nothing above M9. V9 and the Pad layer are free for the chip's
-bump connection. The top's abstract blocks M1 to M9 whole, so the chip routes
+routes only M7 over a partition. The top has no signal wire on M8 or M9 and
+uses nothing above M9. V9 and the Pad layer are free for the chip's bump
+connection. The top's abstract blocks M1 to M9 whole, so the chip routes
 no signal over the block.
 
 Scan
@@ -268,7 +274,7 @@ location after a first global placement. There are 52 chains, and bank ``b``
 uses bits ``10b+9`` to ``10b``.
 
 =================================  ============  ======  =======================
-``scan_in`` and ``scan_out`` bits  Level         Chains  Flops a chain (run 036)
+``scan_in`` and ``scan_out`` bits  Level         Chains  Flops a chain
 =================================  ============  ======  =======================
 9 to 0                             ``u_bank0``   10      984 or 985
 19 to 10                           ``u_bank1``   10      984 or 985
@@ -296,8 +302,8 @@ To shift:
 - A chain is loaded or unloaded in as many cycles as it has flops, 985 cycles
   (9.85 us) for the longest.
 
-The scan shift simulation of run 029 shifted data through all 52 chains of
-the routed netlists with one clock driving both clock pins.
+The scan shift simulation shifted data without error through all 52 chains
+of the routed netlists, with one clock driving both clock pins.
 
 Timing views and corners
 ------------------------
@@ -334,7 +340,7 @@ extraction, which gives about 8% more wire capacitance. Inside the bank that
 was about 12 ps pessimistic for setup at SS and 1.7 ps optimistic for hold at
 FF (run 034).
 
-Flat timing of run 036 in functional mode:
+Flat timing in functional mode:
 
 ==============  ==========  ========  =========
 Figure          Registers   SS        FF
@@ -348,10 +354,10 @@ hold            scheduler   +23.8 ps  +10.9 ps
 ==============  ==========  ========  =========
 
 Shift mode is met at both corners, with +7,222.8 ps of setup at SS and
-+8.7 ps of hold at FF. The sign-off command gave the top +89.4 ps of setup
-and +14.9 ps of hold on the partitions' Liberty views (run 029). It gives
-the bank +24.2 ps of setup and +8.7 ps of hold, and the scheduler +23.6 and
-+10.9 ps (run 036).
++8.7 ps of hold at FF. The sign-off command gives the top +79.7 ps of setup
+and +13.7 ps of hold on the partitions' Liberty views, the bank +24.2 and
++8.7 ps and the scheduler +23.6 and +10.9 ps, in both modes at SS, TT and
+FF.
 
 Hand-off views
 --------------
@@ -387,8 +393,10 @@ Known limitations
 
 These were not checked, or rest on a model that the chip team should know.
 
-- The top's sign-off figures of run 029 above are of the top built on the
-  32-entry bank.
+- The top's static IR drop on VSS, 2.26%, is over its 2% share, so the
+  top's sign-off fails and the block is not signed off. The drop was
+  measured at the assumed bumps, and the chip's bump map must be held to
+  that model.
 - The resets run measured the ports' reset 4 cycles after a fall half a
   cycle before an edge. A fall that the synchronizer's first stage misses
   reaches the ports at the fifth edge, just over the 4 cycles of the
@@ -398,17 +406,15 @@ These were not checked, or rest on a model that the chip team should know.
 - One set of extraction rules serves every corner, and no RC corner spread is
   analysed. The Liberty views and the SPEF of the hand-off come from another
   extraction than the sign-off's.
-- Only static IR drop was analysed, fed at the assumed bumps. The chip's
-  bump map must be held to that model. Dynamic IR drop was not analysed.
+- Only static IR drop was analysed. Dynamic IR drop was not analysed.
   Current density and electromigration were not judged, since the kit's LEF
   has no current limits.
 - Antennas were not checked at any level, because the kit has no antenna
   rules. This includes the partitions' abstracts and the top's wires that
   reach the partitions' pins.
-- The sign-off DRC deck ran on a sample of windows (53 of the bank's 264
-  and 36 of the scheduler's 70 in run 036, 304 of the top's 1,519 in run
-  029), and markers of the rules that stock blocks break too were not
-  judged.
+- The sign-off DRC deck ran on a sample of windows (53 of the bank's 264,
+  36 of the scheduler's 70 and 304 of the top's 1,519), and markers of the
+  rules that stock blocks break too were not judged.
 - The kit has no LVS deck. The sign-off command traced the GDS's metal and
   vias to the cells' pins and extracted no devices. At the top the partitions
   were traced to their pins and not checked inside.
@@ -419,8 +425,8 @@ These were not checked, or rest on a model that the chip team should know.
 - The minimum reset length is a rule for the chip, and no timing check
   covers it.
 - Flat timing lists the synchronizers' first stages, and in shift mode the
-  reset registers, as unconstrained endpoints, so the one-period bound on the
-  reset pins is not timed there.
+  reset registers, as unconstrained endpoints. Only the top's sign-off times
+  the one-period bound on the reset pins.
 - Only shift is a timed test mode. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not analysed, no ATPG was run and there is no fault
   coverage figure. The equivalence check compares the netlists with
