@@ -453,6 +453,33 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - 3,159
      - 0
      - 10,952
+   * - 036
+     - txq_bank
+     - sign-off: PASS (release run)
+     - +24.2
+     - 0
+     - +8.7
+     - --
+     - 0
+     - 10,952
+   * - 036
+     - txq_sched
+     - sign-off: PASS (release run)
+     - +23.6
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 3,582
+   * - 036
+     - liffey_txq
+     - sign-off: FAIL on IR drop 2.26% (tool: point load), all else passes; flat met
+     - +79.7
+     - 0
+     - +13.7
+     - --
+     - 0
+     - 3,909
    * - 037
      - txq_sched
      - bench: mutant 29 caught (12 of 24 seeds)
