@@ -168,6 +168,23 @@ MUTANT_PROOF_LIBS := $(SYNTH_CELL_LIBS) \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,$(ASAP7_LIB_DIR)/$(macro).lib)
 MUTANT_PROOF_WALL_S ?= 1800
 
+# The mutated copy is synthesized, or, where a proof of the synthesized copy ends undecided, written as a
+# reference like the original and lowered to gate cells without optimization (MUTANT_FORM_NAME = lowered),
+# which keeps its registers and logic beside the original's.
+define mutant_synthesis
+cd $(MUTANT_PROOF_DIR)/$*/mutated && $(GATESYN) --top $(MUTANT_TOP_$*) $(foreach lib,$(MUTANT_PROOF_LIBS),--lib $(lib)) \
+	  --threads $(SYNTH_THREADS) --same-polarity --stages ../proof/stages -o ../proof/mutated.v $(MUTANT_FILES_$*) \
+	  > ../proof/synth.log 2>&1 || (tail -20 ../proof/synth.log; exit 1)
+endef
+define mutant_lowered
+cd $(MUTANT_PROOF_DIR)/$*/mutated && $(GATESYN) ref --top $(MUTANT_TOP_$*) $(foreach lib,$(MUTANT_PROOF_LIBS),--lib $(lib)) \
+	  --findings ../proof/mutated_findings.txt -o ../mutated_words.v $(MUTANT_FILES_$*) \
+	  > ../proof/mutated.log 2>&1 || (tail -20 ../proof/mutated.log; exit 1)
+	TMPDIR=/tmp yosys -q -l $(MUTANT_PROOF_DIR)/$*/proof/lower.log -p "read_liberty -lib $(filter %.lib,$(MUTANT_PROOF_LIBS)); \
+	  read_verilog -icells $(MUTANT_PROOF_DIR)/$*/mutated_words.v; hierarchy -top $(MUTANT_TOP_$*); \
+	  proc; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(MUTANT_PROOF_DIR)/$*/proof/mutated.v"
+endef
+
 .PHONY: mutant-proofs
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
@@ -179,9 +196,7 @@ mutant-proof-%:
 	$(GATESYN) ref --top $(MUTANT_TOP_$*) $(foreach lib,$(MUTANT_PROOF_LIBS),--lib $(lib)) \
 	  --findings $(MUTANT_PROOF_DIR)/$*/proof/findings.txt -o $(MUTANT_PROOF_DIR)/$*/proof/ref.v $(MUTANT_FILES_$*) \
 	  > $(MUTANT_PROOF_DIR)/$*/proof/ref.log 2>&1 || (tail -20 $(MUTANT_PROOF_DIR)/$*/proof/ref.log; exit 1)
-	cd $(MUTANT_PROOF_DIR)/$*/mutated && $(GATESYN) --top $(MUTANT_TOP_$*) $(foreach lib,$(MUTANT_PROOF_LIBS),--lib $(lib)) \
-	  --threads $(SYNTH_THREADS) --same-polarity --stages ../proof/stages -o ../proof/mutated.v $(MUTANT_FILES_$*) \
-	  > ../proof/synth.log 2>&1 || (tail -20 ../proof/synth.log; exit 1)
+	$(if $(filter lowered,$(MUTANT_FORM_$*)),$(mutant_lowered),$(mutant_synthesis))
 	sed -e "s|@TOP@|$(MUTANT_TOP_$*)|" \
 	    -e "s|@LIBS@|$(call quoted_list,$(MUTANT_PROOF_LIBS))|" \
 	    -e "s|@CLOCK@|$(MUTANT_CLOCK_$*)|" \
@@ -190,11 +205,12 @@ mutant-proof-%:
 	    -e "s|@CONSTANTS@|$(MUTANT_CONSTANTS_$*)|" \
 	    -e "s|@WALL_S@|$(MUTANT_PROOF_WALL_S)|" \
 	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	    $(if $(filter lowered,$(MUTANT_FORM_$*)),-e "/^hints:/d" -e "/^coarse_cells:/a fine_cells: both") \
 	    tools/mutant_proof.yaml.in > $(MUTANT_PROOF_DIR)/$*/proof/job.yaml
 	cd $$(realpath $(MUTANT_PROOF_DIR)/$*) && $(EQCHECK) --config proof/job.yaml
 
 # A mutation that changes an output must fail its proof.
 .PHONY: mutant-proof-bad
 mutant-proof-bad:
-	@$(call catch_check,mutant_proof_bad,Verdict: NOT-EQUIVALENT,\
-	  $(MAKE) --no-print-directory mutant-proof-$(MUTANT_PROOF_BAD))
+	@$(foreach name,$(MUTANT_PROOF_BAD),$(call catch_check,mutant_proof_bad_$(name),Verdict: NOT-EQUIVALENT,\
+	  $(MAKE) --no-print-directory mutant-proof-$(name)) && ) true
