@@ -11,9 +11,10 @@ all: place
 # MUTANT PROOFS
 # Survivors of the mutant check that no port can show, each proved equal to the RTL of the module that holds
 # it, with every input of that module free (make mutant-proof-NAME, outside CI). The patch gives the mutation
-# as the sign-off command draws it. The bad case moves the same constant further and must fail.
-MUTANT_PROOFS := liffey_txq-7 liffey_txq-17
-MUTANT_PROOF_BAD := liffey_txq-7-word-60
+# as the sign-off command draws it. The bad cases must fail: the top's 7 with its constant moved further, and the
+# scheduler's control 108, which changes an output, in the lowered form.
+MUTANT_PROOFS := liffey_txq-7 liffey_txq-17 txq_sched-27
+MUTANT_PROOF_BAD := liffey_txq-7-word-60 txq_sched-108
 SWEEP_FILES := rtl/common/txq_rf_64x64.sv rtl/sched/txq_sched_first.sv rtl/sched/txq_sched_sweep.sv
 
 MUTANT_PATCH_liffey_txq-7 := tests/cases/mutants/liffey_txq-7.patch
@@ -40,8 +41,10 @@ MUTANT_RESET_liffey_txq-17 := reset: 1
 MUTANT_RESET_CYCLES_liffey_txq-17 := 1
 MUTANT_CONSTANTS_liffey_txq-17 :=
 
-# The scheduler's survivors are tried on the whole scheduler from its reset. None is proved: 27 ends undecided
-# at 1,288 s, 6 and 15 ran out of time in earlier tries, and 4 and control 108 change an output.
+# The scheduler's survivors are tried on the whole scheduler from its reset. 27 is proved with the mutated copy
+# lowered without synthesis, since the proof of its synthesized copy ends undecided at 1,288 s. 6 and 15 ran out
+# of time in earlier tries, and 4 and control 108 change an output; 108 in the lowered form is the bad case
+# of that form.
 SCHED_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/txq_sched.json"))["files"]))')
 define sched_proof
 MUTANT_PATCH_txq_sched-$(1) := tests/cases/mutants/txq_sched-$(1).patch
@@ -53,6 +56,22 @@ MUTANT_RESET_CYCLES_txq_sched-$(1) := 2
 MUTANT_CONSTANTS_txq_sched-$(1) := scan_en: 0
 endef
 $(foreach number,4 6 15 27 108,$(eval $(call sched_proof,$(number))))
+MUTANT_FORM_txq_sched-27 := lowered
+MUTANT_FORM_txq_sched-108 := lowered
+
+# The bank's survivors are tried on the whole bank from its reset, in the lowered form.
+BANK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/txq_bank.json"))["files"]))')
+define bank_proof
+MUTANT_PATCH_txq_bank-$(1) := tests/cases/mutants/txq_bank-$(1).patch
+MUTANT_TOP_txq_bank-$(1) := txq_bank
+MUTANT_FILES_txq_bank-$(1) := $$(BANK_FILES)
+MUTANT_CLOCK_txq_bank-$(1) := core_clk
+MUTANT_RESET_txq_bank-$(1) := core_rst_n: 0
+MUTANT_RESET_CYCLES_txq_bank-$(1) := 2
+MUTANT_CONSTANTS_txq_bank-$(1) := scan_en: 0
+MUTANT_FORM_txq_bank-$(1) := lowered
+endef
+$(foreach number,0 27 96,$(eval $(call bank_proof,$(number))))
 
 include tools/tools.mk
 include tools/checks.mk
@@ -74,7 +93,7 @@ test:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := checks flat-timing budget-check clock-skew south-pins-check bump-sources-check
+SIGNOFF_CHECKS := checks flat-timing budget-check clock-skew south-pins-check bump-sources-check ir-spread
 signoff_run = $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(1).toml > build/signoff_$(1).log 2>&1; \
   code=$$?; tail -n 3 build/signoff_$(1).log; exit $$code
 signoff:
