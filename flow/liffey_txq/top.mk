@@ -121,6 +121,26 @@ clock-skew:
 	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched --pending signoff/pending \
 	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv
 
+# SPREAD STATIC DROP
+# The sign-off command puts a partition's whole current on one node of each supply pin strap. This
+# analysis of the routed top takes the same workload power, fed at the same bumps, but spreads each
+# partition's current over the nodes of its supply pins. It stands in for the top's IR drop while
+# that reading is open.
+IR_SPREAD_DIR := $(TOP_DIR)/ir_spread
+ir_spread_env = PNR="$(PNR)" FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS)
+
+.PHONY: ir-spread ir-spread-bad
+ir-spread:
+	@$(ir_spread_env) $(PYTHON) scripts/ir_spread.py --db $(TOP_DIR)/9_final.odb \
+	  --power build/signoff/liffey_txq/power/instances.tsv --partitions build/signoff --sources $(TOP_DIR) \
+	  --output $(IR_SPREAD_DIR)
+
+ir-spread-bad:
+	@$(call catch_check,ir_spread_over,FAIL VSS drops 2.286%,\
+	  $(PYTHON) scripts/ir_spread.py --log tests/cases/ir_spread_over/analysis.log --output $(CHECKS_DIR)/ir_spread_over)
+	@$(call catch_check,ir_spread_missing,FAIL no drop for VDD,\
+	  $(PYTHON) scripts/ir_spread.py --log tests/cases/ir_spread_missing/analysis.log --output $(CHECKS_DIR)/ir_spread_missing)
+
 # PORT BUDGETS
 # Each partition port's path in flat timing, split at the pin, against the budgets in the
 # partition's constraints as written for its routed layout in each mode. The table in the
