@@ -206,6 +206,7 @@ mutant-proof-%:
 	    -e "s|@WALL_S@|$(MUTANT_PROOF_WALL_S)|" \
 	    -e "s|@THREADS@|$(SYNTH_THREADS)|" \
 	    $(if $(filter lowered,$(MUTANT_FORM_$*)),-e "/^hints:/d" -e "/^coarse_cells:/a fine_cells: both") \
+	    $(if $(MUTANT_UNSET_$*),-e "/^golden_x:/a unset_registers: $(MUTANT_UNSET_$*)") \
 	    tools/mutant_proof.yaml.in > $(MUTANT_PROOF_DIR)/$*/proof/job.yaml
 	cd $$(realpath $(MUTANT_PROOF_DIR)/$*) && $(EQCHECK) --config proof/job.yaml
 
