@@ -489,3 +489,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 038
+     - liffey_txq
+     - own IR analysis with partition current spread: 0.85% VSS, 0.82% VDD (sign-off still 2.26%); scheduler mutant 27 proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
