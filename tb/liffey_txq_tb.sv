@@ -1836,13 +1836,15 @@ module liffey_txq_tb;
   endtask
 
   // A context moved out of the victim buffer and met by a decision in the cycle before its fill. After a
-  // core reset the configuration accesses fill the cache of bank 0 from the top, every entry dirty but
-  // entry 4, which a read leaves clean. With the clean entry alternating as the next victim, a doorbell to
-  // an unused queue evicts the backlogged queue from the top entry and the queue's own doorbell in the next
-  // cycle brings it back into entry 4. A single credit returned by the DMA side times its decision.
+  // core reset, doorbells to two disabled queues in consecutive cycles take the two top entries of bank 0
+  // clean, in either order. One is the backlogged queue, whose set-up write dirties it, and 32 disabled
+  // queues fill the entries below dirty. The next victim then alternates between the one clean entry and
+  // the backlogged queue. A doorbell to an unused queue evicts the queue in one phase, the queue's own
+  // doorbell in the next cycle brings it back into the clean entry, and a single credit returned by the
+  // DMA side times its decision.
   task automatic case_victim_move();
     int moved;
-    logic [31:0] data;
+    longint start;
     set_ready(READY_ALWAYS, 100);
     core_reset_pulse(RESET_MIN_NS);
     wait_core_ready();
@@ -1851,12 +1853,12 @@ module liffey_txq_tb;
 
     // Cache fill
     moved = queue_of(0, 700);
+    tb.post_from(host_of(moved), queue_of(0, 701), 0);
+    tb.post_from(host_of(moved), moved, 0);
+    cycles(20);
     tb.setup_queue(moved, tb.q_base[moved], 10, 0, 1'b1);
-    for (int i = 0; i < CACHE_ENTRIES - 6; i++)
+    for (int i = 0; i < CACHE_ENTRIES - 2; i++)
       tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
-    config_read(context_address(queue_of(0, 760), CONTEXT_CONTROL), data);
-    for (int i = 0; i < 4; i++)
-      tb.setup_queue(queue_of(0, 770 + i), tb.q_base[queue_of(0, 770 + i)], 6, 0, 1'b0);
     config_sync();
 
     // Credits used up with the queue backlogged
@@ -1864,17 +1866,23 @@ module liffey_txq_tb;
     must_post(moved, 240);
     cycles(100);
 
-    // Two tries a few cycles apart, since the phase of the alternation follows the ring clock. A try that
-    // meets the wrong phase fills the evicting queue into entry 4 and leaves the cache as it was.
-    for (int attempt = 0; attempt < 2; attempt++) begin
+    // Tries at fixed cycles. A try in the wrong phase fills the evicting queue into the clean entry, and
+    // the gaps of 200 and 201 cycles from there cover both phases. Each try reads the producer index back
+    // at once, since the queue's next doorbell would repair a lost one.
+    start = tb.core_cycle;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      while (tb.core_cycle < start + 200 * attempt + attempt / 2)
+        @(posedge core_clk);
       tb.post_from(int'(tb.q_owner[moved]), queue_of(0, 780 + attempt), 1);
       must_post(moved, 1);
       @(posedge core_clk);
       tb.ready_mode = READY_ALWAYS;
       @(posedge core_clk);
       tb.ready_mode = READY_NEVER;
-      if (attempt == 0)
-        cycles(60);
+      cycles(40);
+      tb.config_push(1'b0, 1'b1, context_address(moved, CONTEXT_INDICES), {16'h0000, tb.q_producer[moved]},
+                     32'h0000ffff, "victim_move: producer index after a try");
+      config_sync();
     end
     set_ready(READY_ALWAYS, 100);
     drain(4000, "victim_move");
