@@ -291,6 +291,7 @@ module liffey_txq_tb;
   bit          ring_driving_probe = 1'b0;
   bit          ring_abort = 1'b0;
   longint      ring_issue_cycle = 0;
+  longint      ring_drive_cycle = 0;     // core cycle at the ring edge that drove the request
   longint      ring_wait_to_take = 0;
   longint      ring_take_to_answer = 0;
   logic [31:0] scratch_value = '0;
@@ -443,6 +444,7 @@ module liffey_txq_tb;
       next_slot = ring_slot(1'b1, 1'b0, ring_cmd_write, NODE_ID, ring_cmd_address, ring_cmd_write ? ring_cmd_data : '0);
       next_ours = 1'b1;
       ring_state = RING_TAKE;
+      ring_drive_cycle = tb.core_cycle;
     end else if ((ring_state == RING_WAIT && ring_probes > 0 && ring_wait == 1)
                  || (!ring_rst_n && ring_reset_age >= RESET_GRACE && tb.chance(STREAM_RING, 30))
                  || (core_refusing() && core_reset_age > 40 && ring_state != RING_TAKE && tb.chance(STREAM_RING, 30))) begin
@@ -1889,6 +1891,56 @@ module liffey_txq_tb;
     tb.check_queue_state(moved, "victim_move");
   endtask
 
+  // A configuration read that finds its queue in the victim buffer of bank 1. After a core reset the cache
+  // is filled as in victim_move, with the read queue as the top dirty entry and one clean entry beside it.
+  // Two doorbells to disabled queues in consecutive cycles then take both top entries, so that one of them
+  // evicts the read queue, and their fills in the same slice hold it in the buffer for two or three cycles.
+  // The doorbells are offered a set delay after the ring edge that drives the read. The read reaches the
+  // bank 12 or 13 cycles after that edge, by the phase of the two clocks, and a doorbell about 8 cycles after
+  // it is offered. Delays of 2 to 4 met the buffer in one phase and 1 and 2 in the other. A try that misses
+  // the buffer changes the cache, so each delay gets its own set-up.
+  localparam int VICTIM_READ_DELAY_FIRST = 1;
+  localparam int VICTIM_READ_DELAY_LAST = 3;
+
+  task automatic victim_config_read_try(int delay);
+    int probed;
+    logic [63:0] base;
+    longint driven;
+    set_ready(READY_ALWAYS, 100);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    while (!completions_idle())
+      @(posedge core_clk);
+
+    // Cache fill
+    probed = queue_of(1, 261);
+    base = 64'h0000_12a5_0a5a_5000;
+    tb.post_from(host_of(probed), queue_of(1, 265), 0);
+    tb.post_from(host_of(probed), probed, 0);
+    cycles(20);
+    tb.setup_queue(probed, base, 6, 0, 1'b0);
+    for (int i = 0; i < CACHE_ENTRIES - 2; i++)
+      tb.setup_queue(queue_of(1, 514 + 4 * i), tb.q_base[queue_of(1, 514 + 4 * i)], 6, 0, 1'b0);
+    config_sync();
+
+    // Read and evicting doorbells
+    tb.config_gate = 1'b0;
+    driven = ring_drive_cycle;
+    tb.config_expect(context_address(probed, CONTEXT_BASE_LOW), {base[31:12], 12'h000}, "victim_config_read: base low");
+    while (ring_drive_cycle == driven)
+      @(posedge core_clk);
+    cycles(delay);
+    tb.post_from(host_of(probed), queue_of(1, 269), 0);
+    tb.post_from(host_of(probed), queue_of(1, 273), 0);
+    config_sync();
+    tb.config_gate = 1'b1;
+  endtask
+
+  task automatic case_victim_config_read();
+    for (int delay = VICTIM_READ_DELAY_FIRST; delay <= VICTIM_READ_DELAY_LAST; delay++)
+      victim_config_read_try(delay);
+  endtask
+
   task automatic test_directed();
     watchdog_cycles = 600000;
     // The pool's timing that this case needs holds from a fresh start only, so it goes first.
@@ -1967,6 +2019,10 @@ module liffey_txq_tb;
     if (case_selected("victim_move")) begin
       case_victim_move();
       tb.note("case victim_move done");
+    end
+    if (case_selected("victim_config_read")) begin
+      case_victim_config_read();
+      tb.note("case victim_config_read done");
     end
     if (case_selected("null_doorbell")) begin
       case_null_doorbell();
