@@ -1837,15 +1837,19 @@ module liffey_txq_tb;
     finish_model_case("mc_case3_stale_bit");
   endtask
 
-  // A context moved out of the victim buffer and met by a decision in the cycle before its fill. After a
-  // core reset, doorbells to two disabled queues in consecutive cycles take the two top entries of bank 0
-  // clean, in either order. One is the backlogged queue, whose set-up write dirties it, and 32 disabled
-  // queues fill the entries below dirty. The next victim then alternates between the one clean entry and
-  // the backlogged queue. A doorbell to an unused queue evicts the queue in one phase, the queue's own
-  // doorbell in the next cycle brings it back into the clean entry, and a single credit returned by the
-  // DMA side times its decision.
+  // A context moved out of the victim buffer into entry 4 of bank 0 and met by a decision in the cycle before
+  // its fill. After a core reset, doorbells to disabled queues fill the cache clean from the top. A lone
+  // allocation takes the top free entry or the one below it, by the phase of the victim choice. The
+  // backlogged queue and a neighbour come in consecutive cycles and share the two top entries, and each later
+  // doorbell comes 11 cycles after the one before, an odd number, which puts it in the top free entry. The
+  // 30th queue so lands in entry 4, and configuration writes make every other queue dirty. The next victim
+  // then alternates between entry 4 and the top dirty entry, and doorbells to the neighbour hold its entry
+  // out of the choice, so that the top dirty entry is the backlogged queue. A doorbell to an unused queue
+  // evicts it in one phase, its own doorbell in the next cycle brings it back into entry 4, and a single
+  // credit returned by the DMA side times its decision.
   task automatic case_victim_move();
     int moved;
+    int neighbour;
     longint start;
     set_ready(READY_ALWAYS, 100);
     core_reset_pulse(RESET_MIN_NS);
@@ -1855,12 +1859,20 @@ module liffey_txq_tb;
 
     // Cache fill
     moved = queue_of(0, 700);
-    tb.post_from(host_of(moved), queue_of(0, 701), 0);
+    neighbour = queue_of(0, 701);
     tb.post_from(host_of(moved), moved, 0);
+    tb.post_from(host_of(moved), neighbour, 0);
+    cycles(20);
+    for (int i = 0; i < CACHE_ENTRIES - 2; i++) begin
+      tb.post_from(host_of(moved), queue_of(0, 720 + i), 0);
+      cycles(11);
+    end
     cycles(20);
     tb.setup_queue(moved, tb.q_base[moved], 10, 0, 1'b1);
+    tb.setup_queue(neighbour, tb.q_base[neighbour], 6, 0, 1'b0);
     for (int i = 0; i < CACHE_ENTRIES - 2; i++)
-      tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
+      if (i != CACHE_ENTRIES - 7)     // entry 4 stays clean
+        tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
     config_sync();
 
     // Credits used up with the queue backlogged
@@ -1875,6 +1887,9 @@ module liffey_txq_tb;
     for (int attempt = 0; attempt < 3; attempt++) begin
       while (tb.core_cycle < start + 200 * attempt + attempt / 2)
         @(posedge core_clk);
+      tb.post_from(int'(tb.q_owner[moved]), neighbour, 0);
+      tb.post_from(int'(tb.q_owner[moved]), neighbour, 0);
+      cycles(2);
       tb.post_from(int'(tb.q_owner[moved]), queue_of(0, 780 + attempt), 1);
       must_post(moved, 1);
       @(posedge core_clk);
@@ -1891,14 +1906,16 @@ module liffey_txq_tb;
     tb.check_queue_state(moved, "victim_move");
   endtask
 
-  // A configuration read that finds its queue in the victim buffer of bank 1. After a core reset the cache
-  // is filled as in victim_move, with the read queue as the top dirty entry and one clean entry beside it.
-  // Two doorbells to disabled queues in consecutive cycles then take both top entries, so that one of them
-  // evicts the read queue, and their fills in the same slice hold it in the buffer for two or three cycles.
-  // The doorbells are offered a set delay after the ring edge that drives the read. The read reaches the
-  // bank 12 or 13 cycles after that edge, by the phase of the two clocks, and a doorbell about 8 cycles after
-  // it is offered. Delays of 2 to 4 met the buffer in one phase and 1 and 2 in the other. A try that misses
-  // the buffer changes the cache, so each delay gets its own set-up.
+  // A configuration read that finds its queue in the victim buffer of bank 1. After a core reset, doorbells
+  // to the read queue and a disabled neighbour in consecutive cycles take the two top entries clean, in
+  // either order. The read queue's set-up writes dirty it and 32 disabled queues fill the entries below
+  // dirty, so it is the top dirty entry and the neighbour the only clean one. Two doorbells to disabled
+  // queues in consecutive cycles then take both top entries, so that one of them evicts the read queue, and
+  // their fills in the same slice hold it in the buffer for two or three cycles. The doorbells are offered a
+  // set delay after the ring edge that drives the read. The read reaches the bank 12 or 13 cycles after that
+  // edge, by the phase of the two clocks, and a doorbell about 8 cycles after it is offered. Delays of 2 to 4
+  // met the buffer in one phase and 1 and 2 in the other. A try that misses the buffer changes the cache, so
+  // each delay gets its own set-up.
   localparam int VICTIM_READ_DELAY_FIRST = 1;
   localparam int VICTIM_READ_DELAY_LAST = 3;
 
