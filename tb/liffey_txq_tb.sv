@@ -1880,9 +1880,9 @@ module liffey_txq_tb;
     must_post(moved, 240);
     cycles(100);
 
-    // Tries at fixed cycles. A try in the wrong phase fills the evicting queue into the clean entry, and
-    // the gaps of 200 and 201 cycles from there cover both phases. Each try reads the producer index back
-    // at once, since the queue's next doorbell would repair a lost one.
+    // Tries at fixed cycles. A try in the wrong phase fills the evicting queue into entry 4, which stays
+    // clean, and the gaps of 200 and 201 cycles from there cover both phases. Each try reads the producer
+    // index back at once, since the queue's next doorbell would repair a lost one.
     start = tb.core_cycle;
     for (int attempt = 0; attempt < 3; attempt++) begin
       while (tb.core_cycle < start + 200 * attempt + attempt / 2)
