@@ -489,3 +489,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 039
+     - txq_bank, liffey_txq
+     - bench: bank control 99 and top 10 caught
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
