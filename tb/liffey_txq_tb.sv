@@ -291,6 +291,7 @@ module liffey_txq_tb;
   bit          ring_driving_probe = 1'b0;
   bit          ring_abort = 1'b0;
   longint      ring_issue_cycle = 0;
+  longint      ring_drive_cycle = 0;     // core cycle at the ring edge that drove the request
   longint      ring_wait_to_take = 0;
   longint      ring_take_to_answer = 0;
   logic [31:0] scratch_value = '0;
@@ -443,6 +444,7 @@ module liffey_txq_tb;
       next_slot = ring_slot(1'b1, 1'b0, ring_cmd_write, NODE_ID, ring_cmd_address, ring_cmd_write ? ring_cmd_data : '0);
       next_ours = 1'b1;
       ring_state = RING_TAKE;
+      ring_drive_cycle = tb.core_cycle;
     end else if ((ring_state == RING_WAIT && ring_probes > 0 && ring_wait == 1)
                  || (!ring_rst_n && ring_reset_age >= RESET_GRACE && tb.chance(STREAM_RING, 30))
                  || (core_refusing() && core_reset_age > 40 && ring_state != RING_TAKE && tb.chance(STREAM_RING, 30))) begin
@@ -1835,14 +1837,20 @@ module liffey_txq_tb;
     finish_model_case("mc_case3_stale_bit");
   endtask
 
-  // A context moved out of the victim buffer and met by a decision in the cycle before its fill. After a
-  // core reset the configuration accesses fill the cache of bank 0 from the top, every entry dirty but
-  // entry 4, which a read leaves clean. With the clean entry alternating as the next victim, a doorbell to
-  // an unused queue evicts the backlogged queue from the top entry and the queue's own doorbell in the next
-  // cycle brings it back into entry 4. A single credit returned by the DMA side times its decision.
+  // A context moved out of the victim buffer into entry 4 of bank 0 and met by a decision in the cycle before
+  // its fill. After a core reset, doorbells to disabled queues fill the cache clean from the top. A lone
+  // allocation takes the top free entry or the one below it, by the phase of the victim choice. The
+  // backlogged queue and a neighbour come in consecutive cycles and share the two top entries, and each later
+  // doorbell comes 11 cycles after the one before, an odd number, which puts it in the top free entry. The
+  // 30th queue so lands in entry 4, and configuration writes make every other queue dirty. The next victim
+  // then alternates between entry 4 and the top dirty entry, and doorbells to the neighbour hold its entry
+  // out of the choice, so that the top dirty entry is the backlogged queue. A doorbell to an unused queue
+  // evicts it in one phase, its own doorbell in the next cycle brings it back into entry 4, and a single
+  // credit returned by the DMA side times its decision.
   task automatic case_victim_move();
     int moved;
-    logic [31:0] data;
+    int neighbour;
+    longint start;
     set_ready(READY_ALWAYS, 100);
     core_reset_pulse(RESET_MIN_NS);
     wait_core_ready();
@@ -1851,12 +1859,20 @@ module liffey_txq_tb;
 
     // Cache fill
     moved = queue_of(0, 700);
+    neighbour = queue_of(0, 701);
+    tb.post_from(host_of(moved), moved, 0);
+    tb.post_from(host_of(moved), neighbour, 0);
+    cycles(20);
+    for (int i = 0; i < CACHE_ENTRIES - 2; i++) begin
+      tb.post_from(host_of(moved), queue_of(0, 720 + i), 0);
+      cycles(11);
+    end
+    cycles(20);
     tb.setup_queue(moved, tb.q_base[moved], 10, 0, 1'b1);
-    for (int i = 0; i < CACHE_ENTRIES - 6; i++)
-      tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
-    config_read(context_address(queue_of(0, 760), CONTEXT_CONTROL), data);
-    for (int i = 0; i < 4; i++)
-      tb.setup_queue(queue_of(0, 770 + i), tb.q_base[queue_of(0, 770 + i)], 6, 0, 1'b0);
+    tb.setup_queue(neighbour, tb.q_base[neighbour], 6, 0, 1'b0);
+    for (int i = 0; i < CACHE_ENTRIES - 2; i++)
+      if (i != CACHE_ENTRIES - 7)     // entry 4 stays clean
+        tb.setup_queue(queue_of(0, 720 + i), tb.q_base[queue_of(0, 720 + i)], 6, 0, 1'b0);
     config_sync();
 
     // Credits used up with the queue backlogged
@@ -1864,21 +1880,82 @@ module liffey_txq_tb;
     must_post(moved, 240);
     cycles(100);
 
-    // Two tries a few cycles apart, since the phase of the alternation follows the ring clock. A try that
-    // meets the wrong phase fills the evicting queue into entry 4 and leaves the cache as it was.
-    for (int attempt = 0; attempt < 2; attempt++) begin
+    // Tries at fixed cycles. A try in the wrong phase fills the evicting queue into entry 4, which stays
+    // clean, and the gaps of 200 and 201 cycles from there cover both phases. Each try reads the producer
+    // index back at once, since the queue's next doorbell would repair a lost one.
+    start = tb.core_cycle;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      while (tb.core_cycle < start + 200 * attempt + attempt / 2)
+        @(posedge core_clk);
+      tb.post_from(int'(tb.q_owner[moved]), neighbour, 0);
+      tb.post_from(int'(tb.q_owner[moved]), neighbour, 0);
+      cycles(2);
       tb.post_from(int'(tb.q_owner[moved]), queue_of(0, 780 + attempt), 1);
       must_post(moved, 1);
       @(posedge core_clk);
       tb.ready_mode = READY_ALWAYS;
       @(posedge core_clk);
       tb.ready_mode = READY_NEVER;
-      if (attempt == 0)
-        cycles(60);
+      cycles(40);
+      tb.config_push(1'b0, 1'b1, context_address(moved, CONTEXT_INDICES), {16'h0000, tb.q_producer[moved]},
+                     32'h0000ffff, "victim_move: producer index after a try");
+      config_sync();
     end
     set_ready(READY_ALWAYS, 100);
     drain(4000, "victim_move");
     tb.check_queue_state(moved, "victim_move");
+  endtask
+
+  // A configuration read that finds its queue in the victim buffer of bank 1. After a core reset, doorbells
+  // to the read queue and a disabled neighbour in consecutive cycles take the two top entries clean, in
+  // either order. The read queue's set-up writes dirty it and 32 disabled queues fill the entries below
+  // dirty, so it is the top dirty entry and the neighbour the only clean one. Two doorbells to disabled
+  // queues in consecutive cycles then take both top entries, so that one of them evicts the read queue, and
+  // their fills in the same slice hold it in the buffer for two or three cycles. The doorbells are offered a
+  // set delay after the ring edge that drives the read. The read reaches the bank 12 or 13 cycles after that
+  // edge, by the phase of the two clocks, and a doorbell about 8 cycles after it is offered. Delays of 2 to 4
+  // met the buffer in one phase and 1 and 2 in the other. A try that misses the buffer changes the cache, so
+  // each delay gets its own set-up.
+  localparam int VICTIM_READ_DELAY_FIRST = 1;
+  localparam int VICTIM_READ_DELAY_LAST = 3;
+
+  task automatic victim_config_read_try(int delay);
+    int probed;
+    logic [63:0] base;
+    longint driven;
+    set_ready(READY_ALWAYS, 100);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_core_ready();
+    while (!completions_idle())
+      @(posedge core_clk);
+
+    // Cache fill
+    probed = queue_of(1, 261);
+    base = 64'h0000_12a5_0a5a_5000;
+    tb.post_from(host_of(probed), queue_of(1, 265), 0);
+    tb.post_from(host_of(probed), probed, 0);
+    cycles(20);
+    tb.setup_queue(probed, base, 6, 0, 1'b0);
+    for (int i = 0; i < CACHE_ENTRIES - 2; i++)
+      tb.setup_queue(queue_of(1, 514 + 4 * i), tb.q_base[queue_of(1, 514 + 4 * i)], 6, 0, 1'b0);
+    config_sync();
+
+    // Read and evicting doorbells
+    tb.config_gate = 1'b0;
+    driven = ring_drive_cycle;
+    tb.config_expect(context_address(probed, CONTEXT_BASE_LOW), {base[31:12], 12'h000}, "victim_config_read: base low");
+    while (ring_drive_cycle == driven)
+      @(posedge core_clk);
+    cycles(delay);
+    tb.post_from(host_of(probed), queue_of(1, 269), 0);
+    tb.post_from(host_of(probed), queue_of(1, 273), 0);
+    config_sync();
+    tb.config_gate = 1'b1;
+  endtask
+
+  task automatic case_victim_config_read();
+    for (int delay = VICTIM_READ_DELAY_FIRST; delay <= VICTIM_READ_DELAY_LAST; delay++)
+      victim_config_read_try(delay);
   endtask
 
   task automatic test_directed();
@@ -1959,6 +2036,10 @@ module liffey_txq_tb;
     if (case_selected("victim_move")) begin
       case_victim_move();
       tb.note("case victim_move done");
+    end
+    if (case_selected("victim_config_read")) begin
+      case_victim_config_read();
+      tb.note("case victim_config_read done");
     end
     if (case_selected("null_doorbell")) begin
       case_null_doorbell();
