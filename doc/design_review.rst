@@ -330,7 +330,8 @@ Each fault was shown from the project's own figures, reports or scripts.
      - moderate
      - A case for each survivor, cases that set up the fragile catches
        directly, and re-runnable proofs where a mutant changes no port.
-     - runs 032 and 033
+       Survivors that change only timing or a free choice stay listed.
+     - runs 032, 033, 037, 038 and 039; ``make mutant-proofs``
    * - CR-4
      - Flat setup at SS was +0.9 ps inside the banks where the bank's own
        sign-off gave +13.2 ps, so the bank's constraints did not describe
@@ -369,7 +370,8 @@ Each fault was shown from the project's own figures, reports or scripts.
      - Sign-off feeds VDD and VSS at the bump points that the power grid
        stage lays out, and a check keeps the copy in the configuration
        equal to them.
-     - ``make bump-sources-check``; sign-off ``ir`` (run 036)
+     - ``make bump-sources-check``; sign-off ``ir`` (run 036, open at the
+       scheduler's point load); ``make ir-spread`` (run 038)
    * - CR-8
      - The partition budget check, run on the flat timing of the new
        layouts, found the scheduler's scan inputs 61.9 ps over the top's

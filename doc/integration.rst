@@ -249,6 +249,17 @@ fails, while the worst path through the top and the scheduler stays within
 the specification's 3% (``make ir-split``). Run 029, which fed every M9
 strap along its whole length instead of at the bumps, gave the top 1.58%.
 
+The sign-off command loads each hardened partition at one node of each of
+its supply pin straps, on the partition's centre line: the scheduler's
+29.5 mA leaves through one node on each of its eight M6 VSS straps, 3.5 to
+4.2 mA a node. In the partition the same current enters its M6 straps
+through M5 vias every 2.7 um. The project's own analysis, ``make
+ir-spread``, takes the same power and bumps and spreads each partition's
+current over the nodes of its supply pins (400 M6 to M7 vias over the
+scheduler, none above 0.22 mA). On run 036's layout it reads 0.85% on VSS
+and 0.82% on VDD, and 1.57% for the worst path with the scheduler's own
+drop (run 038).
+
 Layers
 ------
 
@@ -394,9 +405,11 @@ Known limitations
 These were not checked, or rest on a model that the chip team should know.
 
 - The top's static IR drop on VSS, 2.26%, is over its 2% share, so the
-  top's sign-off fails and the block is not signed off. The drop was
-  measured at the assumed bumps, and the chip's bump map must be held to
-  that model.
+  top's sign-off fails and the block is not signed off. The sign-off
+  command reads it with each partition's current at one node a pin strap;
+  with the current spread over the pins, the project's analysis reads
+  0.85% (run 038). Both were measured at the assumed bumps, and the chip's
+  bump map must be held to that model.
 - The resets run measured the ports' reset 4 cycles after a fall half a
   cycle before an edge. A fall that the synchronizer's first stage misses
   reaches the ports at the fifth edge, just over the 4 cycles of the

@@ -507,3 +507,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 040
+     - all
+     - make signoff at 4e5f719: bank and scheduler PASS, top OPEN on the IR tool row; spread IR 0.85%
+     - +24.2
+     - 0
+     - +8.7
+     - --
+     - 0
+     - --
