@@ -14,7 +14,10 @@ set pin_layer_vertical M5
 # POWER GRID
 set rail_layers {M1 M2}
 set m5_strap_pitch 2.7
-set m6_strap_pitch 5.4
+# The top's drop analysis loads a partition at one node of each of its M6 supply pin straps. At 5.4 um
+# the scheduler, which draws 3.5 W/mm2 against the bank's 2.6, put 3.7 mA on each node, so its supply
+# pins run at half the bank's pitch.
+set m6_strap_pitch 2.7
 
 # SCAN
 set scan_chains 4
