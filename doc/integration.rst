@@ -15,12 +15,11 @@ These notes give what the chip team needs to place, connect, time, power and
 test the block. Behaviour at the ports is in the liffey_txq interface. Sizes,
 budgets and the floorplan are derived in the liffey-txq plan.
 
-Run 036 is one ``make signoff`` call on a clean checkout of commit ff987d1.
+Run 042 is one ``make signoff`` call on a clean checkout of commit dc9253a.
 Every figure below is of its layouts and reports unless another run is
-named. The run gave SIGNOFF PASS for the bank and the
-scheduler. The top passes every check of the sign-off command but static IR
-drop, where VSS drops 2.26% against the top's share of 2% (see Power), so
-the block is not signed off.
+named. The run gave SIGNOFF PASS at every level (the bank, the scheduler and
+the top), and every project check in the same call passed, so the block is
+signed off on these layouts.
 
 Clocks
 ------
@@ -47,25 +46,26 @@ are:
 ==========================  ==========  ========  ==============  ======
 Level                       Registers   Earliest  Mean            Latest
 ==========================  ==========  ========  ==============  ======
-top's own                   6,071       673.0     692.4           711.6
-``u_bank0`` to ``u_bank3``  9,850 each  673.4     687.2 to 720.8  753.5
-``u_sched``                 3,284       713.6     721.0           753.1
+top's own                   6,071       703.7     717.1           733.0
+``u_bank0`` to ``u_bank3``  9,850 each  706.3     720.2 to 750.0  782.7
+``u_sched``                 3,284       690.4     699.3           733.5
 ==========================  ==========  ========  ==============  ======
 
 Arrivals are late arrivals in ps after the pin, and the registers include the
-SRAMs' clock pins. The skew across levels is 80.4 ps at SS and 72.7 ps at FF
-against the specification's 120 ps. ``ring_clk`` reaches the ring node's
-registers 93 to 109 ps after its pin at SS.
+SRAMs' clock pins. The skew across levels is 92.2 ps at SS, from the
+earliest register in ``u_sched`` to the latest in ``u_bank0``, and 69.1 ps at
+FF, against the specification's 120 ps. ``ring_clk`` reaches the ring node's
+registers 97 to 114 ps after its pin at SS.
 
 Note that every I/O delay of the block refers to the clock at one of the
 block's registers, the one whose arrival is nearest the mean arrival, and not
 to the clock pin. The chip's tree must therefore clock the neighbour's port
 registers at about the mean arrival of the block's port registers. In the
-top's sign-off the 298 core port registers are clocked on average 650 ps
-after the ``core_clk`` pin at SS, 465 ps at TT and 359 ps at FF, each
-within 17.8 ps of that mean at SS, where the sign-off command allows 45 ps.
-The 124 ring port registers are clocked 100.8 ps after the ``ring_clk`` pin
-at SS, within 3.1 ps. The flat arrivals in the table above are late arrivals,
+top's sign-off the 298 core port registers are clocked on average 674 ps
+after the ``core_clk`` pin at SS, 485 ps at TT and 376 ps at FF, each
+within 9.2 ps of that mean at SS, where the sign-off command allows 45 ps.
+The 124 ring port registers are clocked 105.1 ps after the ``ring_clk`` pin
+at SS, within 2.2 ps. The flat arrivals in the table above are late arrivals,
 with the 5% derate, over every register.
 
 Resets
@@ -99,8 +99,8 @@ reset's abort of the four-phase handshake between the ring node and the core.
 While the core is in reset no port accepts a transfer, and ``dbH_ready``,
 ``cpl_ready`` and ``req_valid`` are low. The ports show a reset within 4
 cycles of the pin's fall. The resets run of the testbench measured 4 cycles
-for both pins and 278 cycles from the rise of ``core_rst_n`` to ``dbH_ready``
-(run 033).
+for both pins and 278 cycles from the rise of ``core_rst_n`` to
+``dbH_ready``.
 
 The reset pins may be driven asynchronously. Inside the block the
 constraints bound each reset pin to one period of its clock from the pin to
@@ -186,13 +186,20 @@ The derivation is in the liffey-txq plan, section Partition port budget. The
 project's budget check (``make budget-check``) splits each port path of flat
 timing into the two segments and fails on any overrun. It passes in both
 modes at SS and FF. The tightest top segment is the scheduler's
-``scan_in[3]``, 540.5 ps of 636 at SS, and the tightest partition segment is
-the same port inside the scheduler, 189.7 ps of 246. The least hold margin is
-5.2 ps, on the top's side of ``u_bank1``'s request outputs at FF. The figures
-of every port group are tabled in Partition port budgets.
+``scan_in[3]``, 527.7 ps of 636 at SS, and the tightest partition segment is
+the same port inside the scheduler, 197.8 ps of 246. The least hold margin is
+3.1 ps, on the top's side of the scheduler's activation outputs
+(``act_credit[0]``) at FF. The figures of every port group are tabled in
+Partition port budgets.
 
-The bank's clock pin is budgeted at 60 ps of transition at SS (run 034). The
-top delivers 11 to 17 ps at SS, 307 to 342 ps after the ``core_clk`` pin.
+The bank's clock pin is budgeted at 60 ps of transition at SS (run 034). At
+SS the top's tree reaches the four pins 327 to 343 ps after the ``core_clk``
+pin, with 17 to 47 ps of transition at ``u_bank1`` to ``u_bank3``. The pin of
+``u_bank0`` sees 153 ps, over the budget, because the tree drives it from a
+``BUFx2_ASAP7_75t_R`` placed about 100 um east of it (x = 184.1 um). Flat
+timing includes that transition and still meets inside ``u_bank0`` with the
+same slack as in the other banks. The sign-off command reads the same 153 ps
+as the top's worst slew at SS, against the 320 ps limit of the bank's view.
 
 Power
 -----
@@ -201,22 +208,23 @@ The grid runs from the bumps down to the cell rails in two parts. The top's
 part ends at the partitions' M6 supply pins, where the partition's part
 starts. A pitch below is that of one VDD and one VSS strap.
 
-=========  ==============  ==========  ===========  ==============================
-Level      Layer           Width (um)  Pitch (um)   Extent
-=========  ==============  ==========  ===========  ==============================
-partition  M1, M2          0.018       rows         rails under every row
-partition  M5              0.12        2.7          whole partition, over the SRAMs
-partition  M6              0.288       5.4          whole partition, supply pins
-top        M1, M2, M5, M6  as above    M6 at 2.7    strip and channels only
-top        M7              0.544       5.4          whole die, to the partitions'
-                                                    M6 pins
-top        M8              1.6         6.25         whole die
-top        M9              1.6         25           whole die, supply pins
-=========  ==============  ==========  ===========  ==============================
+==========  ==============  ==========  ===========  ==============================
+Level       Layer           Width (um)  Pitch (um)   Extent
+==========  ==============  ==========  ===========  ==============================
+partition   M1, M2          0.018       rows         rails under every row
+partition   M5              0.12        2.7          whole partition, over the SRAMs
+bank        M6              0.288       5.4          whole partition, supply pins
+scheduler   M6              0.288       2.7          whole partition, supply pins
+top         M1, M2, M5, M6  as above    M6 at 2.7    strip and channels only
+top         M7              0.544       5.4          whole die, to the partitions'
+                                                     M6 pins
+top         M8              1.6         6.25         whole die
+top         M9              1.6         25           whole die, supply pins
+==========  ==============  ==========  ===========  ==============================
 
 The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS. M8
 runs at a quarter of the M9 pitch because of the scheduler, which draws
-20.6 mW in 136 by 43 um.
+20.7 mW in 136 by 43 um.
 
 We assumed bumps on a square grid of 50 um for each rail. VDD bumps start a
 quarter pitch north of the die's south edge. VSS bumps sit half a pitch north
@@ -233,32 +241,30 @@ each partition 1% (M6 down to M1).
 =============================  ============  ===============  ===
 Level                          Drop (limit)  Power, workload  Run
 =============================  ============  ===============  ===
-``txq_bank``                   0.22% (1%)    62.8 mW each     036
-``txq_sched``                  0.72% (1%)    20.6 mW          036
-``liffey_txq``                 2.26% (2%)    280.7 mW in all  036
-worst path, top and partition  2.98% (3%)                     036
+``txq_bank``                   0.22% (1%)    62.8 mW each     042
+``txq_sched``                  0.55% (1%)    20.7 mW          042
+``liffey_txq``                 1.61% (2%)    280.6 mW in all  042
+worst path, top and partition  2.15% (3%)                     042
 =============================  ============  ===============  ===
 
 Power is taken at the typical corner over the measured window of the
 workload run. The SRAMs count at the specification's figures (3.0 mW for each
 256x128, 1.2 mW for each 256x32 or 256x34 and 0.9 mW for each 64x64). The
-top's worst drop is 15.8 mV on VSS (2.26%) and 12.8 mV on VDD (1.83%), both
-over the middle of ``u_sched`` (x 242.3, y 32.0 um), against the typical
-supply of 0.7 V. VSS is over the top's 2% share, so the top's sign-off
-fails, while the worst path through the top and the scheduler stays within
-the specification's 3% (``make ir-split``). Run 029, which fed every M9
-strap along its whole length instead of at the bumps, gave the top 1.58%.
+top's worst drop is 11.2 mV on VSS (1.61%) at ``u_sched`` (x 242.3, y 33.3
+um) and 10.6 mV on VDD (1.52%) at ``u_bank2`` (x 300.1, y 182.6 um), against
+the typical supply of 0.7 V. The worst path in the table is the top's worst
+drop plus the larger partition drop, 1.606% and 0.548% (``make ir-split``).
+Through a bank the path reaches 1.79%, the top's 1.57% on VSS at ``u_bank3``
+and the bank's own 0.22%.
 
-The sign-off command loads each hardened partition at one node of each of
-its supply pin straps, on the partition's centre line: the scheduler's
-29.5 mA leaves through one node on each of its eight M6 VSS straps, 3.5 to
-4.2 mA a node. In the partition the same current enters its M6 straps
-through M5 vias every 2.7 um. The project's own analysis, ``make
-ir-spread``, takes the same power and bumps and spreads each partition's
-current over the nodes of its supply pins (400 M6 to M7 vias over the
-scheduler, none above 0.22 mA). On run 036's layout it reads 0.85% on VSS
-and 0.82% on VDD, and 1.57% for the worst path with the scheduler's own
-drop (run 038).
+The sign-off command loads each hardened partition at one node of each of its
+M6 supply pin straps. The scheduler draws 3.5 W/mm² against the bank's 2.6,
+so its straps run at 2.7 um, half the bank's pitch, to halve the current that
+each node carries. The project's own analysis, ``make ir-spread``, runs in
+``make signoff`` after the top's sign-off. It takes the same power and bumps
+and spreads each partition's current over the nodes of its supply pins. It
+reads 0.82% on VDD (5.77 mV, at ``u_bank1``) and 0.81% on VSS (5.69 mV),
+within the top's 2%.
 
 Layers
 ------
@@ -357,17 +363,17 @@ Flat timing in functional mode:
 Figure          Registers   SS        FF
 ==============  ==========  ========  =========
 setup           banks       +21.5 ps  +282.9 ps
-setup           top's own   +64.8 ps  +248.2 ps
-setup           scheduler   +35.5 ps  +340.0 ps
+setup           top's own   +84.2 ps  +252.1 ps
+setup           scheduler   +10.0 ps  +339.3 ps
 hold            banks       +19.1 ps  +8.7 ps
-hold            top's own   +39.3 ps  +13.8 ps
-hold            scheduler   +23.8 ps  +10.9 ps
+hold            top's own   +39.2 ps  +13.1 ps
+hold            scheduler   +24.7 ps  +12.1 ps
 ==============  ==========  ========  =========
 
-Shift mode is met at both corners, with +7,222.8 ps of setup at SS and
-+8.7 ps of hold at FF. The sign-off command gives the top +79.7 ps of setup
-and +13.7 ps of hold on the partitions' Liberty views, the bank +24.2 and
-+8.7 ps and the scheduler +23.6 and +10.9 ps, in both modes at SS, TT and
+Shift mode is met at both corners, with +7,152.0 ps of setup at SS and
++8.7 ps of hold at FF. The sign-off command gives the top +94.7 ps of setup
+and +13.3 ps of hold on the partitions' Liberty views, the bank +24.2 and
++8.7 ps and the scheduler +13.0 and +12.1 ps, in both modes at SS, TT and
 FF.
 
 Hand-off views
@@ -404,12 +410,12 @@ Known limitations
 
 These were not checked, or rest on a model that the chip team should know.
 
-- The top's static IR drop on VSS, 2.26%, is over its 2% share, so the
-  top's sign-off fails and the block is not signed off. The sign-off
-  command reads it with each partition's current at one node a pin strap;
-  with the current spread over the pins, the project's analysis reads
-  0.85% (run 038). Both were measured at the assumed bumps, and the chip's
-  bump map must be held to that model.
+- Static IR drop was measured at the assumed bumps, and the chip's bump map
+  must be held to that model.
+- ``u_bank0``'s clock pin sees 153 ps of transition at SS, over the bank's
+  60 ps budget. Run 034 showed the bank's own timing to be independent of
+  that transition only up to 60 ps. Flat timing, which includes the real
+  transition, meets.
 - The resets run measured the ports' reset 4 cycles after a fall half a
   cycle before an edge. A fall that the synchronizer's first stage misses
   reaches the ports at the fifth edge, just over the 4 cycles of the
