@@ -350,7 +350,8 @@ Each fault was shown from the project's own figures, reports or scripts.
        passing together.
      - moderate
      - One ``make signoff`` from a clean checkout.
-     - run 036
+     - runs 036 and 040 (top open on its drop); run 042 (every level
+       SIGNOFF PASS)
    * - CR-6
      - Scan chain 44 held ring-clock and core-clock flops, with eight links
        between the clocks. Shift mode times the two clocks as unrelated, so
@@ -370,8 +371,9 @@ Each fault was shown from the project's own figures, reports or scripts.
      - Sign-off feeds VDD and VSS at the bump points that the power grid
        stage lays out, and a check keeps the copy in the configuration
        equal to them.
-     - ``make bump-sources-check``; sign-off ``ir`` (run 036, open at the
-       scheduler's point load); ``make ir-spread`` (run 038)
+     - ``make bump-sources-check``; sign-off ``ir``, which passes once the
+       scheduler's supply pins run at 2.7 um (run 042: 1.61% on VSS);
+       ``make ir-spread`` (runs 038 and 042)
    * - CR-8
      - The partition budget check, run on the flat timing of the new
        layouts, found the scheduler's scan inputs 61.9 ps over the top's

@@ -516,3 +516,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - --
+   * - 042
+     - all
+     - make signoff at dc9253a, the scheduler's supply pins at 2.7 um: SIGNOFF PASS at every level, every project check passing; top drop 1.61%
+     - +13.0
+     - 0
+     - +8.7
+     - --
+     - 0
+     - --

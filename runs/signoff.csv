@@ -12,19 +12,19 @@ liffey_txq,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 liffey_txq,bench_single_slice_decisions_per_kcycle,776.7
 liffey_txq,bench_single_slice_descriptors_per_kcycle,6213.3
 liffey_txq,bench_single_slice_retries,1106
-liffey_txq,cell_area_um2,3909.07
+liffey_txq,cell_area_um2,3982.8
 liffey_txq,core_area_um2,145107
 liffey_txq,die_area_um2,146804
 liffey_txq,excepted_endpoints,388
 liffey_txq,exceptions,10
-liffey_txq,hold_slack_ns,0.013739
+liffey_txq,hold_slack_ns,0.013338
 liffey_txq,max_delays_ns,15.909
 liffey_txq,period_ns,0.909
-liffey_txq,power_mw,280.724
-liffey_txq,setup_slack_ns,0.079728
+liffey_txq,power_mw,280.649
+liffey_txq,setup_slack_ns,0.094689
 liffey_txq,synth_cells,12029
 liffey_txq,timed_endpoints,26736
-liffey_txq,wire_length_um,259743
+liffey_txq,wire_length_um,261384
 txq_bank,bench_core_reset_assert_cycles,4
 txq_bank,bench_core_reset_release_ready_cycles,278
 txq_bank,bench_cycles,94715
@@ -63,15 +63,15 @@ txq_sched,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 txq_sched,bench_single_slice_decisions_per_kcycle,776.7
 txq_sched,bench_single_slice_descriptors_per_kcycle,6213.3
 txq_sched,bench_single_slice_retries,1106
-txq_sched,cell_area_um2,3582.07
+txq_sched,cell_area_um2,3584.06
 txq_sched,core_area_um2,5695.3
 txq_sched,die_area_um2,5887.99
 txq_sched,excepted_endpoints,0
 txq_sched,exceptions,2
-txq_sched,hold_slack_ns,0.01091
+txq_sched,hold_slack_ns,0.012104
 txq_sched,period_ns,0.909
-txq_sched,power_mw,20.6281
-txq_sched,setup_slack_ns,0.023554
+txq_sched,power_mw,20.6544
+txq_sched,setup_slack_ns,0.01299
 txq_sched,synth_cells,22621
 txq_sched,timed_endpoints,13910
-txq_sched,wire_length_um,176168
+txq_sched,wire_length_um,173045
