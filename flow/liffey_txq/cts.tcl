@@ -38,7 +38,7 @@ proc bank_pin_late {name} {
 }
 
 proc bank_pin_buffer {name} {
-  global block clock_port
+  global block clock_port bank_pin_reach
   set iterm [[$block findInst $name] findITerm $clock_port]
   set net [$iterm getNet]
   set driver {}
@@ -47,8 +47,16 @@ proc bank_pin_buffer {name} {
       set driver [$other getInst]
     }
   }
+  set box [$iterm getBBox]
+  # A leaf buffer that the tree builder left on the pin's net serves only where it stands at the pin.
+  if {$driver ne {}} {
+    set place [$driver getBBox]
+    set distance [expr {abs([$place xCenter] - [$box xCenter]) + abs([$place yCenter] - [$box yMin])}]
+    if {[microns $distance] > $bank_pin_reach} {
+      set driver {}
+    }
+  }
   if {$driver eq {} || [llength [$net getITerms]] > 2 || ![string match BUF* [[$driver getMaster] getName]]} {
-    set box [$iterm getBBox]
     set driver [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/$clock_port] \
       -location [list [microns [$box xCenter]] [expr {[microns [$box yMin]] - 2.0}]] \
       -buffer_name clkbuf_bank_pin -net_name clknet_bank_pin]

@@ -60,6 +60,7 @@ set max_routing_layer M7            ;# M8 and M9 carry power only
 set clock_port core_clk
 set bank_pin_tolerance 5.0          ;# ps, spread of the late arrivals at the slow corner
 set bank_pin_delay_step 30.0        ;# ps, a BUFx4 delay buffer there
+set bank_pin_reach 10.0             ;# um, from a bank's clock pin to its buffer
 set hold_margin 10                  ;# ps, for the step from estimated to extracted wires
 set flat_hold_inputs {db*_valid db*_data* cpl_valid cpl_data* req_ready scan_in*}
 set flat_hold_outputs {db*_ready cpl_ready req_valid req_data* scan_out*}
