@@ -73,6 +73,44 @@ MUTANT_FORM_txq_bank-$(1) := lowered
 endef
 $(foreach number,0 27 96,$(eval $(call bank_proof,$(number))))
 
+# MUTANT INDUCTION
+# Survivors whose equivalence proof ended without an answer, proved instead by k-induction with the open
+# formal tools (make mutant-induction-NAME, outside CI). A miter holds the original and the patched copy of the
+# smallest scope over which the claim holds, with the same inputs, and asserts equal outputs and the helper
+# invariants written in it. Only a proof passes; a time-out or a failed step fails the target. The bad case
+# must end in a counterexample from reset.
+INDUCTION_PROOFS := txq_bank-27 liffey_txq-0
+INDUCTION_BAD := txq_bank-fill-keeps-dirty
+INDUCTION_TIMEOUT ?= 1800
+INDUCTION_DIR := build/formal
+
+# The bank's cache with its lookup, which reads every dirty bit and drives every allocation
+define bank_cache_induction
+INDUCTION_PATCH_$(1) := tests/cases/mutants/$(1).patch
+INDUCTION_MITER_$(1) := formal/bank_cache_miter.sv
+INDUCTION_TOP_$(1) := bank_cache_miter
+INDUCTION_SOURCES_$(1) := rtl/bank/txq_bank_pkg.sv rtl/common/txq_clock_gate.sv formal/clock_gate_model.sv
+INDUCTION_COPIED_$(1) := rtl/bank/txq_bank_cache.sv rtl/bank/txq_bank_lookup.sv
+INDUCTION_KEEP_$(1) := mutated_cache.dirty
+INDUCTION_DEPTH_$(1) := 1
+endef
+$(foreach name,txq_bank-27 liffey_txq-0 txq_bank-fill-keeps-dirty,$(eval $(call bank_cache_induction,$(name))))
+INDUCTION_DEPTH_txq_bank-fill-keeps-dirty := 4
+
+induction_run = python3 scripts/mutant_induction.py --name $(1) --patch $(INDUCTION_PATCH_$(1)) \
+  --miter $(INDUCTION_MITER_$(1)) --top $(INDUCTION_TOP_$(1)) --sources "$(INDUCTION_SOURCES_$(1))" \
+  --copied "$(INDUCTION_COPIED_$(1))" --keep "$(INDUCTION_KEEP_$(1))" --depth $(INDUCTION_DEPTH_$(1)) \
+  --timeout $(INDUCTION_TIMEOUT) --work $(INDUCTION_DIR)/$(1)
+
+.PHONY: mutant-inductions mutant-induction-bad
+mutant-inductions: $(addprefix mutant-induction-,$(INDUCTION_PROOFS))
+
+mutant-induction-bad:
+	$(foreach name,$(INDUCTION_BAD),$(call induction_run,$(name)) --expect counterexample &&) true
+
+mutant-induction-%:
+	$(call induction_run,$*) --expect proved
+
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
