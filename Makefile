@@ -97,10 +97,22 @@ endef
 $(foreach name,txq_bank-27 liffey_txq-0 txq_bank-fill-keeps-dirty,$(eval $(call bank_cache_induction,$(name))))
 INDUCTION_DEPTH_txq_bank-fill-keeps-dirty := 4
 
+# The whole scheduler, whose reset and input registers keep the pool idle in the cycle after a reset. Its
+# concurrent assertions are left out of both copies, since the formal front end does not take them.
+INDUCTION_PATCH_txq_sched-15 := tests/cases/mutants/txq_sched-15.patch
+INDUCTION_MITER_txq_sched-15 := formal/sched_miter.sv
+INDUCTION_TOP_txq_sched-15 := sched_miter
+INDUCTION_SOURCES_txq_sched-15 := rtl/common/txq_clock_gate.sv rtl/common/txq_rf_64x64.sv sim/macros/fakeregfile_64x64.v \
+  formal/clock_gate_model.sv
+INDUCTION_COPIED_txq_sched-15 := $(filter rtl/sched/%,$(SCHED_FILES))
+INDUCTION_KEEP_txq_sched-15 := mutated_sched.u_pool.g_entry[6].u_word.valid
+INDUCTION_DEPTH_txq_sched-15 := 2
+INDUCTION_OPTIONS_txq_sched-15 := --strip-checks
+
 induction_run = python3 scripts/mutant_induction.py --name $(1) --patch $(INDUCTION_PATCH_$(1)) \
   --miter $(INDUCTION_MITER_$(1)) --top $(INDUCTION_TOP_$(1)) --sources "$(INDUCTION_SOURCES_$(1))" \
   --copied "$(INDUCTION_COPIED_$(1))" --keep "$(INDUCTION_KEEP_$(1))" --depth $(INDUCTION_DEPTH_$(1)) \
-  --timeout $(INDUCTION_TIMEOUT) --work $(INDUCTION_DIR)/$(1)
+  --timeout $(INDUCTION_TIMEOUT) --work $(INDUCTION_DIR)/$(1) $(INDUCTION_OPTIONS_$(1))
 
 .PHONY: mutant-inductions mutant-induction-bad
 mutant-inductions: $(addprefix mutant-induction-,$(INDUCTION_PROOFS))

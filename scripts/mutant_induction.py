@@ -19,6 +19,8 @@ parser.add_argument("--keep", default="", help="registers of the mutated copy ke
 parser.add_argument("--depth", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=1800)
 parser.add_argument("--expect", choices=["proved", "counterexample"], default="proved")
+parser.add_argument("--strip-checks", action="store_true",
+                    help="leave out the RTL's concurrent assertions, which the formal front end does not take")
 parser.add_argument("--work", required=True)
 args = parser.parse_args()
 
@@ -26,13 +28,15 @@ root = Path.cwd()
 work = Path(args.work).resolve()
 shutil.rmtree(work, ignore_errors=True)
 (work / "mutated").mkdir(parents=True)
+(work / "original").mkdir()
 
 # MUTATED COPY
 copied = args.copied.split()
 for name in copied:
-    target = work / "mutated" / name
-    target.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copy(root / name, target)
+    for side in ("original", "mutated"):
+        target = work / side / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(root / name, target)
 with open(root / args.patch) as patch:
     subprocess.run(["patch", "-s", "-p1", "-d", str(work / "mutated")], stdin=patch, check=True)
 
@@ -45,7 +49,14 @@ for name in copied:
     path = work / "mutated" / name
     path.write_text(pattern.sub(r"\1_mutated", path.read_text()))
 
-files = [str(root / name) for name in args.sources.split() + copied]
+for name in copied:
+    for side in ("original", "mutated"):
+        path = work / side / name
+        if args.strip_checks:
+            path.write_text(re.sub(r"\n\s*assert property \(.*?\);", "", path.read_text(), flags=re.S))
+
+files = [str(root / name) for name in args.sources.split()]
+files += [str(work / "original" / name) for name in copied]
 files += [str(work / "mutated" / name) for name in copied]
 files.append(str(root / args.miter))
 kept = args.keep.split()
@@ -53,7 +64,7 @@ kept = args.keep.split()
 # Entry indices past the last entry read the padding of the array, which is left unknown in the
 # RTL. It is set to zero, so that both copies read the same value there.
 read = f"read_slang {' '.join(files)} --top {args.top}"
-read += f"; prep -top {args.top}; setundef -zero"
+read += f"; prep -top {args.top}; memory_map; opt_clean; setundef -zero"
 for register in kept:
     original = "original_" + register[len("mutated_"):]
     read += f"; setundef -init -zero w:{register} w:{original} %ci1"
@@ -106,7 +117,7 @@ shared.il
 """)
     result = status("search")
     log = (work / "search" / "logfile.txt").read_text() if (work / "search" / "logfile.txt").exists() else ""
-    failed = sorted(set(re.findall(r"failed assertion (\S+ at \S+)", log)))
+    failed = sorted({Path(place).name for place in re.findall(r"failed assertion \S+ at (\S+)", log)})
     print(f"{args.name}: search from reset to depth {args.depth}: {result} in {seconds:.0f} s")
     for line in failed:
         print(f"  failed: {line}")
@@ -147,5 +158,10 @@ print(f"{args.name}: base case {base}, induction step at depth {args.depth} {ste
 if base == "PASS" and step == "pass":
     print(f"{args.name}: PROVED")
     sys.exit(0)
+for task in ("proof_base", "proof_step"):
+    log = work / task / "logfile.txt"
+    if log.exists():
+        for line in sorted(set(re.findall(r"Assert failed in \S+: (\S+)", log.read_text())))[:20]:
+            print(f"  {task[6:]} failed: {line}")
 print(f"{args.name}: NOT PROVED")
 sys.exit(1)
