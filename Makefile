@@ -79,8 +79,8 @@ $(foreach number,0 27 96,$(eval $(call bank_proof,$(number))))
 # smallest scope over which the claim holds, with the same inputs, and asserts equal outputs and the helper
 # invariants written in it. Only a proof passes; a time-out or a failed step fails the target. The bad case
 # must end in a counterexample from reset.
-INDUCTION_PROOFS := txq_bank-27 liffey_txq-0
-INDUCTION_BAD := txq_bank-fill-keeps-dirty
+INDUCTION_PROOFS := txq_bank-27 liffey_txq-0 txq_sched-15
+INDUCTION_BAD := txq_bank-fill-keeps-dirty txq_sched-15-changed
 INDUCTION_TIMEOUT ?= 1800
 INDUCTION_DIR := build/formal
 
@@ -108,6 +108,10 @@ INDUCTION_COPIED_txq_sched-15 := $(filter rtl/sched/%,$(SCHED_FILES))
 INDUCTION_KEEP_txq_sched-15 := mutated_sched.u_pool.g_entry[6].u_word.valid
 INDUCTION_DEPTH_txq_sched-15 := 2
 INDUCTION_OPTIONS_txq_sched-15 := --strip-checks
+$(foreach setting,MITER TOP SOURCES COPIED KEEP OPTIONS,\
+  $(eval INDUCTION_$(setting)_txq_sched-15-changed := $(INDUCTION_$(setting)_txq_sched-15)))
+INDUCTION_PATCH_txq_sched-15-changed := tests/cases/mutants/txq_sched-15-changed.patch
+INDUCTION_DEPTH_txq_sched-15-changed := 4
 
 induction_run = python3 scripts/mutant_induction.py --name $(1) --patch $(INDUCTION_PATCH_$(1)) \
   --miter $(INDUCTION_MITER_$(1)) --top $(INDUCTION_TOP_$(1)) --sources "$(INDUCTION_SOURCES_$(1))" \

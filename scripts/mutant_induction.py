@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -30,7 +31,7 @@ shutil.rmtree(work, ignore_errors=True)
 (work / "mutated").mkdir(parents=True)
 (work / "original").mkdir()
 
-# MUTATED COPY
+# COPIES
 copied = args.copied.split()
 for name in copied:
     for side in ("original", "mutated"):
@@ -74,12 +75,19 @@ def sby(name, text):
     path = work / f"{name}.sby"
     path.write_text(text)
     start = time.time()
-    try:
-        subprocess.run(["sby", "-f", "-j", "2", str(path)], cwd=work, timeout=args.timeout,
-                       stdout=open(work / f"{name}.log", "w"), stderr=subprocess.STDOUT)
-    except subprocess.TimeoutExpired:
-        print(f"{args.name}: {name} ran past {args.timeout} s")
-        sys.exit(1)
+
+    # SymbiYosys ends itself at the timeout. The wall limit past it ends the whole process group,
+    # so that no solver is left running.
+    with open(work / f"{name}.log", "w") as log:
+        process = subprocess.Popen(["sby", "-f", "-j", "2", str(path)], cwd=work, stdout=log,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=args.timeout + 120)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            print(f"{args.name}: {name} ran past {args.timeout} s")
+            sys.exit(1)
     return time.time() - start
 
 
@@ -117,7 +125,7 @@ shared.il
 """)
     result = status("search")
     log = (work / "search" / "logfile.txt").read_text() if (work / "search" / "logfile.txt").exists() else ""
-    failed = sorted({Path(place).name for place in re.findall(r"failed assertion \S+ at (\S+)", log)})
+    failed = sorted({Path(place).name for place in re.findall(r"Assert failed in \S+: (\S+)", log)})
     print(f"{args.name}: search from reset to depth {args.depth}: {result} in {seconds:.0f} s")
     for line in failed:
         print(f"  failed: {line}")
@@ -161,7 +169,7 @@ if base == "PASS" and step == "pass":
 for task in ("proof_base", "proof_step"):
     log = work / task / "logfile.txt"
     if log.exists():
-        for line in sorted(set(re.findall(r"Assert failed in \S+: (\S+)", log.read_text())))[:20]:
+        for line in sorted({Path(place).name for place in re.findall(r"Assert failed in \S+: (\S+)", log.read_text())})[:20]:
             print(f"  {task[6:]} failed: {line}")
 print(f"{args.name}: NOT PROVED")
 sys.exit(1)
