@@ -516,3 +516,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - --
+   * - 041
+     - txq_bank, txq_sched, liffey_txq
+     - mutant proofs by induction: bank 27, top 0 and scheduler 15 proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
