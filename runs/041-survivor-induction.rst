@@ -202,10 +202,13 @@ What stays open
 ---------------
 
 - The bank's 0 (entry 9 takes the set-up fields of every doorbell-slot
-  write) was not tried. Its claim rests on the doorbell pipeline carrying the
-  entry's own set-up fields in its write data whenever it writes entry 9, so
-  its scope is the cache with the doorbell pipeline and every path that
-  fills or writes entry 9 in between.
+  write) is not proved. Run through the cache's miter, where the slot's
+  write data is free, it ends in a counterexample at step 1 on entry 9's
+  data, as it must. Its claim rests on the doorbell pipeline carrying the
+  entry's own set-up fields in its write data whenever it writes entry 9,
+  and on no fill reaching the entry between the slot's read and its write,
+  which the locks and the miss queue ensure. Its scope is therefore the
+  bank with its SRAM models, and no proof of it was started.
 - The bank's 2 and 21, control 96 and 97, the scheduler's 4 and 6 and
   control 108, and the top's control 97 were not looked at here.
 - The proofs are of the RTL with the modelling steps above, not of a
