@@ -204,11 +204,14 @@ What stays open
 - The bank's 0 (entry 9 takes the set-up fields of every doorbell-slot
   write) is not proved. Run through the cache's miter, where the slot's
   write data is free, it ends in a counterexample at step 1 on entry 9's
-  data, as it must. Its claim rests on the doorbell pipeline carrying the
-  entry's own set-up fields in its write data whenever it writes entry 9,
-  and on no fill reaching the entry between the slot's read and its write,
-  which the locks and the miss queue ensure. Its scope is therefore the
-  bank with its SRAM models, and no proof of it was started.
+  data, as it must. The invariant it needs is that the slot's stage-2 copy
+  (``stage2_data``) holds the set-up fields of the entry it will write.
+  Stage 1 lays the cycle's slot, completion and release writes over the read
+  data, but not a fill, so the invariant also needs the fact that no fill
+  other than the slot's own victim fill reaches its stage-1 entry. That fact
+  comes from the locks and the other pipelines, so it is either an
+  assumption proved on the whole bank or a miter of the whole bank with its
+  SRAM models. Neither was started.
 - The bank's 2 and 21, control 96 and 97, the scheduler's 4 and 6 and
   control 108, and the top's control 97 were not looked at here.
 - The proofs are of the RTL with the modelling steps above, not of a
