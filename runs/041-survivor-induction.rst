@@ -45,11 +45,13 @@ cycle drives the reset. The modelling steps are:
   (``formal/clock_gate_model.sv``). Each miter asserts, in both copies, that
   every gated register's next value equals its value whenever the gate's
   enable is low, so the open gate gives the values of the cell.
-- Undefined constants in the elaborated design are set to 0 in both copies
-  (``setundef -zero``). In the bank they are the padding of the entry arrays,
-  read when an index is past the 34th entry. The lookup reads the state at a
-  miss entry index and the cache reads its data at three free indices, so
-  without this the two copies could read different unknowns at one index.
+- An index past the last row of an array reads an unknown value, such as
+  the padding of the bank's entry arrays past the 34th entry. Both solvers
+  take it as free in every cycle, and once the copies read the same
+  registers their reads are one cell, so both copies read the same unknown
+  value. The lookup reads the state at each miss entry index and the cache
+  reads its data at three free indices, so without the shared cell the two
+  copies could read different values at one index.
 - The kept registers start at 0 in both copies: the bank's dirty bits, which
   have no reset and are read only after a fill writes them, and the
   scheduler's entry 6 valid bit, which has a reset.
@@ -151,27 +153,27 @@ Wall times on this machine, with other jobs running beside it:
      - Result
    * - ``mutant-induction-txq_bank-27``
      - entry 23, port 1
-     - 94 s
+     - 95 s
      - proved, depth 1
    * - ``mutant-induction-liffey_txq-0``
      - entry 3, port 1
-     - 92 s
+     - 105 s
      - proved, depth 1
    * - ``mutant-induction-txq_sched-15``
      - pool entry 6 valid at reset
-     - 405 s
+     - 440 s
      - proved, depth 2
    * - ``mutant-induction-bad``, bank
      - a fill leaves entry 23's dirty bit as it was
-     - 35 s
+     - 36 s search
      - counterexample at step 2, as required
    * - ``mutant-induction-bad``, scheduler
      - entry 6 valid at reset and marked changed
-     - 61 s
+     - 50 s search
      - counterexample at step 1, as required
    * - ``mutant-induction-txq_bank-fill-keeps-dirty``
      - the bank's bad case as a proof
-     - 84 s
+     - 109 s
      - not proved, as required
 
 The bank's bad case (``txq_bank-fill-keeps-dirty.patch``) drops the dirty
@@ -181,10 +183,10 @@ entry changed as well, so its exit writes stale data into the active bitmap.
 Both searches run from reset on the same shared model and assertions as the
 proofs::
 
-  txq_bank-fill-keeps-dirty: search from reset to depth 4: FAIL in 26 s
+  txq_bank-fill-keeps-dirty: search from reset to depth 4: FAIL in 36 s
     failed: bank_cache_miter.sv:357.9-357.56
   txq_bank-fill-keeps-dirty: COUNTEREXAMPLE, as required
-  txq_sched-15-changed: search from reset to depth 4: FAIL in 51 s
+  txq_sched-15-changed: search from reset to depth 4: FAIL in 50 s
     failed: _witness_.assert_share_next_mutated_sched_u_pool_g_entry_6__u_word_changed_0
   txq_sched-15-changed: COUNTEREXAMPLE, as required
 
@@ -196,7 +198,7 @@ Each target writes its logs and traces under ``build/formal/NAME``. Only
 PROVED passes a proof target; a failed base case or step, an error or a
 time-out (``INDUCTION_TIMEOUT``, 1,800 s) fails it. ``make
 mutant-inductions`` runs the three proofs, and ``make mutant-induction-bad``
-passes only when both bad cases end in a counterexample.
+(103 s for both) passes only when both bad cases end in a counterexample.
 
 What stays open
 ---------------
@@ -215,8 +217,8 @@ What stays open
 - The bank's 2 and 21, control 96 and 97, the scheduler's 4 and 6 and
   control 108, and the top's control 97 were not looked at here.
 - The proofs are of the RTL with the modelling steps above, not of a
-  netlist. The zero padding in the bank is one choice of the unknown value;
-  a proof with the copies reading the same free value there was not made.
+  netlist. An unknown read past the last row is taken as the same value in
+  both copies, which a netlist of each copy need not give.
 - The register sharing is the project's own transformation of the miter.
   Its soundness rests on the argument above, and the two bad cases show
   that differences still reach a failing assertion through it.

@@ -62,10 +62,8 @@ files += [str(work / "mutated" / name) for name in copied]
 files.append(str(root / args.miter))
 kept = args.keep.split()
 
-# Entry indices past the last entry read the padding of the array, which is left unknown in the
-# RTL. It is set to zero, so that both copies read the same value there.
 read = f"read_slang {' '.join(files)} --top {args.top}"
-read += f"; prep -top {args.top}; memory_map; opt_clean; setundef -zero"
+read += f"; prep -top {args.top}; memory_map; opt_clean"
 for register in kept:
     original = "original_" + register[len("mutated_"):]
     read += f"; setundef -init -zero w:{register} w:{original} %ci1"

@@ -51,5 +51,8 @@ if shared == 0:
     raise SystemExit("no mutated register found")
 print(f"shared register bits: {shared}, kept apart: {separate}")
 
+# An index past the last row of an array reads an unknown value, which the solvers take as free.
+# Once both copies read the same registers their reads are merged into one, so that the copies
+# read the same unknown value there.
 ys.run_pass("opt_clean; opt_merge; opt_clean", design)
 ys.run_pass(f"write_rtlil {os.environ['SHARE_OUTPUT']}", design)
