@@ -77,8 +77,8 @@ $(foreach number,0 27 96,$(eval $(call bank_proof,$(number))))
 # Survivors whose equivalence proof ended without an answer, proved instead by k-induction with the open
 # formal tools (make mutant-induction-NAME, outside CI). A miter holds the original and the patched copy of the
 # smallest scope over which the claim holds, with the same inputs, and asserts equal outputs and the helper
-# invariants written in it. Only a proof passes; a time-out or a failed step fails the target. The bad case
-# must end in a counterexample from reset.
+# invariants written in it. Only a proof passes, and a time-out or a failed step fails the target. Each bad
+# case must end in a counterexample from reset.
 INDUCTION_PROOFS := txq_bank-27 liffey_txq-0 txq_sched-15
 INDUCTION_BAD := txq_bank-fill-keeps-dirty txq_sched-15-changed
 INDUCTION_TIMEOUT ?= 1800

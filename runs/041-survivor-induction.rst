@@ -195,7 +195,7 @@ scheduler's failure is the shadow of entry 6's changed bit, which the
 original resets to 0.
 
 Each target writes its logs and traces under ``build/formal/NAME``. Only
-PROVED passes a proof target; a failed base case or step, an error or a
+PROVED passes a proof target. A failed base case or step, an error or a
 time-out (``INDUCTION_TIMEOUT``, 1,800 s) fails it. ``make
 mutant-inductions`` runs the three proofs, and ``make mutant-induction-bad``
 (103 s for both) passes only when both bad cases end in a counterexample.
