@@ -516,6 +516,15 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - --
+   * - 041
+     - txq_bank, txq_sched, liffey_txq
+     - mutant proofs by induction: bank 27, top 0 and scheduler 15 proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - 042
      - all
      - make signoff at dc9253a, the scheduler's supply pins at 2.7 um: SIGNOFF PASS at every level, every project check passing; top drop 1.61%
