@@ -331,7 +331,8 @@ Each fault was shown from the project's own figures, reports or scripts.
      - A case for each survivor, cases that set up the fragile catches
        directly, and re-runnable proofs where a mutant changes no port.
        Survivors that change only timing or a free choice stay listed.
-     - runs 032, 033, 037, 038 and 039; ``make mutant-proofs``
+     - runs 032, 033, 037, 038, 039 and 041; ``make mutant-proofs``,
+       ``make mutant-inductions``
    * - CR-4
      - Flat setup at SS was +0.9 ps inside the banks where the bank's own
        sign-off gave +13.2 ps, so the bank's constraints did not describe
