@@ -15,11 +15,12 @@ These notes give what the chip team needs to place, connect, time, power and
 test the block. Behaviour at the ports is in the liffey_txq interface. Sizes,
 budgets and the floorplan are derived in the liffey-txq plan.
 
-Run 042 is one ``make signoff`` call on a clean checkout of commit dc9253a.
+Run 043 is one ``make signoff`` call on a clean checkout of commit e23bef8.
 Every figure below is of its layouts and reports unless another run is
-named. The run gave SIGNOFF PASS at every level (the bank, the scheduler and
-the top), and every project check in the same call passed, so the block is
-signed off on these layouts.
+named. Only the top was laid out anew, and the partitions' layouts are equal
+to those of run 042. The run gave SIGNOFF PASS at every level (the bank, the
+scheduler and the top), and every project check in the same call passed, so
+the block is signed off on these layouts.
 
 Clocks
 ------
@@ -46,25 +47,25 @@ are:
 ==========================  ==========  ========  ==============  ======
 Level                       Registers   Earliest  Mean            Latest
 ==========================  ==========  ========  ==============  ======
-top's own                   6,071       703.7     717.1           733.0
-``u_bank0`` to ``u_bank3``  9,850 each  706.3     720.2 to 750.0  782.7
-``u_sched``                 3,284       690.4     699.3           733.5
+top's own                   6,071       675.1     685.5           700.4
+``u_bank0`` to ``u_bank3``  9,850 each  681.4     695.2 to 710.9  743.6
+``u_sched``                 3,284       689.4     698.2           732.5
 ==========================  ==========  ========  ==============  ======
 
 Arrivals are late arrivals in ps after the pin, and the registers include the
-SRAMs' clock pins. The skew across levels is 92.2 ps at SS, from the
-earliest register in ``u_sched`` to the latest in ``u_bank0``, and 69.1 ps at
-FF, against the specification's 120 ps. ``ring_clk`` reaches the ring node's
-registers 97 to 114 ps after its pin at SS.
+SRAMs' clock pins. The skew across levels is 68.5 ps at SS, from the
+earliest of the top's own registers to the latest in ``u_bank0``, and 68.2 ps
+at FF, against the specification's 120 ps. ``ring_clk`` reaches the ring
+node's registers 96 to 113 ps after its pin at SS.
 
 Note that every I/O delay of the block refers to the clock at one of the
 block's registers, the one whose arrival is nearest the mean arrival, and not
 to the clock pin. The chip's tree must therefore clock the neighbour's port
 registers at about the mean arrival of the block's port registers. In the
-top's sign-off the 298 core port registers are clocked on average 674 ps
-after the ``core_clk`` pin at SS, 485 ps at TT and 376 ps at FF, each
-within 9.2 ps of that mean at SS, where the sign-off command allows 45 ps.
-The 124 ring port registers are clocked 105.1 ps after the ``ring_clk`` pin
+top's sign-off the 298 core port registers are clocked on average 644 ps
+after the ``core_clk`` pin at SS, 464 ps at TT and 360 ps at FF, each
+within 6.4 ps of that mean at SS, where the sign-off command allows 45 ps.
+The 124 ring port registers are clocked 104.3 ps after the ``ring_clk`` pin
 at SS, within 2.2 ps. The flat arrivals in the table above are late arrivals,
 with the 5% derate, over every register.
 
@@ -186,20 +187,22 @@ The derivation is in the liffey-txq plan, section Partition port budget. The
 project's budget check (``make budget-check``) splits each port path of flat
 timing into the two segments and fails on any overrun. It passes in both
 modes at SS and FF. The tightest top segment is the scheduler's
-``scan_in[3]``, 527.7 ps of 636 at SS, and the tightest partition segment is
-the same port inside the scheduler, 197.8 ps of 246. The least hold margin is
-3.1 ps, on the top's side of the scheduler's activation outputs
-(``act_credit[0]``) at FF. The figures of every port group are tabled in
-Partition port budgets.
+``scan_in[3]``, 552.9 ps of 636 at SS, and the tightest partition segment is
+the same port inside the scheduler, 192.6 ps of 246. The least hold margin is
+13.2 ps, on the top's side of the scheduler's decision outputs
+(``dq_queue[37]``) at FF. The figures of every port group in run 042 are
+tabled in Partition port budgets.
 
-The bank's clock pin is budgeted at 60 ps of transition at SS (run 034). At
-SS the top's tree reaches the four pins 327 to 343 ps after the ``core_clk``
-pin, with 17 to 47 ps of transition at ``u_bank1`` to ``u_bank3``. The pin of
-``u_bank0`` sees 153 ps, over the budget, because the tree drives it from a
-``BUFx2_ASAP7_75t_R`` placed about 100 um east of it (x = 184.1 um). Flat
-timing includes that transition and still meets inside ``u_bank0`` with the
-same slack as in the other banks. The sign-off command reads the same 153 ps
-as the top's worst slew at SS, against the 320 ps limit of the bank's view.
+The bank's clock pin is budgeted at 60 ps of transition at SS (run 034).
+The clock tree stage keeps a leaf buffer of the tree builder as a bank pin's
+driver only within 10 um of the pin, and otherwise places a new buffer next
+to the pin. Every bank pin is driven from beside it, by a
+``BUFx4_ASAP7_75t_R`` at ``u_bank1`` and a ``BUFx6f_ASAP7_75t_R`` at the
+other three. At SS the top's tree reaches the four pins 314.4 to 331.5 ps
+after the ``core_clk`` pin, with 11.7 to 16.6 ps of transition (12.7 ps at
+``u_bank0``), within the budget. The worst slew that the sign-off command
+reads at SS is 144.9 ps on a data pin (``u_bank2/rq_address[54]``), against
+the 320 ps limit.
 
 Power
 -----
@@ -241,10 +244,10 @@ each partition 1% (M6 down to M1).
 =============================  ============  ===============  ===
 Level                          Drop (limit)  Power, workload  Run
 =============================  ============  ===============  ===
-``txq_bank``                   0.22% (1%)    62.8 mW each     042
-``txq_sched``                  0.55% (1%)    20.7 mW          042
-``liffey_txq``                 1.61% (2%)    280.6 mW in all  042
-worst path, top and partition  2.15% (3%)                     042
+``txq_bank``                   0.22% (1%)    62.8 mW each     043
+``txq_sched``                  0.55% (1%)    20.7 mW          043
+``liffey_txq``                 1.61% (2%)    280.6 mW in all  043
+worst path, top and partition  2.15% (3%)                     043
 =============================  ============  ===============  ===
 
 Power is taken at the typical corner over the measured window of the
@@ -263,7 +266,7 @@ so its straps run at 2.7 um, half the bank's pitch, to halve the current that
 each node carries. The project's own analysis, ``make ir-spread``, runs in
 ``make signoff`` after the top's sign-off. It takes the same power and bumps
 and spreads each partition's current over the nodes of its supply pins. It
-reads 0.82% on VDD (5.77 mV, at ``u_bank1``) and 0.81% on VSS (5.69 mV),
+reads 0.82% on VDD (5.77 mV, at ``u_bank1``) and 0.81% on VSS (5.67 mV),
 within the top's 2%.
 
 Layers
@@ -363,16 +366,16 @@ Flat timing in functional mode:
 Figure          Registers   SS        FF
 ==============  ==========  ========  =========
 setup           banks       +21.5 ps  +282.9 ps
-setup           top's own   +84.2 ps  +252.1 ps
+setup           top's own   +85.9 ps  +248.7 ps
 setup           scheduler   +10.0 ps  +339.3 ps
 hold            banks       +19.1 ps  +8.7 ps
-hold            top's own   +39.2 ps  +13.1 ps
+hold            top's own   +36.3 ps  +14.3 ps
 hold            scheduler   +24.7 ps  +12.1 ps
 ==============  ==========  ========  =========
 
-Shift mode is met at both corners, with +7,152.0 ps of setup at SS and
-+8.7 ps of hold at FF. The sign-off command gives the top +94.7 ps of setup
-and +13.3 ps of hold on the partitions' Liberty views, the bank +24.2 and
+Shift mode is met at both corners, with +7,140.7 ps of setup at SS and
++8.7 ps of hold at FF. The sign-off command gives the top +103.3 ps of setup
+and +14.3 ps of hold on the partitions' Liberty views, the bank +24.2 and
 +8.7 ps and the scheduler +13.0 and +12.1 ps, in both modes at SS, TT and
 FF.
 
@@ -412,10 +415,6 @@ These were not checked, or rest on a model that the chip team should know.
 
 - Static IR drop was measured at the assumed bumps, and the chip's bump map
   must be held to that model.
-- ``u_bank0``'s clock pin sees 153 ps of transition at SS, over the bank's
-  60 ps budget. Run 034 showed the bank's own timing to be independent of
-  that transition only up to 60 ps. Flat timing, which includes the real
-  transition, meets.
 - The resets run measured the ports' reset 4 cycles after a fall half a
   cycle before an edge. A fall that the synchronizer's first stage misses
   reaches the ports at the fifth edge, just over the 4 cycles of the
