@@ -190,7 +190,7 @@ modes at SS and FF. The tightest top segment is the scheduler's
 ``scan_in[3]``, 552.9 ps of 636 at SS, and the tightest partition segment is
 the same port inside the scheduler, 192.6 ps of 246. The least hold margin is
 13.2 ps, on the top's side of the scheduler's decision outputs
-(``dq_queue[37]``) at FF. The figures of every port group in run 042 are
+(``dq_queue[37]``) at FF. The figures of every port group are
 tabled in Partition port budgets.
 
 The bank's clock pin is budgeted at 60 ps of transition at SS (run 034).

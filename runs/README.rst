@@ -534,3 +534,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - --
+   * - 043
+     - all
+     - make signoff at e23bef8, a buffer beside every bank clock pin: SIGNOFF PASS at every level, every project check passing; skew 68.5 ps
+     - +13.0
+     - 0
+     - +8.7
+     - --
+     - 0
+     - --

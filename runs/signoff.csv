@@ -12,19 +12,19 @@ liffey_txq,bench_single_slice_16_queues_decisions_per_kcycle,666.7
 liffey_txq,bench_single_slice_decisions_per_kcycle,776.7
 liffey_txq,bench_single_slice_descriptors_per_kcycle,6213.3
 liffey_txq,bench_single_slice_retries,1106
-liffey_txq,cell_area_um2,3982.8
+liffey_txq,cell_area_um2,3919.86
 liffey_txq,core_area_um2,145107
 liffey_txq,die_area_um2,146804
 liffey_txq,excepted_endpoints,388
 liffey_txq,exceptions,10
-liffey_txq,hold_slack_ns,0.013338
+liffey_txq,hold_slack_ns,0.014328
 liffey_txq,max_delays_ns,15.909
 liffey_txq,period_ns,0.909
-liffey_txq,power_mw,280.649
-liffey_txq,setup_slack_ns,0.094689
+liffey_txq,power_mw,280.581
+liffey_txq,setup_slack_ns,0.103339
 liffey_txq,synth_cells,12029
 liffey_txq,timed_endpoints,26736
-liffey_txq,wire_length_um,261384
+liffey_txq,wire_length_um,259309
 txq_bank,bench_core_reset_assert_cycles,4
 txq_bank,bench_core_reset_release_ready_cycles,278
 txq_bank,bench_cycles,94715
