@@ -226,7 +226,7 @@ Ring slot (``ring_in_slot``, ``ring_out_slot``)
    * - 55:32
      - Configuration address (24 bits, a word address)
    * - 31:0
-     - Data: write data in a write request, read data or the written data in a response
+     - Data: write data in a write request, and in a response the read data, or for a write the data of the request
 
 Configuration registers
 -----------------------
@@ -379,8 +379,9 @@ Doorbell
 
 Each host port has an eight-entry FIFO behind a pin register. Doorbells of
 one port are applied in the order they were taken. Doorbells of different
-ports meet at the banks in an order that is free. A doorbell for queue ``q``
-with producer index ``p``, taken on port H, is applied in bank ``q[1:0]``:
+ports meet at the banks in an order that is free, and so do a doorbell and
+a completion of one queue. A doorbell for queue ``q`` with producer index
+``p``, taken on port H, is applied in bank ``q[1:0]``:
 
 1. If the queue is disabled, or its owner is not H, the doorbell is dropped
    and counted in the bank's ``0x2400``.
@@ -446,10 +447,10 @@ the most decisions left gets it first. So no host gets more than
 ``weight`` decisions in a round, and while every host with work has a
 queue ready in most cycles, each host's share of the decisions is its
 weight over the sum of the weights of the hosts with work. A host whose
-queues of A lie one to a word can take about one decision in two cycles,
-so it gets at most about half of the decisions, and the other hosts share
-the rest. Hosts with weight 0 are served, one decision each in the same
-order, only while no host with a weight above 0 has queues in A.
+queues of A lie one to a word can take one decision in three cycles, or one
+in two while its next word is still resident in the pool, and the other
+hosts share the rest. Hosts with weight 0 are served, one decision each in
+the same order, only while no host with a weight above 0 has queues in A.
 
 Within one host the scheduler takes its queues in increasing ``qid`` order
 and wraps around, so every queue of A is decided once in each pass over the
@@ -497,7 +498,7 @@ count ``T``, 0 after reset.
 - Refill: ``tokens = min(burst, tokens + rate * ((T - stamp) mod 256))``,
   then ``stamp = T``. The rate is in whole descriptors per tick. In
   rate-limited mode a rate of 0 acts as 1. Rates below one descriptor per
-  tick are not supported.
+  tick are not supported. A limited queue with burst 0 releases nothing.
 - A second refill within one tick adds nothing. A bucket above its burst
   (after a write of ``+5`` or of a smaller burst) is cut to the burst by its
   next refill.
@@ -507,13 +508,16 @@ count ``T``, 0 after reset.
   uses empty decision slots, first the eight after the tick. A scrub that
   misses the cache and finds no free victim is tried again in a later empty
   slot. It releases nothing, writes only tokens and stamp, and sends no
-  outcome. While a victim is free in the slots after a tick, each queue is
-  therefore refilled at least once every 128 ticks, less than half the
-  256-tick wrap of the stamp.
+  outcome. With a period above 8, and while a victim is free in the slots
+  after a tick, each queue is therefore refilled at least once every 128
+  ticks, less than half the 256-tick wrap of the stamp.
 - Since a refill over a longer time equals the refills over its parts,
   the scrubber never changes a queue's tokens at the moment they are
   spent. An idle queue gains ``rate`` tokens each tick up to its burst, as
-  if it had been refilled at every tick.
+  if it had been refilled at every tick. With a period of 4 or less the
+  scrubber's pass over the 1,024 queues takes 256 ticks or more, and the
+  tokens of a queue that stays idle through that stretch are free, up to
+  its burst.
 - A rate-limited queue therefore releases, between any two moments, at most
   its tokens at the first plus ``rate`` times the ticks between them. After
   a ``DEFER`` the queue waits in D for the next tick.
@@ -523,9 +527,10 @@ Refill sweep
 
 At each tick the scheduler sweeps D and moves every queue in it back to A,
 within 128 cycles of the tick. Because the rate is at least one descriptor
-per tick, a swept queue has at least one token and releases at least one
-descriptor when it is decided. A queue deferred after the sweep has read its
-word stays in D until the next tick (see Requests that meet).
+per tick, a swept queue whose burst is at least one has at least one token
+and releases at least one descriptor when it is decided. A queue deferred
+after the sweep has read its word stays in D until the next tick (see
+Requests that meet).
 
 Requests and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,8 +576,8 @@ one request at a time.
 - Every other slot goes on unchanged.
 - When the answer is back from the core, the node puts the response into the
   first empty slot (valid 0) that arrives. The response has valid 1,
-  response 1, the request's write bit and address, node 1, and the read data
-  or the written data.
+  response 1, the request's write bit and address, node 1, and the read
+  data, or for a write the data of the request.
 - The response leaves within 200 ``ring_clk`` cycles (1 us) of taking the
   request, counting a wait for the reset walk, provided that an empty slot
   arrives. A master treats a request without a response after that time as
@@ -710,7 +715,8 @@ Errors
    * - Doorbell for a disabled queue
      - Dropped
      - bank ``0x2400``
-   * - Doorbell whose posted count exceeds ``2^size``
+   * - Doorbell more than ``2^size`` ahead of the completion index, or behind
+       the fetch index
      - Dropped, producer index unchanged
      - bank ``0x2400``
    * - Completion for a disabled queue
@@ -741,7 +747,7 @@ Resets
 Both clocks run during reset. Each pin is asserted and released through a
 two-flop synchronizer and a reset register, so a reset reaches its reset
 register 3 cycles of its own clock after the pin falls or rises. It takes
-effect at the ports within 4 cycles of the fall, and a transfer taken in
+effect at the ports within 5 cycles of the fall, and a transfer taken in
 those cycles is lost in the reset. ``test_mode`` bypasses the
 synchronizers.
 
@@ -765,10 +771,12 @@ Core reset alone
   measures it.
 - Completions for requests made before the reset arrive at disabled queues,
   and are dropped and counted in ``0x2401`` of their bank.
-- Configuration requests that arrive at the node while the core is in reset
-  go on unchanged, and the master retries them. A request that the node
-  holds when the core reset arrives is answered if the core's answer is
-  already back at the ring side, and is dropped otherwise, with no response.
+- A configuration request that arrives within 3 ``ring_clk`` cycles after
+  the core reset takes effect may be taken and dropped with no response.
+  Later ones go on unchanged while the core is in reset, and the master
+  retries them. A request that the node holds when the core reset arrives
+  is answered if the core's answer is already back at the ring side, and is
+  dropped otherwise, with no response.
   Requests taken during the walk are carried out after it. The bench
   accepts a response or none for a request in flight at the reset, and
   after the reset every register holds its reset value.
