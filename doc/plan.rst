@@ -126,9 +126,10 @@ low two bits of ``li`` pick one of four SRAM slices and the rest is the row.
   completion and dequeue missing, a bank evicts about 0.7 entries a cycle,
   and the three free entries that a doorbell or completion miss needs are
   then there in about three cycles of four.
-- The dequeue pipeline has eight register stages, the input and the output
-  register included, hit or miss. It never stalls. Its SRAM reads come
-  first, and a dequeue miss takes a clean victim when there is one. A
+- A decision passes nine registers in the bank, hit or miss: the boundary
+  register, the seven stages of the dequeue pipeline and the outcome
+  register. The pipeline never stalls. Its SRAM reads come first, and a
+  dequeue miss takes a clean victim when there is one. A
   dequeue that gets neither its read slot nor a victim returns ``RETRY`` at
   the same latency. The refill increment and the ring-end distance are
   prepared ahead, and a dequeue of the same queue still in the pipeline
@@ -328,7 +329,10 @@ Status loop budget
 A decision's outcome must reach the bitmaps within 16 cycles (the
 requirements, section Known risks). The loop is counted in register stages,
 from the scheduler's decision register to the update of the resident word.
-A decision made in cycle 0 is seen by decisions from cycle 14 on.
+A decision made in cycle 0 enters the decision register at the end of that
+cycle, the bank's boundary register 3 edges later and the bank's outcome
+register 8 edges after that. The resident word takes the outcome at the end
+of cycle 15, so decisions from cycle 16 on see it.
 
 .. list-table::
    :header-rows: 1
@@ -340,24 +344,27 @@ A decision made in cycle 0 is seen by decisions from cycle 14 on.
      - 1
    * - Strip, with one station, to the bank's station
      - 2
-   * - Bank dequeue pipeline (input register, tag match, fill or hit,
-       profile read, arithmetic, outcome register)
-     - 8
+   * - Bank boundary register, seven dequeue stages (tag match, fill or
+       hit, profile read, arithmetic, release) and outcome register
+     - 9
    * - Bank station and strip back to the scheduler
      - 2
-   * - Scheduler input register and update of the resident word
+   * - Scheduler boundary register
+     - 1
+   * - Update of the resident word
      - 1
    * - Total, hit or miss
-     - 14
+     - 16
 
-The 14 cycles hold only because the bank's input register is one of its
-eight stages, and because the lanes to ``u_bank0`` and ``u_bank1`` leave the
-scheduler's west side and the others its east side. They also size the
-pool. If every decision changes word, 14 words have decisions in flight.
-The pool holds 20 words beside the four scan words, so that it keeps room
-for the words that wait for a write-back while activations have the A
-port. With 16 words the pool was full in most cycles of the ``workload``
-run, and write-backs took the port from activations.
+The loop meets the 16 cycles with none to spare. It holds only because
+every lane has just two stations each way, since the lanes to ``u_bank0``
+and ``u_bank1`` leave the scheduler's west side and the others its east
+side. The loop also sizes the pool. If every decision changes word, 16
+words have decisions in flight. The pool holds 20 words beside the four
+scan words, so that it keeps room for the words that wait for a write-back
+while activations have the A port. With 16 words the pool was full in most
+cycles of the ``workload`` run, and write-backs took the port from
+activations.
 
 Request credit budget
 ---------------------
@@ -372,27 +379,30 @@ Request credit budget
      - 1
    * - Strip to the bank's station
      - 2
-   * - Bank dequeue pipeline, the request leaving with its outcome
-     - 8
-   * - Bank station and strip to the arbiter, padded to the same count for
-       every bank
+   * - Bank, the request leaving in its output register with the outcome
+     - 9
+   * - Bank station and the merge station beside the arbiter, the same
+       count for every bank
      - 2
-   * - Arbiter register and write into the request FIFO
+   * - Write into the request FIFO
      - 1
-   * - FIFO head to the ``req_*`` register, taken with ``req_ready`` high
+   * - FIFO head to the ``req_*`` register and the ``credit_return``
+       register, with ``req_ready`` high
      - 1
-   * - ``credit_return`` along the strip to the scheduler
-     - 2
-   * - Scheduler input register and credit count
+   * - ``credit_return`` station on the strip
+     - 1
+   * - Scheduler boundary register
+     - 1
+   * - Credit count
      - 1
    * - Total
-     - 18
+     - 19
 
-With 24 credits against an 18-cycle loop, the scheduler keeps one decision a
-cycle while the DMA engine is ready, with 6 credits to spare for a final
-station count that differs from this table. A decision that releases
-nothing returns its credit over the 14-cycle status loop. The request FIFO
-has 24 entries, as many as there are credits, so it cannot overflow.
+With 24 credits against a 19-cycle loop, the scheduler keeps one decision a
+cycle while the DMA engine is ready, with 5 credits to spare. A decision
+that releases nothing returns its credit over the 16-cycle status loop. The
+request FIFO has 24 entries, as many as there are credits, so it cannot
+overflow.
 
 Floorplan
 ---------
