@@ -98,10 +98,10 @@ The minimum lengths are derived in the liffey_txq interface, section Resets,
 Minimum reset length. The longest chain that a reset must clear is the ring
 reset's abort of the four-phase handshake between the ring node and the core.
 While the core is in reset no port accepts a transfer, and ``dbH_ready``,
-``cpl_ready`` and ``req_valid`` are low. The ports show a reset within 4
-cycles of the pin's fall. The resets run of the testbench measured 4 cycles
-for both pins and 278 cycles from the rise of ``core_rst_n`` to
-``dbH_ready``.
+``cpl_ready`` and ``req_valid`` are low. The ports show a reset within 5
+cycles of the pin's fall, and a transfer taken in those cycles is lost. The
+resets run of the testbench measured 4 cycles for both pins and 278 cycles
+from the rise of ``core_rst_n`` to ``dbH_ready``.
 
 The reset pins may be driven asynchronously. Inside the block the
 constraints bound each reset pin to one period of its clock from the pin to
@@ -417,8 +417,7 @@ These were not checked, or rest on a model that the chip team should know.
   must be held to that model.
 - The resets run measured the ports' reset 4 cycles after a fall half a
   cycle before an edge. A fall that the synchronizer's first stage misses
-  reaches the ports at the fifth edge, just over the 4 cycles of the
-  liffey_txq interface. Simulation cannot show that case.
+  reaches the ports at the fifth edge, which simulation cannot show.
 - The SRAM views are typical only and derated by 10% at every corner. SRAM
   timing at SS and FF is not characterized.
 - One set of extraction rules serves every corner, and no RC corner spread is
