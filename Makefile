@@ -163,3 +163,32 @@ signoff:
 
 clean:
 	rm -rf build/txq_bank build/txq_sched build/liffey_txq build/signoff
+
+# SCHEDULER WAIVER
+# Only bits 31:16 of the scheduler's configuration data may go unread. A copy of the project whose
+# scheduler drops bit 15 of the tick period is built to its final layout, and the logic checks must
+# fail on that bit (make sched-waiver-bad, outside CI).
+SCHED_WAIVER_DIR := build/sched_waiver_bad
+SCHED_WAIVER_PATCH := tests/cases/sched_period_bit_unread.patch
+SCHED_WAIVER_ITEM := cfg_wdata[15]
+
+define sched_waiver_item
+import json, sys
+items = {item["name"]: item for item in json.load(open(sys.argv[1]))["checks"]["structure"]["items"]}
+found = items["unread_input"]
+sys.exit(found["status"] != "fail" or not found["text"].endswith(": " + sys.argv[2]))
+endef
+export sched_waiver_item
+
+.PHONY: sched-waiver-bad
+sched-waiver-bad:
+	rm -rf $(SCHED_WAIVER_DIR)
+	mkdir -p $(SCHED_WAIVER_DIR)/project
+	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(SCHED_WAIVER_DIR)/project
+	patch -s -d $(SCHED_WAIVER_DIR)/project -p1 < $(SCHED_WAIVER_PATCH)
+	$(MAKE) -C $(SCHED_WAIVER_DIR)/project synth-txq_sched final-txq_sched
+	@cd $(SCHED_WAIVER_DIR)/project && $(SIGNOFF) run signoff/txq_sched.toml --only logic --out ../signoff \
+	  > ../signoff.log 2>&1; status=$$?; tail -n 20 ../signoff.log; \
+	if [ $$status -ne 0 ] && $(PYTHON) -c "$$sched_waiver_item" ../signoff/report.json '$(SCHED_WAIVER_ITEM)'; then \
+	  echo "CAUGHT sched-waiver-bad: unread_input $(SCHED_WAIVER_ITEM)"; \
+	else echo "MISSED sched-waiver-bad: no failing unread_input item naming $(SCHED_WAIVER_ITEM) alone"; exit 1; fi

@@ -51,7 +51,10 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata"]
+names = [
+  "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+]
 reason = "the configuration bus is 32 bits wide at every target, and the scheduler's registers (weights, tick period) take bits 15:0 only"
 
 [[allow]]
