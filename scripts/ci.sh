@@ -87,6 +87,7 @@ done
 step place_liffey_txq make place-liffey_txq
 step bump_sources make bump-sources-check bump-sources-bad
 step ir_spread_bad make ir-spread-bad
+step flat_timing_bad make flat-timing-bad
 step early_liffey_txq signoff run signoff/liffey_txq.toml --early build/liffey_txq/5_place.def --out build/ci/early_liffey_txq
 step final_liffey_txq make final-liffey_txq
 step gate_liffey_txq python3 scripts/flow_gate.py --level liffey_txq --stage 9_final --pending signoff/pending

@@ -256,8 +256,22 @@ foreach instance $::env(FLAT_INSTANCES) {
 puts $stream "# end"
 close $stream
 
-check_setup -verbose > $output/check_setup.txt
-report_parasitic_annotation -report_unannotated > $output/parasitics.txt
+# CONSTRAINT AND ANNOTATION CHECKS
+# Each report starts with its mode and corner and closes with an end line, which the judging
+# script requires, so that a report cut short or written for another mode or corner is refused.
+proc write_report {file command} {
+  global corner
+  set stream [open $file w]
+  puts $stream "# mode $::env(SIGNOFF_MODE) corner $corner"
+  close $stream
+  {*}$command >> $file
+  set stream [open $file a]
+  puts $stream "# end"
+  close $stream
+}
+
+write_report $output/check_setup.txt {check_setup -verbose}
+write_report $output/parasitics.txt {report_parasitic_annotation -report_unannotated}
 
 # CLOCK ARRIVALS
 # The core clock's rising arrival at every register clock pin, early and late, for the skew

@@ -104,19 +104,29 @@ $(TOP_DIR)/9_final_layout.png: $(TOP_DIR)/9_final.odb flow/liffey_txq/picture.tc
 
 # FLAT TIMING
 # Both levels at once, on whatever stage each reached; the summary says which, and the run
-# fails unless every level is routed and timing is met at the corner.
+# fails unless every level is routed, timing is met at the corner, every driver has parasitics
+# and every unconstrained endpoint is one that the script lists.
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_STAGES ?=
 CLOCK_SKEW_LIMIT_PS := 120
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)" OPENROAD="$(OPENROAD)" PNR_THREADS=$(PNR_THREADS) \
   VIEWS_txq_bank=$(abspath $(VIEWS_txq_bank)) VIEWS_txq_sched=$(abspath $(VIEWS_txq_sched))
 
-.PHONY: flat-timing clock-skew
+.PHONY: flat-timing flat-timing-bad clock-skew
 flat-timing:
 	@status=0; for mode in func shift; do for corner in ss ff; do \
 	  $(flat_env) $(PYTHON) scripts/flat_timing.py --corner $$corner --mode $$mode --output $(FLAT_DIR) \
 	    $(foreach item,$(FLAT_STAGES),--stage $(item)) || status=1; \
 	done; done; exit $$status
+
+# Each case holds one corner's summary and reports with a single fault: a loaded net's driver
+# without parasitics, or a register that no constraint reaches.
+flat-timing-bad:
+	@$(call catch_check,flat_unannotated,NOT MET: 1 unannotated drivers: u_sched/clkbuf_leaf_1_core_clk/Y,\
+	  $(PYTHON) scripts/flat_timing.py --mode func --corner ss --judge tests/cases/flat_unannotated)
+	@$(call catch_check,flat_unconstrained,NOT MET: 1 unlisted unconstrained endpoint: u_sched/g_host[3].u_host.u_slot.data[0],\
+	  $(PYTHON) scripts/flat_timing.py --mode func --corner ss --judge tests/cases/flat_unconstrained)
+
 clock-skew:
 	$(PYTHON) scripts/clock_skew.py --limit $(CLOCK_SKEW_LIMIT_PS) --levels u_bank0,u_bank1,u_bank2,u_bank3,u_sched --pending signoff/pending \
 	  $(FLAT_DIR)/func_ss/clock_arrival.tsv $(FLAT_DIR)/func_ff/clock_arrival.tsv
