@@ -119,6 +119,19 @@ def read_parasitics(path, mode, corner):
     return found
 
 
+def read_loads(path, mode, corner):
+    """Load count of each unannotated driver's net, or no_net for a pin that has none."""
+    loads = {}
+    for line in read_report(path, mode, corner):
+        match = re.match(r"(\S+) (?:(no_net)|loads (\d+))$", line)
+        if not match:
+            raise InputError("%s: unparsed line: %s" % (path, line))
+        if match.group(1) in loads:
+            raise InputError("%s: %s is listed twice" % (path, match.group(1)))
+        loads[match.group(1)] = 0 if match.group(2) else int(match.group(3))
+    return loads
+
+
 def level_of(name):
     first = name.split("/")[0]
     return first if any(first in names for names in PARTITIONS.values()) else TOP
@@ -138,17 +151,28 @@ def judge_reports(folder, mode, corner):
     try:
         sections = read_check_setup(os.path.join(folder, "check_setup.txt"), mode, corner)
         drivers = read_parasitics(os.path.join(folder, "parasitics.txt"), mode, corner)
+        loads = read_loads(os.path.join(folder, "unannotated_loads.txt"), mode, corner)
     except InputError as error:
         return lines, [str(error)]
 
     # PARASITICS
+    # A driver without a net or without a load has no wire to annotate; every other one fails.
+    listed = drivers["unannotated"]["names"] + drivers["partially unannotated"]["names"]
+    if sorted(loads) != sorted(listed):
+        return lines, ["the load counts name other drivers than the annotation report"]
+    unloaded = [name for name in drivers["unannotated"]["names"] if loads[name] == 0]
+    levels = {}
+    for name in unloaded:
+        levels[level_of(name)] = levels.get(level_of(name), 0) + 1
+    lines.append("drivers without a load %d%s (no wire, so no parasitics)"
+                 % (len(unloaded), "".join(" %s %d" % item for item in sorted(levels.items()))))
     for kind in ("unannotated", "partially unannotated"):
-        names = drivers[kind]["names"]
+        names = [name for name in drivers[kind]["names"] if name not in unloaded]
         levels = {}
         for name in names:
             levels[level_of(name)] = levels.get(level_of(name), 0) + 1
-        lines.append("%s drivers %d%s" % (kind, len(names),
-                                            "".join(" %s %d" % item for item in sorted(levels.items()))))
+        lines.append("%s drivers with loads %d%s" % (kind, len(names),
+                                                       "".join(" %s %d" % item for item in sorted(levels.items()))))
         if names:
             reasons.append("%d %s drivers: %s" % (len(names), kind, shown(names)))
 
@@ -238,7 +262,7 @@ def judge(folder, mode, corner, chosen):
     if reasons:
         print("FLAT TIMING %s %s: NOT MET: %s" % (mode, corner, "; ".join(reasons)))
         return False
-    print("FLAT TIMING %s %s: MET with extracted parasitics on every driver and every endpoint constrained or listed"
+    print("FLAT TIMING %s %s: MET with extracted parasitics on every loaded driver and every endpoint constrained or listed"
           % (mode, corner))
     return True
 
@@ -298,7 +322,7 @@ def main():
 
     # FLAT SESSION
     # Reports of an earlier session are removed first, so that none of them is judged again.
-    for name in ("summary.txt", "check_setup.txt", "parasitics.txt"):
+    for name in ("summary.txt", "check_setup.txt", "parasitics.txt", "unannotated_loads.txt"):
         if os.path.exists(os.path.join(corner_dir, name)):
             os.remove(os.path.join(corner_dir, name))
     trees = all(state["clock_tree"] == "built" for state in states.values())

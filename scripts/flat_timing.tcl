@@ -273,6 +273,45 @@ proc write_report {file command} {
 write_report $output/check_setup.txt {check_setup -verbose}
 write_report $output/parasitics.txt {report_parasitic_annotation -report_unannotated}
 
+# LOADS OF THE UNANNOTATED DRIVERS
+# A driver pin with no net, or whose net has no load, has no wire, so the extraction writes no net
+# for it (unread macro outputs, unused adder outputs). Each unannotated driver is written with its
+# net's load count, so that the judging script can tell these from a loaded net without parasitics.
+proc load_count {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    return "not_found"
+  }
+  if {[get_nets -quiet -of_objects $object] eq ""} {
+    return "no_net"
+  }
+  set file [file join $::output net.txt]
+  report_net $name > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  file delete $file
+  if {![regexp -line {^ *Number of loads: (\d+)$} $text -> loads]} {
+    return "unread_report"
+  }
+  return "loads $loads"
+}
+
+set stream [open $output/parasitics.txt]
+set drivers [regexp -all -inline -line {^ \S+$} [read $stream]]
+close $stream
+set stream [open $output/unannotated_loads.txt w]
+puts $stream "# mode $::env(SIGNOFF_MODE) corner $corner"
+foreach driver $drivers {
+  set name [string trim $driver]
+  puts $stream "$name [load_count $name]"
+}
+puts $stream "# end"
+close $stream
+
 # CLOCK ARRIVALS
 # The core clock's rising arrival at every register clock pin, early and late, for the skew
 # across partitions.
