@@ -322,14 +322,17 @@ module txq_bank_doorbell
 
   // DOORBELL RULES
   logic [15:0] posted_new;
+  logic [15:0] in_ring;
   logic [16:0] ring_entries;
   logic        doorbell_ok;
   logic        doorbell_activates;
 
+  // The ring holds what is posted and not yet completed, and the producer index may not fall behind fetch
   assign posted_new = stage2_op.producer - stage2_data.fetch;
+  assign in_ring = stage2_op.producer - stage2_data.completion;
   assign ring_entries = 17'd1 << stage2_data.size;
   assign doorbell_ok = stage2_data.enable && (stage2_data.owner == stage2_op.host)
-                       && ({1'b0, posted_new} <= ring_entries);
+                       && ({1'b0, in_ring} <= ring_entries) && (posted_new <= in_ring);
   assign activation_if_accepted = !stage2_data.active && (stage2_op.producer != stage2_data.fetch);
   assign doorbell_activates = doorbell_ok && activation_if_accepted;
 
