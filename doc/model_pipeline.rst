@@ -216,7 +216,9 @@ should state:
 6. A dequeue that finds its queue's fill still waiting for its SRAM slot reads
    the SRAM itself and fills the entry for the waiting operations.
 7. A victim is an invalid entry, else a clean one, else a dirty one with room
-   in the victim buffer. The doorbell and completion pipelines take a dirty
+   in the victim buffer. The RTL also puts the entry of a queue that is not
+   active, clean or dirty, with the invalid ones. The model has no active
+   bit and leaves that preference out. The doorbell and completion pipelines take a dirty
    victim only while three buffer entries are free. An entry that drains in
    that cycle counts as free, since a new victim is written at the edge after
    the drain has read the old one.

@@ -128,11 +128,13 @@ low two bits of ``li`` pick one of four SRAM slices and the rest is the row.
   then there in about three cycles of four.
 - The dequeue pipeline has eight register stages, the input and the output
   register included, hit or miss. It never stalls. Its SRAM reads come
-  first, and a dequeue miss takes a clean victim when there is one. A
-  dequeue that gets neither its read slot nor a victim returns ``RETRY`` at
-  the same latency. The refill increment and the ring-end distance are
-  prepared ahead, and a dequeue of the same queue still in the pipeline
-  forwards its release count and stamp into them.
+  first. A miss takes as its victim an invalid entry or the entry of a
+  queue that is not active when there is one, else a clean entry, else a
+  dirty one, so the entries that scrubs of idle queues bring in are the
+  first to go. A dequeue that gets neither its read slot nor a victim
+  returns ``RETRY`` at the same latency. The refill increment and the
+  ring-end distance are prepared ahead, and a dequeue of the same queue
+  still in the pipeline forwards its release count and stamp into them.
 - The profile SRAM is written in the first cycle whose profile-read stage
   holds no dequeue or scrub. Only then does the bank answer the access.
 - The token scrubber refills eight queues in the eight empty decision slots

@@ -59,6 +59,7 @@ module bank_cache_miter
   logic [ENTRIES-1:0][9:0]        original_tag;
   logic [ENTRIES-1:0][1:0]        original_state;
   logic [ENTRIES-1:0]             original_dirty;
+  logic [ENTRIES-1:0]             original_active;
   context_t                       original_dequeue_read_data;
   context_t                       original_doorbell_read_data;
   context_t                       original_completion_read_data;
@@ -102,6 +103,7 @@ module bank_cache_miter
     .tag                  (original_tag),
     .state                (original_state),
     .dirty                (original_dirty),
+    .active               (original_active),
     .dequeue_read_data    (original_dequeue_read_data),
     .doorbell_read_data   (original_doorbell_read_data),
     .completion_read_data (original_completion_read_data),
@@ -123,6 +125,7 @@ module bank_cache_miter
     .tag                 (original_tag),
     .state               (original_state),
     .dirty               (original_dirty),
+    .active              (original_active),
     .dequeue_result      (original_dequeue_result),
     .dequeue_entry       (original_dequeue_entry),
     .dequeue_evict       (original_dequeue_evict),
@@ -159,6 +162,7 @@ module bank_cache_miter
   logic [ENTRIES-1:0][9:0]        mutated_tag;
   logic [ENTRIES-1:0][1:0]        mutated_state;
   logic [ENTRIES-1:0]             mutated_dirty;
+  logic [ENTRIES-1:0]             mutated_active;
   context_t                       mutated_dequeue_read_data;
   context_t                       mutated_doorbell_read_data;
   context_t                       mutated_completion_read_data;
@@ -202,6 +206,7 @@ module bank_cache_miter
     .tag                  (mutated_tag),
     .state                (mutated_state),
     .dirty                (mutated_dirty),
+    .active               (mutated_active),
     .dequeue_read_data    (mutated_dequeue_read_data),
     .doorbell_read_data   (mutated_doorbell_read_data),
     .completion_read_data (mutated_completion_read_data),
@@ -223,6 +228,7 @@ module bank_cache_miter
     .tag                 (mutated_tag),
     .state               (mutated_state),
     .dirty               (mutated_dirty),
+    .active              (mutated_active),
     .dequeue_result      (mutated_dequeue_result),
     .dequeue_entry       (mutated_dequeue_entry),
     .dequeue_evict       (mutated_dequeue_evict),

@@ -143,6 +143,7 @@ module txq_bank
   logic [CACHE_ENTRIES-1:0][9:0]   cache_tag;
   logic [CACHE_ENTRIES-1:0][1:0]   cache_state;
   logic [CACHE_ENTRIES-1:0]        cache_dirty;
+  logic [CACHE_ENTRIES-1:0]        cache_active;
   logic [ENTRY_BITS-1:0]           dequeue_read_entry;
   context_t                        dequeue_read_data;
   logic [ENTRY_BITS-1:0]           doorbell_read_entry;
@@ -186,6 +187,7 @@ module txq_bank
     .tag                   (cache_tag),
     .state                 (cache_state),
     .dirty                 (cache_dirty),
+    .active                (cache_active),
     .dequeue_read_entry    (dequeue_read_entry),
     .dequeue_read_data     (dequeue_read_data),
     .doorbell_read_entry   (doorbell_read_entry),
@@ -318,6 +320,7 @@ module txq_bank
     .tag                 (cache_tag),
     .state               (cache_state),
     .dirty               (cache_dirty),
+    .active              (cache_active),
     .victim_state        (victim_state),
     .victim_tag          (victim_tag),
     .victim_moving       (victim_moving),

@@ -14,6 +14,7 @@ module txq_bank_cache
   output logic [ENTRIES-1:0][9:0]       tag,
   output logic [ENTRIES-1:0][1:0]       state,
   output logic [ENTRIES-1:0]            dirty,
+  output logic [ENTRIES-1:0]            active,
 
   // Read ports: dequeue, doorbell slot, completion
   input  logic [ENTRY_BITS-1:0]         dequeue_read_entry,
@@ -114,6 +115,7 @@ module txq_bank_cache
     end
 
     assign data[e] = data_q;
+    assign active[e] = data_q.active;
 
     // STATE, TAG AND DIRTY
     always_ff @(posedge clk) begin

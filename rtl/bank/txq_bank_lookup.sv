@@ -15,6 +15,7 @@ module txq_bank_lookup
   input  logic [ENTRIES-1:0][9:0]       tag,
   input  logic [ENTRIES-1:0][1:0]       state,
   input  logic [ENTRIES-1:0]            dirty,
+  input  logic [ENTRIES-1:0]            active,            // the entry's queue is active
 
   // Victim buffer status
   input  logic [3:0][1:0]               victim_state,
@@ -215,10 +216,12 @@ module txq_bank_lookup
     return index;
   endfunction
 
-  // Victim choice over the free entries: an invalid entry first, then a clean one, then a dirty one.
+  // Victim choice over the free entries: an invalid entry or one whose queue is not active first,
+  // then a clean one, then a dirty one. An idle queue's entry goes first even when dirty, since the
+  // entries that scrubs leave dirty would otherwise stay while the active queues evict each other.
   // The first entry of the choice is isolated by an increment, which is faster than a priority chain.
   function automatic logic [ENTRIES-1:0] pick(logic [ENTRIES-1:0] free, logic dirty_ok, logic from_top);
-    logic [ENTRIES-1:0] empty;
+    logic [ENTRIES-1:0] idle;
     logic [ENTRIES-1:0] clean;
     logic [ENTRIES-1:0] used;
     logic [ENTRIES-1:0] choice;
@@ -226,12 +229,13 @@ module txq_bank_lookup
     logic [ENTRIES-1:0] first;
     logic [ENTRIES-1:0] found;
     for (int e = 0; e < ENTRIES; e++) begin
-      empty[e] = free[e] && (state[e] == ENTRY_INVALID);
+      idle[e] = free[e] && ((state[e] == ENTRY_INVALID)
+                            || ((state[e] == ENTRY_VALID) && !active[e] && (!dirty[e] || dirty_ok)));
       clean[e] = free[e] && (state[e] == ENTRY_VALID) && !dirty[e];
       used[e] = free[e] && (state[e] == ENTRY_VALID) && dirty[e] && dirty_ok;
     end
-    if (empty != '0) begin
-      choice = empty;
+    if (idle != '0) begin
+      choice = idle;
     end else if (clean != '0) begin
       choice = clean;
     end else begin
