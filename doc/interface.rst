@@ -592,7 +592,11 @@ Throughput
   credit or a queue in A. With every host posting eight descriptors a
   doorbell, the DMA engine always ready and work spread over many queues,
   the block sends at least 990 requests and 7,920 descriptors per 1,000
-  cycles.
+  cycles. This holds with up to 36 active queues a bank, about the bank's
+  34 cache entries. With 64 active queues a bank, spread over its four
+  slices, about 2% of the decisions miss without a victim and return
+  ``RETRY``, and the block sends about 980 requests and 7,840 descriptors
+  per 1,000 cycles.
 - One doorbell a cycle in aggregate, when the doorbells spread over the four
   banks, also when nearly every doorbell misses the cache. Under the load
   of the first item the host ports take at least 990 doorbells per 1,000
