@@ -714,7 +714,8 @@ Errors
    * - Doorbell for a disabled queue
      - Dropped
      - bank ``0x2400``
-   * - Doorbell whose posted count exceeds ``2^size``
+   * - Doorbell with ``p - completion`` above ``2^size``, or with ``p``
+       behind the fetch index
      - Dropped, producer index unchanged
      - bank ``0x2400``
    * - Completion for a disabled queue
