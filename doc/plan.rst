@@ -128,8 +128,10 @@ low two bits of ``li`` pick one of four SRAM slices and the rest is the row.
   then there in about three cycles of four.
 - A decision passes nine registers in the bank, hit or miss: the boundary
   register, the seven stages of the dequeue pipeline and the outcome
-  register. The pipeline never stalls. Its SRAM reads come first, and a
-  dequeue miss takes a clean victim when there is one. A
+  register. The pipeline never stalls. Its SRAM reads come first. A miss
+  takes as its victim an invalid entry or the entry of a queue that is not
+  active when there is one, else a clean entry, else a dirty one, so the
+  entries that scrubs of idle queues bring in are the first to go. A
   dequeue that gets neither its read slot nor a victim returns ``RETRY`` at
   the same latency. The refill increment and the ring-end distance are
   prepared ahead, and a dequeue of the same queue still in the pipeline
