@@ -398,6 +398,8 @@ module txq_bank
   logic                    doorbell_write_tokens;
   logic [23:0]             doorbell_write_tokens_value;
   logic [15:0]             doorbell_next_producer;
+  logic                    doorbell_next_setup;
+  logic [ENTRY_BITS-1:0]   doorbell_next_setup_entry;
 
   txq_bank_doorbell #(
     .ENTRY_BITS (ENTRY_BITS),
@@ -463,6 +465,8 @@ module txq_bank
     .write_tokens           (doorbell_write_tokens),
     .write_tokens_value     (doorbell_write_tokens_value),
     .next_producer          (doorbell_next_producer),
+    .next_setup             (doorbell_next_setup),
+    .next_setup_entry       (doorbell_next_setup_entry),
     .activation             (doorbell_activation),
     .activation_if_accepted (doorbell_activation_if_accepted),
     .activation_queue       (doorbell_activation_queue),
@@ -625,6 +629,8 @@ module txq_bank
     .completion_write_entry   (completion_write_entry),
     .completion_write_value   (completion_write_value),
     .doorbell_next_producer   (doorbell_next_producer),
+    .doorbell_next_setup      (doorbell_next_setup),
+    .doorbell_next_setup_entry (doorbell_next_setup_entry),
     .release_write            (release_write),
     .release_write_entry      (release_write_entry),
     .release_write_scrub      (release_write_scrub),

@@ -69,6 +69,9 @@ module txq_bank_dequeue
   input  logic [15:0]                   completion_write_value,
   // Producer of the doorbell that writes in the next cycle
   input  logic [15:0]                   doorbell_next_producer,
+  // A +2 write in the next cycle and its entry
+  input  logic                          doorbell_next_setup,
+  input  logic [ENTRY_BITS-1:0]         doorbell_next_setup_entry,
 
   // The release write
   output logic                          release_write,
@@ -128,6 +131,13 @@ module txq_bank_dequeue
     return overlay(copy, doorbell_write && (doorbell_write_entry == entry), doorbell_write_groups, doorbell_write_data,
                    completion_write && (completion_write_entry == entry), completion_write_value,
                    x_write && (x_entry == entry), !x_decision, release_write_data);
+  endfunction
+
+  // A decision whose entry takes a +2 write in any cycle from its profile read at stage 3 up to
+  // its release is answered RETRY, so that none mixes the old and the new configuration. The
+  // write is known a cycle ahead, which keeps the mark off the release's paths.
+  function automatic logic setup_ahead(logic [ENTRY_BITS-1:0] entry);
+    return doorbell_next_setup && (doorbell_next_setup_entry == entry);
   endfunction
 
   // STAGE 0: DECISION OR SCRUB
@@ -243,6 +253,7 @@ module txq_bank_dequeue
   logic                   s3_sram;
   logic                   s3_have;
   context_t               s3_data;
+  logic                   s3_crossed;     // met a +2 write of its entry
 
   // Every fill of the cycle: the others and this pipeline's own at stage 3
   logic [FILLS-1:0]                  any_fill_valid;
@@ -297,6 +308,7 @@ module txq_bank_dequeue
     s3_tick <= s2_tick;
     s3_entry <= s2_entry;
     s3_sram <= s2_sram;
+    s3_crossed <= setup_ahead(s2_entry);
     if (s2_have) begin
       s3_have <= 1'b1;
       s3_data <= merge_all(s2_data, s2_entry);
@@ -343,6 +355,7 @@ module txq_bank_dequeue
   logic [7:0]             s4_tick;
   logic [ENTRY_BITS-1:0]  s4_entry;
   context_t               s4_data;
+  logic                   s4_crossed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,6 +370,7 @@ module txq_bank_dequeue
     s4_tick <= s3_tick;
     s4_entry <= s3_entry;
     s4_data <= merge_all(s3_view, s3_entry);
+    s4_crossed <= s3_crossed || setup_ahead(s3_entry);
   end
 
   // STAGE 5: THE PROFILE ARRIVES
@@ -366,6 +380,7 @@ module txq_bank_dequeue
   logic [ENTRY_BITS-1:0]  s5_entry;
   context_t               s5_data;
   logic [7:0]             s5_elapsed;     // ticks since the stamp, taken a stage early
+  logic                   s5_crossed;
   context_t               s4_merged;
 
   assign s4_merged = merge_all(s4_data, s4_entry);
@@ -383,6 +398,7 @@ module txq_bank_dequeue
     s5_tick <= s4_tick;
     s5_entry <= s4_entry;
     s5_data <= s4_merged;
+    s5_crossed <= s4_crossed || setup_ahead(s4_entry);
     if (x_write && (x_entry == s4_entry)) begin
       s5_elapsed <= s4_tick - x_stamp;
     end else if (doorbell_write_tokens && (doorbell_write_entry == s4_entry)) begin
@@ -441,6 +457,7 @@ module txq_bank_dequeue
   logic                   s6_limited;
   logic [15:0]            s6_rate;
   logic [15:0]            s6_burst;
+  logic                   s6_crossed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -464,6 +481,7 @@ module txq_bank_dequeue
     s6_written <= s5_doorbell_tokens && !s5_x_same;
     s6_tick <= s5_tick;
     s6_entry <= s5_entry;
+    s6_crossed <= s5_crossed || setup_ahead(s5_entry);
     s6_limited <= s5_limited;
     s6_rate <= s5_rate;
     s6_burst <= profile_data[31:16];
@@ -523,6 +541,8 @@ module txq_bank_dequeue
   logic                   s7_limited;
   logic [15:0]            s7_burst;
   logic [15:0]            s7_doorbell_gap;
+  logic                   s7_crossed;
+  logic                   s7_retry;
 
   // The doorbell at stage 1 of its slot writes while this operation releases
   assign s7_doorbell_gap = doorbell_next_producer - x_fetch_in;
@@ -539,6 +559,7 @@ module txq_bank_dequeue
     s7_queue <= s6_queue;
     s7_tick <= s6_tick;
     s7_entry <= s6_entry;
+    s7_crossed <= s6_crossed || setup_ahead(s6_entry);
     s7_limited <= s6_limited;
     s7_burst <= s6_burst;
     s7_data <= s6_view;
@@ -596,6 +617,7 @@ module txq_bank_dequeue
   endfunction
 
   assign s7_doorbell_now = doorbell_write && doorbell_write_bypass && (doorbell_write_entry == s7_entry);
+  assign s7_retry = (s7_kind == KIND_RETRY) || ((s7_kind == KIND_DECISION) && s7_crossed);
 
   assign limit_end = cap8(s7_to_end);
   assign limit_tokens = s7_limited ? cap8({1'b0, s7_available}) : 4'd8;
@@ -627,7 +649,7 @@ module txq_bank_dequeue
       if (limit_tokens < case_count[c]) begin
         case_count[c] = limit_tokens;
       end
-      if (case_null[c] || (s7_kind != KIND_DECISION)) begin
+      if (case_null[c] || (s7_kind != KIND_DECISION) || s7_crossed) begin
         case_count[c] = 4'd0;
       end
     end
@@ -643,7 +665,7 @@ module txq_bank_dequeue
     assign case_doorbell_posted[c] = s7_doorbell_gap - {12'd0, case_count[c]};
 
     always_comb begin
-      if (s7_kind == KIND_RETRY) begin
+      if (s7_retry) begin
         case_outcome[c] = OUTCOME_RETRY;
       end else if (case_null[c]) begin
         case_outcome[c] = OUTCOME_NULL;
@@ -662,7 +684,7 @@ module txq_bank_dequeue
   assign outcome = case_outcome[s7_doorbell_now];
 
   assign x_decision = (s7_kind == KIND_DECISION);
-  assign x_write = ((s7_kind == KIND_DECISION) && !null_outcome) || (s7_kind == KIND_SCRUB);
+  assign x_write = ((s7_kind == KIND_DECISION) && !null_outcome && !s7_crossed) || (s7_kind == KIND_SCRUB);
   assign x_entry = s7_entry;
   assign x_doorbell_posted = case_doorbell_posted[s7_doorbell_now];
   assign x_fetch_in = s7_data.fetch;
@@ -686,7 +708,7 @@ module txq_bank_dequeue
   assign release_write_entry = s7_entry;
   assign release_write_scrub = !x_decision;
 
-  assign retry_outcome = (s7_kind == KIND_RETRY);
+  assign retry_outcome = s7_retry;
 
   // Request address: the offset reaches bit 18, the base starts at bit 12
   logic [18:0] offset;

@@ -77,6 +77,8 @@ module txq_bank_doorbell
   output logic                      write_tokens,       // a configuration write of tokens and stamp
   output logic [23:0]               write_tokens_value,
   output logic [15:0]               next_producer,      // of the operation at stage 1
+  output logic                      next_setup,         // the operation at stage 1 writes +2
+  output logic [ENTRY_BITS-1:0]     next_setup_entry,
   output logic                      activation,
   output logic                      activation_if_accepted,
   output logic [9:0]                activation_queue,
@@ -236,6 +238,7 @@ module txq_bank_doorbell
   logic [1:0]             stage1_source;
   logic [ENTRY_BITS-1:0]  stage1_entry_q;
   logic [ENTRY_BITS-1:0]  stage1_lock_entry;   // copy for the lock, apart from the read port's load
+  logic [ENTRY_BITS-1:0]  stage1_setup_entry;  // copy for the dequeue's comparators
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,6 +258,7 @@ module txq_bank_doorbell
       stage1_class <= CLASS_CONTEXT;
       stage1_entry_q <= replay_entry;
       stage1_lock_entry <= replay_entry;
+      stage1_setup_entry <= replay_entry;
     end else begin
       stage1_action <= action;
       stage1_queue <= stage0_queue;
@@ -262,6 +266,7 @@ module txq_bank_doorbell
       stage1_class <= stage0_class;
       stage1_entry_q <= entry;
       stage1_lock_entry <= entry;
+      stage1_setup_entry <= entry;
     end
     stage1_evict_slot <= evict_slot;
     stage1_source <= source_slot;
@@ -278,6 +283,11 @@ module txq_bank_doorbell
   assign victim_fill_entry = stage1_entry_q;
   assign victim_fill_data = victim_data[stage1_source];
   assign victim_fill_slot = stage1_source;
+
+  // Stage 2 always follows, so a +2 write is known a cycle before it reaches the entry
+  assign next_setup = stage1_valid && (stage1_class == CLASS_CONTEXT) && stage1_op.config_access && stage1_op.write
+                      && (stage1_op.word == 3'd2);
+  assign next_setup_entry = stage1_setup_entry;
 
   // STAGE 2
   logic                   stage2_valid;
