@@ -615,8 +615,10 @@ Throughput
   the queue in A and are counted in the bank's ``0x2403``. No descriptor is
   lost or repeated.
 - ``RETRY`` also answers a decision that reaches a bank during its reset
-  walk, and a dequeue miss whose victim entry, chosen a cycle ahead, is in
-  use by another operation in the miss's cycle.
+  walk, a dequeue miss whose victim entry, chosen a cycle ahead, is in
+  use by another operation in the miss's cycle, and a decision whose
+  queue's ``+2`` is written while it is in the bank (the write's response
+  leaves the bank 4 to 8 cycles after the decision enters it).
 
 Requests that meet
 ------------------
@@ -673,9 +675,12 @@ operations meet on one queue or one resource.
    * - Write to a queue's ``+2`` with operations in flight
      - A doorbell, completion or decision that reaches the bank after the
        write uses the new size, owner, profile and enable. For one already
-       in the bank the order is free. Clearing enable clears active, later
-       decisions return ``NULL`` and later doorbells and completions are
-       dropped and counted. Requests already made leave normally.
+       in the bank the order is free, and each is served wholly with the
+       old or wholly with the new set-up. A decision that the write meets
+       late in the bank returns ``RETRY`` and is decided again. Clearing
+       enable clears active, later decisions return ``NULL`` and later
+       doorbells and completions are dropped and counted. Requests already
+       made leave normally.
    * - Write to ``+0``, ``+1``, ``+3``, ``+4`` or ``+5`` of an enabled queue
      - Free. A doorbell, completion or decision in flight may overwrite the
        written field. These writes are for set-up, with the queue disabled
