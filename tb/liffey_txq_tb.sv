@@ -2631,6 +2631,7 @@ module liffey_txq_tb;
     foreach (reenabled[b])
       tb.check_queue_state(reenabled[b], "errors, re-enabled queue");
     tb.check_queue_state(tb.traffic_queues[2], "errors, producer moved back");
+    case_doorbell_room();
     check_counters("errors");
 
     // A write clears each counter
@@ -2652,6 +2653,53 @@ module liffey_txq_tb;
       tb.expected_completions_dropped[b] = 0;
       tb.expected_dma_errors[b] = 0;
     end
+  endtask
+
+  // Doorbells against the room of a ring of eight while the DMA side holds every completion. The first fills the
+  // ring, the next two would overwrite descriptors fetched but not completed, the next two move the producer
+  // index behind the fetch index but not behind the completion index, and a repeat of the producer index is
+  // taken. Once the completions are back, a doorbell eight ahead is taken again.
+  task automatic case_doorbell_room();
+    logic [15:0] producers [5] = '{16'h4009, 16'h4010, 16'h4004, 16'h4000, 16'h4008};
+    int queue;
+    int owner;
+    longint released;
+    queue = queue_of_host(1, 421);
+    owner = host_of(queue);
+    set_ready(READY_ALWAYS, 100);
+    tb.setup_queue_at(queue, tb.random_base(), 3, 0, 16'h4000);
+    config_sync();
+    tb.cpl_hold = 1'b1;
+    tb.post_from(owner, queue, 8);
+    wait_fetched(queue, 300, "doorbell_room: a doorbell that fills the ring");
+    cycles(40);
+
+    released = tb.q_released[queue];
+    foreach (producers[i]) begin
+      tb.db_jobs[owner].push_back(doorbell_word(queue, producers[i], 4'd0));
+      if (i == 0 || i == $size(producers) - 1) begin
+        quiesce_doorbells(1000);
+        cycles(REQUEST_LATENCY);
+        if (tb.q_released[queue] != released)
+          tb.fail($sformatf("doorbell_room: queue %0d fetched %0d descriptors after doorbells that doorbell rule 2 drops",
+                            queue, tb.q_released[queue] - released));
+        tb.config_expect(context_address(queue, CONTEXT_INDICES), {16'h4008, 16'h4008},
+                         "doorbell_room: fetch and producer index after doorbells that doorbell rule 2 drops");
+        tb.config_expect(config_address(4'(bank_of(queue)), int'(COUNT_DOORBELLS_DROPPED)),
+                         32'(tb.expected_doorbells_dropped[bank_of(queue)]),
+                         $sformatf("doorbell_room: bank %0d doorbells dropped (0x2400) after doorbells that doorbell rule 2 drops",
+                                   bank_of(queue)));
+        config_sync();
+      end
+    end
+
+    tb.cpl_hold = 1'b0;
+    while (!completions_idle())
+      @(posedge core_clk);
+    cycles(DOORBELL_SETTLE + 2);
+    must_post(queue, 8);
+    drain(1000, "doorbell_room");
+    tb.check_queue_state(queue, "doorbell_room");
   endtask
 
   // SCHEDULER SURVIVOR CASES

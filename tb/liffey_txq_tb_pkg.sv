@@ -227,6 +227,8 @@ package liffey_txq_tb_pkg;
     longint      q_completion_cycle [QUEUES];
     longint      q_doorbell_cycle [QUEUES];
     longint      q_released [QUEUES];       // descriptors fetched since set-up
+    bit          q_overrun_seen [QUEUES];   // a doorbell of the queue was dropped by the ring's room
+    logic [15:0] q_overrun_producer [QUEUES];
 
     // RATE BOUND
     // Descriptors released since the reference are at most the tokens then plus the rate times the ticks since.
@@ -319,6 +321,7 @@ package liffey_txq_tb_pkg;
         q_doorbell_cycle[q] = 0;
         q_released[q] = 0;
         q_rate_checked[q] = 1'b0;
+        q_overrun_seen[q] = 1'b0;
       end
       for (int p = 0; p < PROFILES; p++) begin
         profile_rate[p] = 0;
@@ -363,6 +366,8 @@ package liffey_txq_tb_pkg;
       if (17'(16'(producer - q_completion[queue])) > 17'(ring_entries(q_size[queue]))
           || 16'(producer - q_fetch[queue]) > 16'(producer - q_completion[queue])) begin
         expected_doorbells_dropped[bank_of(queue)]++;
+        q_overrun_seen[queue] = 1'b1;
+        q_overrun_producer[queue] = producer;
         return;
       end
       added = producer - q_producer[queue];
@@ -420,7 +425,10 @@ package liffey_txq_tb_pkg;
                        queue, index, q_fetch[queue]));
       entries = ring_entries(q_size[queue]);
       posted = int'(16'(q_producer[queue] - index));
-      if (count > posted)
+      if (count > posted && q_overrun_seen[queue])
+        fail($sformatf("request for queue %0d fetches %0d descriptors from index %h past its producer index %h: the doorbell with producer %h was taken, which doorbell rule 2 drops (p - completion above 2^size, or p behind the fetch index)",
+                       queue, count, index, q_producer[queue], q_overrun_producer[queue]));
+      else if (count > posted)
         fail($sformatf("request for queue %0d fetches %0d descriptors from index %0d, only %0d posted (producer %0d)",
                        queue, count, index, posted, q_producer[queue]));
       to_end = entries - (int'(index) & (entries - 1));
@@ -702,6 +710,7 @@ package liffey_txq_tb_pkg;
         q_completion_safe[queue] = index;
         q_completion_recent[queue] = index;
         q_host_producer[queue] = index;
+        q_overrun_seen[queue] = 1'b0;
       end
       config_write(context_address(queue, CONTEXT_CONTROL), control_word(size, owner, profile, enable));
       q_base[queue] = {base[63:12], 12'h000};
