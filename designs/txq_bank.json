@@ -73,7 +73,8 @@
    "+test=rate_limit",
    "+test=single_slice",
    "+test=ring_config",
-   "+test=errors"
+   "+test=errors",
+   "+test=control_writes"
   ]
  },
  "spec": "doc/interface.rst",

@@ -2890,6 +2890,70 @@ module liffey_txq_tb;
     tb.set_tick_period(TICK_PERIOD_RESET);
   endtask
 
+  // CONTROL WORD WRITES
+  // A change of +2 stays open until its response is back and the requests of the decisions it may have met
+  // have left.
+  task automatic close_change(int queue);
+    config_sync();
+    cycles(2 * REQUEST_LATENCY);
+    tb.q_change_open[queue] = 1'b0;
+  endtask
+
+  // Enable cleared by a write of +2 while a lone backlogged queue is decided back to back, the write swept
+  // over its decisions by a delay after the queue's 64th descriptor leaves. The queue must read back inactive,
+  // and once it is enabled again and rung with work still posted, it must fetch all of it. Its completions are
+  // held and then dropped on the DMA side, since those that reach it while disabled would be dropped.
+  localparam int CLEAR_DELAYS = 8;
+
+  task automatic case_enable_clear();
+    int queue;
+    int owner;
+    logic [15:0] first;
+    queue = queue_of_host(1, 300);
+    owner = host_of(queue);
+    set_ready(READY_ALWAYS, 100);
+    for (int delay = 0; delay < CLEAR_DELAYS; delay++) begin
+      while (!completions_idle())
+        @(posedge core_clk);
+      tb.setup_queue_at(queue, tb.random_base(), 12, 0, 16'(tb.draw(STREAM_TEST)));
+      config_sync();
+      tb.cpl_hold = 1'b1;
+      first = tb.q_fetch[queue];
+      must_post(queue, 256);
+      while (16'(tb.q_fetch[queue] - first) < 16'd64)
+        @(posedge core_clk);
+      cycles(delay);
+      tb.change_control(queue, 12, owner, 0, 1'b0);
+      close_change(queue);
+      tb.config_expect(context_address(queue, CONTEXT_CONTROL), tb.control_word(12, owner, 0, 1'b0),
+                       $sformatf("enable_clear delay %0d: +2 after a write of +2 that clears enable under decisions, which must clear active as well (bit 30)",
+                                 delay));
+
+      // Enabled again with the completion index at the fetch index, then rung with the same producer index
+      tb.forget_completions(queue);
+      tb.cpl_hold = 1'b0;
+      tb.config_write(context_address(queue, CONTEXT_COMPLETION), {16'h0000, tb.q_fetch[queue]});
+      tb.q_completion[queue] = tb.q_fetch[queue];
+      tb.q_completion_safe[queue] = tb.q_fetch[queue];
+      tb.q_completion_recent[queue] = tb.q_fetch[queue];
+      tb.config_write(context_address(queue, CONTEXT_CONTROL), tb.control_word(12, owner, 0, 1'b1));
+      tb.q_enable[queue] = 1'b1;
+      tb.post_from(owner, queue, 0);
+      wait_fetched(queue, 2000, $sformatf("enable_clear delay %0d: enabled again and rung with work posted, so activated", delay));
+    end
+    drain(1000, "enable_clear");
+    tb.check_queue_state(queue, "enable_clear");
+  endtask
+
+  task automatic test_control_writes();
+    watchdog_cycles = 200000;
+    if (case_selected("enable_clear")) begin
+      case_enable_clear();
+      tb.note("case enable_clear done");
+    end
+    check_counters("control_writes");
+  endtask
+
   task automatic run_test();
     if (!random_inputs)
       power_on();
@@ -2902,6 +2966,7 @@ module liffey_txq_tb;
       "single_slice": test_single_slice();
       "ring_config": test_ring_config();
       "errors": test_errors();
+      "control_writes": test_control_writes();
       default: tb.fail({"unknown test ", test_name});
     endcase
   endtask

@@ -237,6 +237,17 @@ package liffey_txq_tb_pkg;
     longint      q_rate_released [QUEUES];
     int          q_rate_tokens [QUEUES];
 
+    // CONTROL WORD CHANGES
+    // While a write of +2 may meet decisions in flight, each request must follow the control word before the
+    // write or the one after it, wholly, and none may follow the old word once one has followed the new. No
+    // doorbell of the queue may be in flight meanwhile, since the release is checked against the producer index.
+    bit          q_change_open [QUEUES];
+    bit          q_change_new_seen [QUEUES];
+    logic [3:0]  q_old_size [QUEUES];
+    logic [1:0]  q_old_owner [QUEUES];
+    logic [7:0]  q_old_profile [QUEUES];
+    logic        q_old_enable [QUEUES];
+
     // PROFILES AND SETTINGS
     int          profile_rate [PROFILES];
     int          profile_burst [PROFILES];
@@ -322,6 +333,7 @@ package liffey_txq_tb_pkg;
         q_released[q] = 0;
         q_rate_checked[q] = 1'b0;
         q_overrun_seen[q] = 1'b0;
+        q_change_open[q] = 1'b0;
       end
       for (int p = 0; p < PROFILES; p++) begin
         profile_rate[p] = 0;
@@ -390,6 +402,58 @@ package liffey_txq_tb_pkg;
       return profile_rate[profile];
     endfunction
 
+    // SCOREBOARD: CONTROL WORD CHANGES
+    function bit request_follows(int queue, logic [127:0] data, logic enable, logic [3:0] size, logic [1:0] owner,
+                                 logic [7:0] profile);
+      logic [15:0] index;
+      int count;
+      int entries;
+      int most;
+      index = data[95:80];
+      count = int'(data[79:76]);
+      entries = ring_entries(size);
+      most = MAX_RELEASE;
+      if (int'(16'(q_producer[queue] - index)) < most)
+        most = int'(16'(q_producer[queue] - index));
+      if (entries - (int'(index) & (entries - 1)) < most)
+        most = entries - (int'(index) & (entries - 1));
+      if (!enable || data[97:96] != owner)
+        return 1'b0;
+      if (data[63:0] != q_base[queue] + (64'(int'(index) & (entries - 1)) << 4))
+        return 1'b0;
+      if (profile_mode[profile] == MODE_UNLIMITED)
+        return count == most;
+      return count <= most;
+    endfunction
+
+    function string control_text(logic enable, logic [3:0] size, logic [1:0] owner, logic [7:0] profile);
+      string mode;
+      mode = "limited";
+      if (profile_mode[profile] == MODE_UNLIMITED)
+        mode = "unlimited";
+      return $sformatf("size %0d, owner %0d, profile %0d %s, enable %0d", size, owner, profile, mode, enable);
+    endfunction
+
+    function void check_change(int queue, logic [127:0] data);
+      bit old_fits;
+      bit new_fits;
+      string request;
+      old_fits = request_follows(queue, data, q_old_enable[queue], q_old_size[queue], q_old_owner[queue],
+                                 q_old_profile[queue]);
+      new_fits = request_follows(queue, data, q_enable[queue], q_size[queue], q_owner[queue], q_profile[queue]);
+      request = $sformatf("request for queue %0d (index %0h, count %0d, address %h, owner %0d)", queue, data[95:80],
+                          data[79:76], data[63:0], data[97:96]);
+      if (!old_fits && !new_fits)
+        fail($sformatf("%s follows neither the control word before the write of +2 (%s) nor the one after it (%s): a decision in the bank at the write must be served wholly before or wholly after it",
+                       request, control_text(q_old_enable[queue], q_old_size[queue], q_old_owner[queue], q_old_profile[queue]),
+                       control_text(q_enable[queue], q_size[queue], q_owner[queue], q_profile[queue])));
+      else if (!new_fits && q_change_new_seen[queue])
+        fail($sformatf("%s follows the control word before the write of +2 after a request that followed the new one",
+                       request));
+      else if (!old_fits)
+        q_change_new_seen[queue] = 1'b1;
+    endfunction
+
     function void request_seen(logic [127:0] data);
       logic [63:0] address;
       int queue;
@@ -412,12 +476,10 @@ package liffey_txq_tb_pkg;
       requests_sent++;
       if (data[127:98] != '0)
         fail($sformatf("request for queue %0d has reserved bits %h", queue, data[127:98]));
-      if (!q_enable[queue]) begin
+      if (!q_enable[queue] && !(q_change_open[queue] && q_old_enable[queue])) begin
         fail($sformatf("request for queue %0d, which is not enabled (index %0d count %0d)", queue, index, count));
         return;
       end
-      if (owner != q_owner[queue])
-        fail($sformatf("request for queue %0d gives owner %0d, the queue's owner is %0d", queue, owner, q_owner[queue]));
       if (count < 1 || count > MAX_RELEASE)
         fail($sformatf("request for queue %0d has count %0d", queue, count));
       if (index != q_fetch[queue])
@@ -432,13 +494,19 @@ package liffey_txq_tb_pkg;
         fail($sformatf("request for queue %0d fetches %0d descriptors from index %0d, only %0d posted (producer %0d)",
                        queue, count, index, posted, q_producer[queue]));
       to_end = entries - (int'(index) & (entries - 1));
-      if (count > to_end)
-        fail($sformatf("request for queue %0d runs past the ring end: index %0d count %0d, ring of %0d entries",
-                       queue, index, count, entries));
-      expected_address = q_base[queue] + (64'(int'(index) & (entries - 1)) << 4);
-      if (address != expected_address)
-        fail($sformatf("request for queue %0d index %0d has address %h, expected %h", queue, index, address,
-                       expected_address));
+      if (q_change_open[queue]) begin
+        check_change(queue, data);
+      end else begin
+        if (owner != q_owner[queue])
+          fail($sformatf("request for queue %0d gives owner %0d, the queue's owner is %0d", queue, owner, q_owner[queue]));
+        if (count > to_end)
+          fail($sformatf("request for queue %0d runs past the ring end: index %0d count %0d, ring of %0d entries",
+                         queue, index, count, entries));
+        expected_address = q_base[queue] + (64'(int'(index) & (entries - 1)) << 4);
+        if (address != expected_address)
+          fail($sformatf("request for queue %0d index %0d has address %h, expected %h", queue, index, address,
+                         expected_address));
+      end
 
       // Rate bound, only while the DMA side takes every request at once.
       profile = int'(q_profile[queue]);
@@ -739,6 +807,29 @@ package liffey_txq_tb_pkg;
 
     function void disable_queue(int queue);
       setup_queue_owned(queue, q_base[queue], q_size[queue], q_profile[queue], 1'b0, q_owner[queue], 1'b0, '0);
+    endfunction
+
+    // A write of +2 that may meet decisions in flight, with the old word kept until the test closes the change
+    function void change_control(int queue, int size, int owner, int profile, bit enable);
+      q_old_size[queue] = q_size[queue];
+      q_old_owner[queue] = q_owner[queue];
+      q_old_profile[queue] = q_profile[queue];
+      q_old_enable[queue] = q_enable[queue];
+      q_change_open[queue] = 1'b1;
+      q_change_new_seen[queue] = 1'b0;
+      config_write(context_address(queue, CONTEXT_CONTROL), control_word(size, owner, profile, enable));
+      q_size[queue] = 4'(size);
+      q_owner[queue] = 2'(owner);
+      q_profile[queue] = 8'(profile);
+      q_enable[queue] = enable;
+    endfunction
+
+    // Completions not yet handed to the block are dropped from the DMA side, for a queue whose indices are set anew.
+    function void forget_completions(int queue);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = cpl_lanes[lane].size() - 1; i >= 0; i--)
+          if (int'(cpl_lanes[lane][i].word[11:0]) == queue)
+            cpl_lanes[lane].delete(i);
     endfunction
 
     // One broadcast write sets the control word of local index li in all four banks, which hold nothing else
