@@ -2945,11 +2945,107 @@ module liffey_txq_tb;
     tb.check_queue_state(queue, "enable_clear");
   endtask
 
+  // One decision met by a write of +2. Every request credit is spent and held, the queue waits in A with 64
+  // descriptors, and one credit is returned a set delay after the ring edge that drives the write, so that
+  // the sweep of delays moves the decision through the bank's pipeline past the write. The old and new
+  // control words differ so that a decision served partly under each gives a request that follows neither.
+  int spender = -1;
+
+  task automatic spend_credits();
+    logic [31:0] credits;
+    config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+    while (credits != 0) begin
+      must_post(spender, MAX_RELEASE * int'(credits));
+      cycles(60);
+      config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+    end
+  endtask
+
+  task automatic single_decision_change(int queue, logic [15:0] index, int tokens, int old_size, int old_owner,
+                                        int old_profile, int new_size, int new_owner, int new_profile, int delay,
+                                        bit late_edge, string what);
+    longint driven;
+    real phase;
+    set_ready(READY_ALWAYS, 100);
+    while (!completions_idle())
+      @(posedge core_clk);
+    tb.pending_descriptors -= longint'(16'(tb.q_producer[queue] - tb.q_fetch[queue]));
+    tb.setup_queue_owned(queue, tb.q_base[queue], old_size, old_profile, 1'b1, old_owner, 1'b1, index);
+    tb.config_write(context_address(queue, CONTEXT_TOKENS), 32'(tokens));
+    config_sync();
+    set_ready(READY_NEVER, 0);
+    spend_credits();
+    must_post(queue, 64);
+    quiesce_doorbells(1000, 1'b0);
+    cycles(20);
+
+    // The write is queued just after a ring edge, so that the next edge drives it, and one credit follows a
+    // delay after the first edge. Ring edges fall alternately early and late in the core cycle, and the write
+    // reaches the bank a cycle later from one than from the other, so each delay is tried from both.
+    tb.config_gate = 1'b0;
+    driven = ring_drive_cycle;
+    do begin
+      @(posedge ring_clk);
+      phase = $realtime - core_low_ns;
+      phase = phase - period_ns * $floor(phase / period_ns);
+    end while ((phase >= period_ns / 2.0) != late_edge);
+    tb.change_control(queue, new_size, new_owner, new_profile, 1'b1);
+    cycles(delay);
+    tb.ready_mode = READY_ALWAYS;
+    @(posedge core_clk);
+    tb.ready_mode = READY_NEVER;
+    while (ring_drive_cycle == driven)
+      @(posedge core_clk);
+    config_sync();
+    tb.config_gate = 1'b1;
+    cycles(REQUEST_LATENCY);
+    set_ready(READY_ALWAYS, 100);
+    close_change(queue);
+    wait_fetched(queue, 1000, what);
+  endtask
+
+  localparam int CHANGE_DELAY_FIRST = 4;
+  localparam int CHANGE_DELAY_LAST = 8;
+
+  task automatic case_change_in_decision();
+    int ring_end_queue;
+    int profile_queue;
+    string case_kind = "";
+    void'($value$plusargs("kind=%s", case_kind));
+    spender = queue_of_host(0, 512);
+    ring_end_queue = queue_of_host(3, 613);
+    profile_queue = queue_of_host(2, 614);
+    // A decision served wholly under the limited row defers the queue, which then waits for the next tick.
+    tb.set_tick_period(300);
+    tb.setup_profile(24, 6, 6, MODE_LIMITED);
+    tb.setup_queue(spender, tb.q_base[spender], 12, 0, 1'b1);
+    tb.setup_queue(ring_end_queue, tb.random_base(), 14, 0, 1'b0);
+    tb.setup_queue(profile_queue, tb.random_base(), 12, 24, 1'b0);
+    for (int delay = CHANGE_DELAY_FIRST; delay <= CHANGE_DELAY_LAST; delay++)
+      for (int late = 0; late < 2; late++) begin
+        // Ring end: offset 0x1FFC of 16,384 entries before the write, 0xFFC of 4,096 after it
+        if (case_kind != "profile")
+          single_decision_change(ring_end_queue, 16'h5ffc, 0, 14, 3, 0, 12, 3, 0, delay, late,
+                                 $sformatf("change_in_decision, ring end, delay %0d", delay));
+        // Profile: six tokens of a limited row before the write, unlimited after it, with a new size and owner
+        if (case_kind != "ring_end" && late == 0)
+          single_decision_change(profile_queue, 16'h7068, 6, 12, 3, 24, 14, 1, 0, delay + 2, late,
+                                 $sformatf("change_in_decision, profile, delay %0d", delay + 2));
+      end
+    set_ready(READY_ALWAYS, 100);
+    drain(2000, "change_in_decision");
+    tb.set_tick_period(TICK_PERIOD_RESET);
+  endtask
+
   task automatic test_control_writes();
     watchdog_cycles = 200000;
     if (case_selected("enable_clear")) begin
       case_enable_clear();
       tb.note("case enable_clear done");
+    end
+    if (case_selected("change_in_decision")) begin
+      case_change_in_decision();
+      tb.note("case change_in_decision done");
     end
     check_counters("control_writes");
   endtask
