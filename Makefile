@@ -127,6 +127,28 @@ mutant-induction-bad:
 mutant-induction-%:
 	$(call induction_run,$*) --expect proved
 
+# THROUGHPUT RUNS
+# The testbench's busy-queue workloads at their full window of 20,000 cycles after 4,000 of warm-up, four seeds
+# each, with every queue allowed 1,024 descriptors ahead (make bench-throughput, outside CI). The sign-off run
+# list keeps one tick period of the 128-queue workload, because its runs share a budget of 40 s.
+BENCH_DIR := build/bench
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
+BENCH_BINARY := $(BENCH_DIR)/obj/Vliffey_txq_tb
+BENCH_SEEDS ?= 1 2 3 4
+BENCH_QUEUES ?= 128 256
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module liffey_txq_tb \
+	  -Mdir $(BENCH_DIR)/obj $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
+
+.PHONY: bench-throughput
+bench-throughput: $(BENCH_BINARY)
+	python3 scripts/bench_throughput.py --binary $(BENCH_BINARY) --out $(BENCH_DIR) --jobs $(THREADS) \
+	  --queues "$(BENCH_QUEUES)" --seeds "$(BENCH_SEEDS)" --plusargs "+window=20000 +warm_up=4000 +ahead=1024"
+
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk

@@ -597,6 +597,7 @@ module liffey_txq_tb;
     tb.traffic_on = 1'b0;
     tb.saturate_on = 1'b0;
     tb.workload_on = 1'b0;
+    tb.busy_on = 1'b0;
     quiesce_doorbells(4000, 1'b0);
     if (tb.limited_drain_cycles() > limit)
       limit = int'(tb.limited_drain_cycles());
@@ -3050,6 +3051,78 @@ module liffey_txq_tb;
     check_counters("control_writes");
   endtask
 
+  // BUSY QUEUES
+  // Eight queues (+queues=128) or sixteen (+queues=256) of each host in each bank, ring size 15 and unlimited,
+  // every host port offering a doorbell of eight descriptors in every cycle to a queue with fewer than +ahead
+  // posted, the DMA side always ready and each request completed within 4 cycles, at the reset tick period.
+  // A window of 6,400 cycles holds the slots after exactly one tick. The RETRY count is read over the ring at
+  // both ends of the window, so it spans a few hundred cycles more.
+  task automatic test_busy_queues();
+    int queues = 128;
+    int warm_up = 4000;
+    int window = 20000;
+    int per_host_bank;
+    longint requests;
+    longint descriptors;
+    logic [31:0] retries [BANKS];
+    logic [31:0] data;
+    longint retried;
+    void'($value$plusargs("queues=%d", queues));
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("warm_up=%d", warm_up));
+    void'($value$plusargs("ahead=%d", tb.busy_ahead));
+    watchdog_cycles = 3 * (warm_up + window) + 40000;
+    per_host_bank = queues / (HOSTS * BANKS);
+    tb.split_percent = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      tb.lane_delay[lane] = 2;
+    set_ready(READY_ALWAYS, 100);
+    for (int h = 0; h < HOSTS; h++) begin
+      tb.busy_queues[h].delete();
+      tb.busy_next[h] = 0;
+    end
+    for (int k = 0; k < per_host_bank; k++)
+      for (int h = 0; h < HOSTS; h++) begin
+        int local_index;
+        local_index = h << 8 | ((k * 29 + 3) & 255);
+        tb.setup_local_all_banks(local_index, 15, 0, 1'b1);
+        for (int b = 0; b < BANKS; b++)
+          tb.busy_queues[h].push_back(queue_of(b, local_index));
+      end
+    config_sync();
+    tb.config_gate = 1'b0;
+    tb.busy_on = 1'b1;
+    cycles(warm_up);
+
+    for (int b = 0; b < BANKS; b++) begin
+      config_read(config_address(4'(b), int'(COUNT_RETRIES)), retries[b]);
+    end
+    requests = tb.requests_sent;
+    descriptors = tb.descriptors_sent;
+    cycles(window);
+    requests = tb.requests_sent - requests;
+    descriptors = tb.descriptors_sent - descriptors;
+    retried = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      config_read(config_address(4'(b), int'(COUNT_RETRIES)), data);
+      retried += longint'(data - retries[b]);
+    end
+    print_figure($sformatf("busy_%0d_requests_per_kcycle", queues), 1000.0 * requests / window);
+    print_figure($sformatf("busy_%0d_descriptors_per_kcycle", queues), 1000.0 * descriptors / window);
+    print_figure($sformatf("busy_%0d_retries_per_kcycle", queues), 1000.0 * retried / window);
+    if (1000 * requests < WORKLOAD_REQUESTS_MIN * window)
+      tb.fail($sformatf("busy_queues: %0d queues (%0d a bank) sent %0d requests in %0d cycles, the throughput rule gives at least %0d per 1,000 (%0d RETRY outcomes)",
+                        queues, queues / BANKS, requests, window, WORKLOAD_REQUESTS_MIN, retried));
+    if (1000 * descriptors < WORKLOAD_DESCRIPTORS_MIN * window)
+      tb.fail($sformatf("busy_queues: %0d queues (%0d a bank) sent %0d descriptors in %0d cycles, the throughput rule gives at least %0d per 1,000",
+                        queues, queues / BANKS, descriptors, window, WORKLOAD_DESCRIPTORS_MIN));
+    tb.config_gate = 1'b1;
+    drain(queues * tb.busy_ahead / MAX_RELEASE + 4000, "busy_queues");
+    for (int b = 0; b < BANKS; b++)
+      tb.config_write(config_address(4'(b), int'(COUNT_RETRIES)), '0);
+    check_counters("busy_queues");
+  endtask
+
   task automatic run_test();
     if (!random_inputs)
       power_on();
@@ -3063,6 +3136,7 @@ module liffey_txq_tb;
       "ring_config": test_ring_config();
       "errors": test_errors();
       "control_writes": test_control_writes();
+      "busy_queues": test_busy_queues();
       default: tb.fail({"unknown test ", test_name});
     endcase
   endtask

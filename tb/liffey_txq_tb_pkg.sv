@@ -288,6 +288,7 @@ package liffey_txq_tb_pkg;
     int          stall_left = 0;
     bit          stall_state = 1'b1;
     int          dma_error_percent = 0;
+    int          split_percent = 25;
     bit          rate_check_on = 1'b0;
     bit          cpl_hold = 1'b0;
 
@@ -301,6 +302,10 @@ package liffey_txq_tb_pkg;
     int          saturate_next = 0;
     int          saturate_ahead = 192;     // posted and not fetched, per queue
     bit          workload_on = 1'b0;
+    bit          busy_on = 1'b0;
+    int          busy_queues [HOSTS][$];
+    int          busy_next [HOSTS];
+    int          busy_ahead = 64;          // posted and not fetched, per queue
     int          workload_host = 0;
     int          workload_step [HOSTS];
     int          workload_skipped = 0;
@@ -357,6 +362,7 @@ package liffey_txq_tb_pkg;
       traffic_on = 1'b0;
       saturate_on = 1'b0;
       workload_on = 1'b0;
+      busy_on = 1'b0;
       traffic_queues.delete();
       saturate_queues.delete();
     endfunction
@@ -553,7 +559,7 @@ package liffey_txq_tb_pkg;
     // The DMA side may complete a request in two parts, while the completion port keeps up.
     function void schedule_completion(int queue, int count, logic [15:0] index);
       int first;
-      if (count > 1 && completions_waiting() < 32 && chance(STREAM_DMA, 25)) begin
+      if (count > 1 && completions_waiting() < 32 && chance(STREAM_DMA, split_percent)) begin
         first = 1 + draw_below(STREAM_DMA, count - 1);
         schedule_completion_part(queue, first, index);
         schedule_completion_part(queue, count - first, index + 16'(first));
@@ -697,6 +703,21 @@ package liffey_txq_tb_pkg;
       end
       if (workload_on)
         workload_doorbell();
+      if (busy_on)
+        busy_doorbells();
+    endfunction
+
+    // Every host port offers a doorbell of eight descriptors in every cycle, in turn over the host's queues.
+    function void busy_doorbells();
+      int queue;
+      for (int h = 0; h < HOSTS; h++)
+        if (busy_queues[h].size() != 0 && db_jobs[h].size() < 2) begin
+          busy_next[h] = busy_next[h] % busy_queues[h].size();
+          queue = busy_queues[h][busy_next[h]];
+          busy_next[h]++;
+          if (room(queue) >= 8 && int'(16'(q_host_producer[queue] - q_fetch[queue])) < busy_ahead)
+            post_from(h, queue, 8);
+        end
     endfunction
 
     // Each host walks its 1,024 queues in an odd stride, so that consecutive doorbells meet new queues.
