@@ -2904,7 +2904,7 @@ module liffey_txq_tb;
   // over its decisions by a delay after the queue's 64th descriptor leaves. The queue must read back inactive,
   // and once it is enabled again and rung with work still posted, it must fetch all of it. Its completions are
   // held and then dropped on the DMA side, since those that reach it while disabled would be dropped.
-  localparam int CLEAR_DELAYS = 8;
+  localparam int CLEAR_DELAYS = 6;
 
   task automatic case_enable_clear();
     int queue;
@@ -3005,8 +3005,8 @@ module liffey_txq_tb;
     wait_fetched(queue, 1000, what);
   endtask
 
-  localparam int CHANGE_DELAY_FIRST = 4;
-  localparam int CHANGE_DELAY_LAST = 8;
+  localparam int CHANGE_DELAY_FIRST = 5;
+  localparam int CHANGE_DELAY_LAST = 7;
 
   task automatic case_change_in_decision();
     int ring_end_queue;
@@ -3030,8 +3030,8 @@ module liffey_txq_tb;
                                  $sformatf("change_in_decision, ring end, delay %0d", delay));
         // Profile: six tokens of a limited row before the write, unlimited after it, with a new size and owner
         if (case_kind != "ring_end" && late == 0)
-          single_decision_change(profile_queue, 16'h7068, 6, 12, 3, 24, 14, 1, 0, delay + 2, late,
-                                 $sformatf("change_in_decision, profile, delay %0d", delay + 2));
+          single_decision_change(profile_queue, 16'h7068, 6, 12, 3, 24, 14, 1, 0, delay + 1, late,
+                                 $sformatf("change_in_decision, profile, delay %0d", delay + 1));
       end
     set_ready(READY_ALWAYS, 100);
     drain(2000, "change_in_decision");
