@@ -2699,6 +2699,7 @@ module liffey_txq_tb;
       @(posedge core_clk);
     cycles(DOORBELL_SETTLE + 2);
     must_post(queue, 8);
+    wait_fetched(queue, 300, "doorbell_room: a doorbell eight ahead once the completions are back");
     drain(1000, "doorbell_room");
     tb.check_queue_state(queue, "doorbell_room");
   endtask
