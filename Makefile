@@ -129,8 +129,9 @@ mutant-induction-%:
 
 # THROUGHPUT RUNS
 # The testbench's busy-queue workloads at their full window of 20,000 cycles after 4,000 of warm-up, four seeds
-# each, with every queue allowed 1,024 descriptors ahead (make bench-throughput, outside CI). The sign-off run
-# list keeps one tick period of the 128-queue workload, because its runs share a budget of 40 s.
+# each, with every queue allowed 1,024 descriptors ahead (make bench-throughput, outside CI). They stay out of
+# the sign-off run list, whose runs share a budget of 40 s, because a window of one tick period that would fit
+# there lets the 128-queue workload pass even while the scrubs evict its busy entries.
 BENCH_DIR := build/bench
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)

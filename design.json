@@ -86,8 +86,7 @@
    "+test=single_slice",
    "+test=ring_config",
    "+test=errors",
-   "+test=control_writes",
-   "+test=busy_queues +queues=128 +window=6400 +warm_up=2000"
+   "+test=control_writes"
   ]
  },
  "spec": "doc/interface.rst",
