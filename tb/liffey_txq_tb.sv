@@ -597,6 +597,7 @@ module liffey_txq_tb;
     tb.traffic_on = 1'b0;
     tb.saturate_on = 1'b0;
     tb.workload_on = 1'b0;
+    tb.busy_on = 1'b0;
     quiesce_doorbells(4000, 1'b0);
     if (tb.limited_drain_cycles() > limit)
       limit = int'(tb.limited_drain_cycles());
@@ -2631,6 +2632,7 @@ module liffey_txq_tb;
     foreach (reenabled[b])
       tb.check_queue_state(reenabled[b], "errors, re-enabled queue");
     tb.check_queue_state(tb.traffic_queues[2], "errors, producer moved back");
+    case_doorbell_room();
     check_counters("errors");
 
     // A write clears each counter
@@ -2652,6 +2654,54 @@ module liffey_txq_tb;
       tb.expected_completions_dropped[b] = 0;
       tb.expected_dma_errors[b] = 0;
     end
+  endtask
+
+  // Doorbells against the room of a ring of eight while the DMA side holds every completion. The first fills the
+  // ring, the next two would overwrite descriptors fetched but not completed, the next two move the producer
+  // index behind the fetch index but not behind the completion index, and a repeat of the producer index is
+  // taken. Once the completions are back, a doorbell eight ahead is taken again.
+  task automatic case_doorbell_room();
+    logic [15:0] producers [5] = '{16'h4009, 16'h4010, 16'h4004, 16'h4000, 16'h4008};
+    int queue;
+    int owner;
+    longint released;
+    queue = queue_of_host(1, 421);
+    owner = host_of(queue);
+    set_ready(READY_ALWAYS, 100);
+    tb.setup_queue_at(queue, tb.random_base(), 3, 0, 16'h4000);
+    config_sync();
+    tb.cpl_hold = 1'b1;
+    tb.post_from(owner, queue, 8);
+    wait_fetched(queue, 300, "doorbell_room: a doorbell that fills the ring");
+    cycles(40);
+
+    released = tb.q_released[queue];
+    foreach (producers[i]) begin
+      tb.db_jobs[owner].push_back(doorbell_word(queue, producers[i], 4'd0));
+      if (i == 0 || i == $size(producers) - 1) begin
+        quiesce_doorbells(1000);
+        cycles(REQUEST_LATENCY);
+        if (tb.q_released[queue] != released)
+          tb.fail($sformatf("doorbell_room: queue %0d fetched %0d descriptors after doorbells that doorbell rule 2 drops",
+                            queue, tb.q_released[queue] - released));
+        tb.config_expect(context_address(queue, CONTEXT_INDICES), {16'h4008, 16'h4008},
+                         "doorbell_room: fetch and producer index after doorbells that doorbell rule 2 drops");
+        tb.config_expect(config_address(4'(bank_of(queue)), int'(COUNT_DOORBELLS_DROPPED)),
+                         32'(tb.expected_doorbells_dropped[bank_of(queue)]),
+                         $sformatf("doorbell_room: bank %0d doorbells dropped (0x2400) after doorbells that doorbell rule 2 drops",
+                                   bank_of(queue)));
+        config_sync();
+      end
+    end
+
+    tb.cpl_hold = 1'b0;
+    while (!completions_idle())
+      @(posedge core_clk);
+    cycles(DOORBELL_SETTLE + 2);
+    must_post(queue, 8);
+    wait_fetched(queue, 300, "doorbell_room: a doorbell eight ahead once the completions are back");
+    drain(1000, "doorbell_room");
+    tb.check_queue_state(queue, "doorbell_room");
   endtask
 
   // SCHEDULER SURVIVOR CASES
@@ -2842,6 +2892,238 @@ module liffey_txq_tb;
     tb.set_tick_period(TICK_PERIOD_RESET);
   endtask
 
+  // CONTROL WORD WRITES
+  // A change of +2 stays open until its response is back and the requests of the decisions it may have met
+  // have left.
+  task automatic close_change(int queue);
+    config_sync();
+    cycles(2 * REQUEST_LATENCY);
+    tb.q_change_open[queue] = 1'b0;
+  endtask
+
+  // Enable cleared by a write of +2 while a lone backlogged queue is decided back to back, the write swept
+  // over its decisions by a delay after the queue's 64th descriptor leaves. The queue must read back inactive,
+  // and once it is enabled again and rung with work still posted, it must fetch all of it. Its completions are
+  // held and then dropped on the DMA side, since those that reach it while disabled would be dropped.
+  localparam int CLEAR_DELAYS = 6;
+
+  task automatic case_enable_clear();
+    int queue;
+    int owner;
+    logic [15:0] first;
+    queue = queue_of_host(1, 300);
+    owner = host_of(queue);
+    set_ready(READY_ALWAYS, 100);
+    for (int delay = 0; delay < CLEAR_DELAYS; delay++) begin
+      while (!completions_idle())
+        @(posedge core_clk);
+      tb.setup_queue_at(queue, tb.random_base(), 12, 0, 16'(tb.draw(STREAM_TEST)));
+      config_sync();
+      tb.cpl_hold = 1'b1;
+      first = tb.q_fetch[queue];
+      must_post(queue, 256);
+      while (16'(tb.q_fetch[queue] - first) < 16'd64)
+        @(posedge core_clk);
+      cycles(delay);
+      tb.change_control(queue, 12, owner, 0, 1'b0);
+      close_change(queue);
+      tb.config_expect(context_address(queue, CONTEXT_CONTROL), tb.control_word(12, owner, 0, 1'b0),
+                       $sformatf("enable_clear delay %0d: +2 after a write of +2 that clears enable under decisions, which must clear active as well (bit 30)",
+                                 delay));
+
+      // Enabled again with the completion index at the fetch index, then rung with the same producer index
+      tb.forget_completions(queue);
+      tb.cpl_hold = 1'b0;
+      tb.config_write(context_address(queue, CONTEXT_COMPLETION), {16'h0000, tb.q_fetch[queue]});
+      tb.q_completion[queue] = tb.q_fetch[queue];
+      tb.q_completion_safe[queue] = tb.q_fetch[queue];
+      tb.q_completion_recent[queue] = tb.q_fetch[queue];
+      tb.config_write(context_address(queue, CONTEXT_CONTROL), tb.control_word(12, owner, 0, 1'b1));
+      tb.q_enable[queue] = 1'b1;
+      tb.post_from(owner, queue, 0);
+      wait_fetched(queue, 2000, $sformatf("enable_clear delay %0d: enabled again and rung with work posted, so activated", delay));
+    end
+    drain(1000, "enable_clear");
+    tb.check_queue_state(queue, "enable_clear");
+  endtask
+
+  // One decision met by a write of +2. Every request credit is spent and held, the queue waits in A with 64
+  // descriptors, and one credit is returned a set delay after the ring edge that drives the write, so that
+  // the sweep of delays moves the decision through the bank's pipeline past the write. The old and new
+  // control words differ so that a decision served partly under each gives a request that follows neither.
+  int spender = -1;
+
+  task automatic spend_credits();
+    logic [31:0] credits;
+    config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+    while (credits != 0) begin
+      must_post(spender, MAX_RELEASE * int'(credits));
+      cycles(60);
+      config_read(config_address(TARGET_SCHEDULER, int'(CREDITS_FREE)), credits);
+    end
+  endtask
+
+  task automatic single_decision_change(int queue, logic [15:0] index, int tokens, int old_size, int old_owner,
+                                        int old_profile, int new_size, int new_owner, int new_profile, int delay,
+                                        bit late_edge, string what);
+    longint driven;
+    real phase;
+    set_ready(READY_ALWAYS, 100);
+    while (!completions_idle())
+      @(posedge core_clk);
+    tb.pending_descriptors -= longint'(16'(tb.q_producer[queue] - tb.q_fetch[queue]));
+    tb.setup_queue_owned(queue, tb.q_base[queue], old_size, old_profile, 1'b1, old_owner, 1'b1, index);
+    tb.config_write(context_address(queue, CONTEXT_TOKENS), 32'(tokens));
+    config_sync();
+    set_ready(READY_NEVER, 0);
+    spend_credits();
+    must_post(queue, 64);
+    quiesce_doorbells(1000, 1'b0);
+    cycles(20);
+
+    // The write is queued just after a ring edge, so that the next edge drives it, and one credit follows a
+    // delay after the first edge. Ring edges fall alternately early and late in the core cycle, and the write
+    // reaches the bank a cycle later from one than from the other, so each delay is tried from both.
+    tb.config_gate = 1'b0;
+    driven = ring_drive_cycle;
+    do begin
+      @(posedge ring_clk);
+      phase = $realtime - core_low_ns;
+      phase = phase - period_ns * $floor(phase / period_ns);
+    end while ((phase >= period_ns / 2.0) != late_edge);
+    tb.change_control(queue, new_size, new_owner, new_profile, 1'b1);
+    cycles(delay);
+    tb.ready_mode = READY_ALWAYS;
+    @(posedge core_clk);
+    tb.ready_mode = READY_NEVER;
+    while (ring_drive_cycle == driven)
+      @(posedge core_clk);
+    config_sync();
+    tb.config_gate = 1'b1;
+    cycles(REQUEST_LATENCY);
+    set_ready(READY_ALWAYS, 100);
+    close_change(queue);
+    wait_fetched(queue, 1000, what);
+  endtask
+
+  localparam int CHANGE_DELAY_FIRST = 5;
+  localparam int CHANGE_DELAY_LAST = 7;
+
+  task automatic case_change_in_decision();
+    int ring_end_queue;
+    int profile_queue;
+    string case_kind = "";
+    void'($value$plusargs("kind=%s", case_kind));
+    spender = queue_of_host(0, 512);
+    ring_end_queue = queue_of_host(3, 613);
+    profile_queue = queue_of_host(2, 614);
+    // A decision served wholly under the limited row defers the queue, which then waits for the next tick.
+    tb.set_tick_period(300);
+    tb.setup_profile(24, 6, 6, MODE_LIMITED);
+    tb.setup_queue(spender, tb.q_base[spender], 12, 0, 1'b1);
+    tb.setup_queue(ring_end_queue, tb.random_base(), 14, 0, 1'b0);
+    tb.setup_queue(profile_queue, tb.random_base(), 12, 24, 1'b0);
+    for (int delay = CHANGE_DELAY_FIRST; delay <= CHANGE_DELAY_LAST; delay++)
+      for (int late = 0; late < 2; late++) begin
+        // Ring end: offset 0x1FFC of 16,384 entries before the write, 0xFFC of 4,096 after it
+        if (case_kind != "profile")
+          single_decision_change(ring_end_queue, 16'h5ffc, 0, 14, 3, 0, 12, 3, 0, delay, late,
+                                 $sformatf("change_in_decision, ring end, delay %0d", delay));
+        // Profile: six tokens of a limited row before the write, unlimited after it, with a new size and owner
+        if (case_kind != "ring_end" && late == 0)
+          single_decision_change(profile_queue, 16'h7068, 6, 12, 3, 24, 14, 1, 0, delay + 1, late,
+                                 $sformatf("change_in_decision, profile, delay %0d", delay + 1));
+      end
+    set_ready(READY_ALWAYS, 100);
+    drain(2000, "change_in_decision");
+    tb.set_tick_period(TICK_PERIOD_RESET);
+  endtask
+
+  task automatic test_control_writes();
+    watchdog_cycles = 200000;
+    if (case_selected("enable_clear")) begin
+      case_enable_clear();
+      tb.note("case enable_clear done");
+    end
+    if (case_selected("change_in_decision")) begin
+      case_change_in_decision();
+      tb.note("case change_in_decision done");
+    end
+    check_counters("control_writes");
+  endtask
+
+  // BUSY QUEUES
+  // Eight queues (+queues=128) or sixteen (+queues=256) of each host in each bank, ring size 15 and unlimited,
+  // every host port offering a doorbell of eight descriptors in every cycle to a queue with fewer than +ahead
+  // posted, the DMA side always ready and each request completed within 4 cycles, at the reset tick period.
+  // A window of 6,400 cycles holds the slots after exactly one tick. The RETRY count is read over the ring at
+  // both ends of the window, so it spans a few hundred cycles more.
+  task automatic test_busy_queues();
+    int queues = 128;
+    int warm_up = 4000;
+    int window = 20000;
+    int per_host_bank;
+    longint requests;
+    longint descriptors;
+    logic [31:0] retries [BANKS];
+    logic [31:0] data;
+    longint retried;
+    void'($value$plusargs("queues=%d", queues));
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("warm_up=%d", warm_up));
+    void'($value$plusargs("ahead=%d", tb.busy_ahead));
+    watchdog_cycles = 3 * (warm_up + window) + 40000;
+    per_host_bank = queues / (HOSTS * BANKS);
+    tb.split_percent = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      tb.lane_delay[lane] = 2;
+    set_ready(READY_ALWAYS, 100);
+    for (int h = 0; h < HOSTS; h++) begin
+      tb.busy_queues[h].delete();
+      tb.busy_next[h] = 0;
+    end
+    for (int k = 0; k < per_host_bank; k++)
+      for (int h = 0; h < HOSTS; h++) begin
+        int local_index;
+        local_index = h << 8 | ((k * 29 + 3) & 255);
+        tb.setup_local_all_banks(local_index, 15, 0, 1'b1);
+        for (int b = 0; b < BANKS; b++)
+          tb.busy_queues[h].push_back(queue_of(b, local_index));
+      end
+    config_sync();
+    tb.config_gate = 1'b0;
+    tb.busy_on = 1'b1;
+    cycles(warm_up);
+
+    for (int b = 0; b < BANKS; b++) begin
+      config_read(config_address(4'(b), int'(COUNT_RETRIES)), retries[b]);
+    end
+    requests = tb.requests_sent;
+    descriptors = tb.descriptors_sent;
+    cycles(window);
+    requests = tb.requests_sent - requests;
+    descriptors = tb.descriptors_sent - descriptors;
+    retried = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      config_read(config_address(4'(b), int'(COUNT_RETRIES)), data);
+      retried += longint'(data - retries[b]);
+    end
+    print_figure($sformatf("busy_%0d_requests_per_kcycle", queues), 1000.0 * requests / window);
+    print_figure($sformatf("busy_%0d_descriptors_per_kcycle", queues), 1000.0 * descriptors / window);
+    print_figure($sformatf("busy_%0d_retries_per_kcycle", queues), 1000.0 * retried / window);
+    if (1000 * requests < WORKLOAD_REQUESTS_MIN * window)
+      tb.fail($sformatf("busy_queues: %0d queues (%0d a bank) sent %0d requests in %0d cycles, the throughput rule gives at least %0d per 1,000 (%0d RETRY outcomes)",
+                        queues, queues / BANKS, requests, window, WORKLOAD_REQUESTS_MIN, retried));
+    if (1000 * descriptors < WORKLOAD_DESCRIPTORS_MIN * window)
+      tb.fail($sformatf("busy_queues: %0d queues (%0d a bank) sent %0d descriptors in %0d cycles, the throughput rule gives at least %0d per 1,000",
+                        queues, queues / BANKS, descriptors, window, WORKLOAD_DESCRIPTORS_MIN));
+    tb.config_gate = 1'b1;
+    drain(queues * tb.busy_ahead / MAX_RELEASE + 4000, "busy_queues");
+    for (int b = 0; b < BANKS; b++)
+      tb.config_write(config_address(4'(b), int'(COUNT_RETRIES)), '0);
+    check_counters("busy_queues");
+  endtask
+
   task automatic run_test();
     if (!random_inputs)
       power_on();
@@ -2854,6 +3136,8 @@ module liffey_txq_tb;
       "single_slice": test_single_slice();
       "ring_config": test_ring_config();
       "errors": test_errors();
+      "control_writes": test_control_writes();
+      "busy_queues": test_busy_queues();
       default: tb.fail({"unknown test ", test_name});
     endcase
   endtask
