@@ -139,12 +139,6 @@ BENCH_BINARY := $(BENCH_DIR)/obj/Vliffey_txq_tb
 BENCH_SEEDS ?= 1 2 3 4
 BENCH_QUEUES ?= 128 256
 
-$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS)
-	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module liffey_txq_tb \
-	  -Mdir $(BENCH_DIR)/obj $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
-
 .PHONY: bench-throughput
 bench-throughput: $(BENCH_BINARY)
 	python3 scripts/bench_throughput.py --binary $(BENCH_BINARY) --out $(BENCH_DIR) --jobs $(THREADS) \

@@ -215,3 +215,11 @@ mutant-proof-%:
 mutant-proof-bad:
 	@$(foreach name,$(MUTANT_PROOF_BAD),$(call catch_check,mutant_proof_bad_$(name),Verdict: NOT-EQUIVALENT,\
 	  $(MAKE) --no-print-directory mutant-proof-$(name)) && ) true
+
+# THROUGHPUT BENCH
+# The busy-queue workloads run long, so the bench is compiled to a binary once and run at each seed.
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	$(SIMULATOR) verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module liffey_txq_tb \
+	  -Mdir $(BENCH_DIR)/obj $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
