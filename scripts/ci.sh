@@ -53,6 +53,10 @@ collect() {
 # REFERENCE MODEL
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
 
+# THROUGHPUT
+# The 128-queue busy workload at four seeds. The 256-queue one misses its figure and is a listed miss.
+step bench_throughput make bench-throughput BENCH_QUEUES=128
+
 # SPECIFICATION CHECKS
 # Mutants take 15 to 30 minutes a level, so they run beside the rest.
 for level in txq_bank txq_sched liffey_txq; do
