@@ -83,6 +83,10 @@ proc internal_latency {master corner kind slew} {
 # (and a path to an output port has more), and the reverse where it comes later. Once the tree
 # is built, the ports' early arrivals are moved by the worse difference over the corners, so that
 # hold repair serves both readings. The stage reports after the tree include this move.
+# In flat timing the outputs' hold refers to a single register, in a bank, whose late arrival and
+# common clock path with the port registers differ from the estimated mean; in run 044's first
+# layout that left the req_data outputs 10 ps short of the repair's margin at the fast corner, so
+# the outputs' move carries a margin of its own.
 proc clock_means {} {
   global clock_port
   set partition_names [lmap inst [partition_insts] {$inst getName}]
@@ -119,7 +123,7 @@ proc clock_means {} {
 }
 
 proc apply_flat_hold_reference {} {
-  global reports flat_hold_inputs flat_hold_outputs
+  global reports flat_hold_inputs flat_hold_outputs flat_hold_output_margin
   set input_shift 0.0
   set output_shift 0.0
   set stream [open $reports/flat_reference.txt w]
@@ -129,6 +133,7 @@ proc apply_flat_hold_reference {} {
     set input_shift [expr {max($input_shift, $top - $whole)}]
     set output_shift [expr {max($output_shift, $whole - $top)}]
   }
+  set output_shift [expr {$output_shift + $flat_hold_output_margin}]
   puts $stream [format "input_min_shift_ps %.1f" $input_shift]
   puts $stream [format "output_min_shift_ps %.1f" $output_shift]
   close $stream

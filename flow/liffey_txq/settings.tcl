@@ -64,6 +64,7 @@ set bank_pin_reach 10.0             ;# um, from a bank's clock pin to its buffer
 set hold_margin 10                  ;# ps, for the step from estimated to extracted wires
 set flat_hold_inputs {db*_valid db*_data* cpl_valid cpl_data* req_ready scan_in*}
 set flat_hold_outputs {db*_ready cpl_ready req_valid req_data* scan_out*}
+set flat_hold_output_margin 10      ;# ps, flat reference register against the estimated mean
 
 # GLOBAL AND DETAILED ROUTE
 set routing_adjustment 0.25
