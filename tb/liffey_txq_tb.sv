@@ -2087,6 +2087,7 @@ module liffey_txq_tb;
   // RATE LIMITS
   task automatic test_rate_limit();
     int limited [$];
+    int held [$];
     int slow [$];
     longint released [$];
     longint start;
@@ -2117,12 +2118,49 @@ module liffey_txq_tb;
       tb.setup_queue(queue, i % 3 == 0 ? tb.random_base() : tb.q_base[queue], 9, 1 + i % 6, 1'b1);
       limited.push_back(queue);
     end
+
+    // More busy queues, so that every bank holds more active queues than cache entries
+    for (int h = 0; h < 3; h++)
+      for (int k = 0; k < 12; k++) begin
+        int local_index;
+        local_index = h * 256 + 128 + 9 * k;
+        tb.setup_local_all_banks(local_index, 10, 0, 1'b1);
+        for (int b = 0; b < BANKS; b++)
+          tb.saturate_queues.push_back(queue_of(b, local_index));
+      end
+    tb.saturate_ahead = 32;
+
+    // Idle queues of every slice of every bank, each with a full bucket written while it was disabled. Under
+    // the busy queues their entries are the first victims, so the reads and the first decisions below find
+    // the bucket in the token SRAM.
+    tb.setup_profile(7, 1, 48, MODE_LIMITED);
+    for (int slice = 0; slice < 4; slice++) begin
+      int local_index;
+      local_index = 3 * 256 + 200 + slice;
+      tb.setup_local_all_banks(local_index, 9, 7, 1'b0);
+      tb.config_write(config_address(TARGET_ALL_BANKS, local_index * 8 + CONTEXT_TOKENS), 32'd48);
+      tb.setup_local_all_banks(local_index, 9, 7, 1'b1);
+      for (int b = 0; b < BANKS; b++)
+        held.push_back(queue_of(b, local_index));
+    end
+
     set_ready(READY_ALWAYS, 100);
     restart_rate_checks();
     tb.saturate_on = 1'b1;
     foreach (limited[i])
       must_post(limited[i], tb.profile_burst[tb.q_profile[limited[i]]] + 16 * tb.effective_rate(int'(tb.q_profile[limited[i]])));
     cycles(2 * 400);
+
+    // Held buckets read back from outside the cache, then spent with four descriptors more
+    tb.config_gate = 1'b0;
+    foreach (held[i])
+      tb.config_push(1'b0, 1'b1, context_address(held[i], CONTEXT_TOKENS), 32'd48, 32'hff00_ffff,
+                     $sformatf("rate_limit: tokens of idle queue %0d after its entry was evicted", held[i]));
+    config_sync();
+    tb.config_gate = 1'b1;
+    foreach (held[i])
+      must_post(held[i], 48 + 4);
+
     foreach (limited[i])
       released.push_back(tb.q_released[limited[i]]);
     start = tb.core_cycle;
@@ -2135,8 +2173,13 @@ module liffey_txq_tb;
         tb.fail($sformatf("queue %0d (rate %0d) got %0d descriptors in %0d ticks beside saturated hosts", limited[i],
                        tb.profile_rate[profile], tb.q_released[limited[i]] - released[i], ticks));
     end
+    foreach (held[i])
+      if (tb.q_fetch[held[i]] != tb.q_host_producer[held[i]])
+        tb.fail($sformatf("queue %0d (rate 1 burst 48) fetched %0d of 52 descriptors in %0d ticks from a full bucket",
+                          held[i], tb.q_released[held[i]], ticks));
     tb.saturate_on = 1'b0;
     drain(4000, "rate_limit");
+    tb.saturate_ahead = 192;
 
     // Many slow queues: every sweep retry releases, so decisions stay level with requests (SR-2).
     tb.set_tick_period(600);
@@ -2175,7 +2218,7 @@ module liffey_txq_tb;
     wait_fetched(queue, 300, "rate_limit, tick period of 9");
 
     // One decision slot a tick: a lone queue is decided once, once more while that decision is in flight, and
-    // no more, since its outcome is back within the 14-cycle status loop. A retried dequeue adds two.
+    // no more, since its outcome is back within the 16-cycle status loop. A retried dequeue adds two.
     for (int b = 0; b < BANKS; b++) begin
       logic [31:0] retries_before;
       logic [31:0] retries_after;
