@@ -543,3 +543,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - --
+   * - 044
+     - txq_bank
+     - bench: bank mutant 11 caught by held buckets pushed out of the cache
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
