@@ -84,3 +84,21 @@ queues, whose next doorbell restored the producer index. A catch needs a
 completion, or a queue's last doorbell, in that position, with the slice
 busy in the two cycles after the takeover and free in the third. We have no
 case for it yet, and the control draw keeps 18 of 20 against its bar of 14.
+
+Top
+---
+
+The top's mutant run on the same commit gives 25 of 30 in the all draw,
+one below its bar of 26, and 19 of 20 in the control draw. Beside 0, 7 and
+17, which are proved equal to the RTL (runs 037 and 041), two survive:
+
+- 5, ``(state[e] == ENTRY_VALID) && !active[e]`` inverted in the victim
+  choice of ``u_bank2``'s update pipelines
+- 21, ``doorbell_groups[4]`` inverted in the write of entry 20 of
+  ``u_bank3``, which then takes no completion index from a write of ``+4``
+
+Both pass all nine runs of the bench from before this change as well,
+built against the same mutated top, so the case did not lose them. Run 043
+gave the top 27 of 30, on the RTL before the victim choice and the
+``RETRY`` on a late ``+2`` write. We list the miss in ``signoff/pending``
+and have no case for either yet.
