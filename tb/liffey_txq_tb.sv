@@ -1448,6 +1448,42 @@ module liffey_txq_tb;
     tb.check_queues(queues[0:3], "dr01_dirty_victim");
   endtask
 
+  // Writes of +4 into every entry of one bank's cache. With no request credit free, 34 active
+  // queues of bank 3 hold the 34 entries, and each takes a new completion index while cached,
+  // reads it back and gets its own again. No tick falls in the case, so no scrub moves an entry.
+  task automatic case_completion_write_cached();
+    int spent [$];
+    int queues [$];
+    logic [15:0] written;
+    set_ready(READY_NEVER, 0);
+    tb.set_tick_period(65535);
+    for (int i = 0; i < 24; i++) begin
+      spent.push_back(queue_of(0, 700 + i));
+      tb.setup_queue(spent[i], tb.q_base[spent[i]], 6, 0, 1'b1);
+      must_post(spent[i], 8);
+    end
+    quiesce_doorbells(2000);
+    cycles(200);
+    for (int i = 0; i < 34; i++) begin
+      queues.push_back(queue_of(3, 300 + 7 * i));
+      tb.setup_queue(queues[i], tb.q_base[queues[i]], 6, 0, 1'b1);
+      must_post(queues[i], 4);
+    end
+    quiesce_doorbells(2000);
+    foreach (queues[i]) begin
+      written = tb.q_completion[queues[i]] ^ 16'h0800;
+      tb.config_write(context_address(queues[i], CONTEXT_COMPLETION), {16'h0, written});
+      tb.config_expect(context_address(queues[i], CONTEXT_COMPLETION), {16'h0, written},
+                       "completion index written to a cached queue");
+      tb.config_write(context_address(queues[i], CONTEXT_COMPLETION), {16'h0, tb.q_completion[queues[i]]});
+    end
+    config_sync();
+    tb.set_tick_period(TICK_PERIOD_RESET);
+    set_ready(READY_ALWAYS, 100);
+    drain(8000, "completion_write_cached");
+    tb.check_queues(queues[0:3], "completion_write_cached");
+  endtask
+
   // A rate-limited queue deferred while its word stays resident through busy neighbours.
   task automatic case_dr05_defer_resident();
     int deferred;
@@ -1969,6 +2005,10 @@ module liffey_txq_tb;
     if (case_selected("dr01_dirty_victim")) begin
       case_dr01_dirty_victim();
       tb.note("case dr01_dirty_victim done");
+    end
+    if (case_selected("completion_write_cached")) begin
+      case_completion_write_cached();
+      tb.note("case completion_write_cached done");
     end
     if (case_selected("dr05_defer_resident")) begin
       case_dr05_defer_resident();
