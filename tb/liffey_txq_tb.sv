@@ -2937,7 +2937,7 @@ module liffey_txq_tb;
   // The pool fills while the load builds up from drained queues, so the case does that three times, at three tick
   // periods that move the sweeps against the build-up.
   task automatic case_pool_full_activations();
-    int periods [3] = '{150, 170, 130};
+    int periods [3] = '{180, 160, 130};
     int limited [$];
     int busy [$];
     int rung [$];
