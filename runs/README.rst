@@ -552,3 +552,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - --
      - --
+   * - 045
+     - all
+     - make signoff at 8dc898c, the bank's doorbell rule, +2 race and victim choice mended, every level laid out anew: SIGNOFF PASS at every level, every project check passing; flat setup +6.6
+     - +8.7
+     - 0
+     - +8.0
+     - --
+     - 0
+     - --
