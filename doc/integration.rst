@@ -3,8 +3,8 @@ liffey-txq integration notes
 
 liffey-txq is the send-queue context and transmit scheduler of the NIC. The
 chip sees one hard block, ``liffey_txq``, 484.6 by 302.9 um. Inside it the
-context bank ``txq_bank`` (103.8 by 231.7 um, 34 cache entries) is placed
-four times (``u_bank0`` to ``u_bank3``, all in R0, 11.98 um apart) and the
+context bank ``txq_bank`` (104.0 by 231.7 um, 34 cache entries) is placed
+four times (``u_bank0`` to ``u_bank3``, all in R0, 11.97 um apart) and the
 scheduler ``txq_sched`` (136.3 by 43.2 um) once (``u_sched``). Both
 partitions are hardened on their own and enter the top as abstracts. The
 block runs on ``core_clk`` at 909 ps and keeps its register ring node on a
@@ -15,12 +15,12 @@ These notes give what the chip team needs to place, connect, time, power and
 test the block. Behaviour at the ports is in the liffey_txq interface. Sizes,
 budgets and the floorplan are derived in the liffey-txq plan.
 
-Run 043 is one ``make signoff`` call on a clean checkout of commit e23bef8.
+Run 045 is one ``make signoff`` call on a clean checkout of commit 8dc898c.
 Every figure below is of its layouts and reports unless another run is
-named. Only the top was laid out anew, and the partitions' layouts are equal
-to those of run 042. The run gave SIGNOFF PASS at every level (the bank, the
-scheduler and the top), and every project check in the same call passed, so
-the block is signed off on these layouts.
+named. Both partitions and the top were laid out in that call. The run gave
+SIGNOFF PASS at every level (the bank, the scheduler and the top), and every
+project check in the same call passed, so the block is signed off on these
+layouts.
 
 Clocks
 ------
@@ -47,26 +47,27 @@ are:
 ==========================  ==========  ========  ==============  ======
 Level                       Registers   Earliest  Mean            Latest
 ==========================  ==========  ========  ==============  ======
-top's own                   6,071       675.1     685.5           700.4
-``u_bank0`` to ``u_bank3``  9,850 each  681.4     695.2 to 710.9  743.6
-``u_sched``                 3,284       689.4     698.2           732.5
+top's own                   6,071       646.6     666.3           683.5
+``u_bank0`` to ``u_bank3``  9,861 each  663.0     677.3 to 689.1  717.1
+``u_sched``                 3,284       648.1     656.9           691.2
 ==========================  ==========  ========  ==============  ======
 
 Arrivals are late arrivals in ps after the pin, and the registers include the
-SRAMs' clock pins. The skew across levels is 68.5 ps at SS, from the
-earliest of the top's own registers to the latest in ``u_bank0``, and 68.2 ps
-at FF, against the specification's 120 ps. ``ring_clk`` reaches the ring
-node's registers 96 to 113 ps after its pin at SS.
+SRAMs' clock pins. The skew across levels is 70.5 ps at SS, from the
+earliest of the top's own registers to the latest in ``u_bank0``, and 76.2 ps
+at FF, from the earliest in ``u_sched`` to the latest in ``u_bank3``, against
+the specification's 120 ps. In the top's sign-off ``ring_clk`` reaches the
+ring node's 132 registers 99.4 to 101.9 ps after its pin at SS.
 
 Note that every I/O delay of the block refers to the clock at one of the
 block's registers, the one whose arrival is nearest the mean arrival, and not
 to the clock pin. The chip's tree must therefore clock the neighbour's port
 registers at about the mean arrival of the block's port registers. In the
-top's sign-off the 298 core port registers are clocked on average 644 ps
-after the ``core_clk`` pin at SS, 464 ps at TT and 360 ps at FF, each
-within 6.4 ps of that mean at SS, where the sign-off command allows 45 ps.
-The 124 ring port registers are clocked 104.3 ps after the ``ring_clk`` pin
-at SS, within 2.2 ps. The flat arrivals in the table above are late arrivals,
+top's sign-off the 298 core port registers are clocked on average 625 ps
+after the ``core_clk`` pin at SS, 444 ps at TT and 340 ps at FF, each
+within 16.7 ps of that mean at SS, where the sign-off command allows 45 ps.
+The 124 ring port registers are clocked 100.5 ps after the ``ring_clk`` pin
+at SS, within 1.4 ps. The flat arrivals in the table above are late arrivals,
 with the 5% derate, over every register.
 
 Resets
@@ -187,22 +188,23 @@ The derivation is in the liffey-txq plan, section Partition port budget. The
 project's budget check (``make budget-check``) splits each port path of flat
 timing into the two segments and fails on any overrun. It passes in both
 modes at SS and FF. The tightest top segment is the scheduler's
-``scan_in[3]``, 552.9 ps of 636 at SS, and the tightest partition segment is
-the same port inside the scheduler, 192.6 ps of 246. The least hold margin is
-13.2 ps, on the top's side of the scheduler's decision outputs
-(``dq_queue[37]``) at FF. The figures of every port group are
+``scan_in[2]``, 508.4 ps of 636 at SS, and the tightest partition segment is
+the same port inside the scheduler, 197.1 ps of 246. The least hold margin is
+3.8 ps, on the top's side of the scheduler's configuration read data
+(``cfg_rdata[19]``) at FF. The figures of every port group are
 tabled in Partition port budgets.
 
 The bank's clock pin is budgeted at 60 ps of transition at SS (run 034).
 The clock tree stage keeps a leaf buffer of the tree builder as a bank pin's
 driver only within 10 um of the pin, and otherwise places a new buffer next
 to the pin. Every bank pin is driven from beside it, by a
-``BUFx4_ASAP7_75t_R`` at ``u_bank1`` and a ``BUFx6f_ASAP7_75t_R`` at the
-other three. At SS the top's tree reaches the four pins 314.4 to 331.5 ps
-after the ``core_clk`` pin, with 11.7 to 16.6 ps of transition (12.7 ps at
-``u_bank0``), within the budget. The worst slew that the sign-off command
-reads at SS is 144.9 ps on a data pin (``u_bank2/rq_address[54]``), against
-the 320 ps limit.
+``BUFx2_ASAP7_75t_R`` at ``u_bank0``, a ``BUFx4_ASAP7_75t_R`` at ``u_bank1``
+and a ``BUFx6f_ASAP7_75t_R`` at the other two. At SS the top's tree reaches
+the four pins 317.3 to 330.6 ps after the ``core_clk`` pin, with 12.8 to
+22.9 ps of transition (22.9 ps at ``u_bank0``), within the budget. The worst
+slew that the sign-off command reads at SS is 128.4 ps, at the input of a
+buffer on a long wire of the top (``wire10626/A``), against the 320 ps
+limit.
 
 Power
 -----
@@ -244,21 +246,21 @@ each partition 1% (M6 down to M1).
 =============================  ============  ===============  ===
 Level                          Drop (limit)  Power, workload  Run
 =============================  ============  ===============  ===
-``txq_bank``                   0.22% (1%)    62.8 mW each     043
-``txq_sched``                  0.55% (1%)    20.7 mW          043
-``liffey_txq``                 1.61% (2%)    280.6 mW in all  043
-worst path, top and partition  2.15% (3%)                     043
+``txq_bank``                   0.26% (1%)    62.2 mW each     045
+``txq_sched``                  0.55% (1%)    20.7 mW          045
+``liffey_txq``                 1.61% (2%)    278.1 mW in all  045
+worst path, top and partition  2.16% (3%)                     045
 =============================  ============  ===============  ===
 
 Power is taken at the typical corner over the measured window of the
 workload run. The SRAMs count at the specification's figures (3.0 mW for each
 256x128, 1.2 mW for each 256x32 or 256x34 and 0.9 mW for each 64x64). The
-top's worst drop is 11.2 mV on VSS (1.61%) at ``u_sched`` (x 242.3, y 33.3
-um) and 10.6 mV on VDD (1.52%) at ``u_bank2`` (x 300.1, y 182.6 um), against
+top's worst drop is 11.3 mV on VSS (1.61%) at ``u_sched`` (x 242.3, y 33.3
+um) and 10.5 mV on VDD (1.50%) at ``u_bank2`` (x 300.2, y 182.6 um), against
 the typical supply of 0.7 V. The worst path in the table is the top's worst
-drop plus the larger partition drop, 1.606% and 0.548% (``make ir-split``).
-Through a bank the path reaches 1.79%, the top's 1.57% on VSS at ``u_bank3``
-and the bank's own 0.22%.
+drop plus the larger partition drop, 1.611% and 0.548% (``make ir-split``).
+Through a bank the path reaches 1.81%, the top's 1.54% on VSS at ``u_bank3``
+and the bank's own 0.26%.
 
 The sign-off command loads each hardened partition at one node of each of its
 M6 supply pin straps. The scheduler draws 3.5 W/mm² against the bank's 2.6,
@@ -266,7 +268,7 @@ so its straps run at 2.7 um, half the bank's pitch, to halve the current that
 each node carries. The project's own analysis, ``make ir-spread``, runs in
 ``make signoff`` after the top's sign-off. It takes the same power and bumps
 and spreads each partition's current over the nodes of its supply pins. It
-reads 0.82% on VDD (5.77 mV, at ``u_bank1``) and 0.81% on VSS (5.67 mV),
+reads 0.82% on VDD (5.71 mV, at ``u_bank1``) and 0.80% on VSS (5.61 mV),
 within the top's 2%.
 
 Layers
@@ -296,16 +298,16 @@ uses bits ``10b+9`` to ``10b``.
 =================================  ============  ======  =======================
 ``scan_in`` and ``scan_out`` bits  Level         Chains  Flops a chain
 =================================  ============  ======  =======================
-9 to 0                             ``u_bank0``   10      984 or 985
-19 to 10                           ``u_bank1``   10      984 or 985
-29 to 20                           ``u_bank2``   10      984 or 985
-39 to 30                           ``u_bank3``   10      984 or 985
+9 to 0                             ``u_bank0``   10      985 or 986
+19 to 10                           ``u_bank1``   10      985 or 986
+29 to 20                           ``u_bank2``   10      985 or 986
+39 to 30                           ``u_bank3``   10      985 or 986
 43 to 40                           ``u_sched``   4       820 or 821
 44                                 top's own     1       132, ``ring_clk`` only
 51 to 45                           top's own     7       867 or 868
 =================================  ============  ======  =======================
 
-The chains hold 48,849 flops. Chain 44 holds the 132 flops of the ring
+The chains hold 48,893 flops. Chain 44 holds the 132 flops of the ring
 clock and nothing else, and its two ports are timed on ``ring_clk``, so no
 chain links the two clocks and shift needs no timing between them. The scan
 flops have an inverting output, and the flow ends a chain with an inverter
@@ -319,8 +321,8 @@ To shift:
 - ``test_mode`` takes both reset pins past their synchronizers, so the reset
   registers follow the pins at the next edge. The scan shift simulation
   holds both reset pins high.
-- A chain is loaded or unloaded in as many cycles as it has flops, 985 cycles
-  (9.85 us) for the longest.
+- A chain is loaded or unloaded in as many cycles as it has flops, 986 cycles
+  (9.86 us) for the longest.
 
 The scan shift simulation shifted data without error through all 52 chains
 of the routed netlists, with one clock driving both clock pins.
@@ -360,23 +362,28 @@ extraction, which gives about 8% more wire capacitance. Inside the bank that
 was about 12 ps pessimistic for setup at SS and 1.7 ps optimistic for hold at
 FF (run 034).
 
+Flat timing fails on a driver with loads but without extracted parasitics,
+and on an unconstrained endpoint that it does not list. Every loaded driver
+is annotated at both corners and in both modes. The 428 drivers without a
+load (98 in each bank) have no wire to annotate.
+
 Flat timing in functional mode:
 
 ==============  ==========  ========  =========
 Figure          Registers   SS        FF
 ==============  ==========  ========  =========
-setup           banks       +21.5 ps  +282.9 ps
-setup           top's own   +85.9 ps  +248.7 ps
+setup           banks       +6.6 ps   +301.0 ps
+setup           top's own   +78.0 ps  +243.2 ps
 setup           scheduler   +10.0 ps  +339.3 ps
-hold            banks       +19.1 ps  +8.7 ps
-hold            top's own   +36.3 ps  +14.3 ps
+hold            banks       +25.8 ps  +8.1 ps
+hold            top's own   +39.3 ps  +12.9 ps
 hold            scheduler   +24.7 ps  +12.1 ps
 ==============  ==========  ========  =========
 
-Shift mode is met at both corners, with +7,140.7 ps of setup at SS and
-+8.7 ps of hold at FF. The sign-off command gives the top +103.3 ps of setup
-and +14.3 ps of hold on the partitions' Liberty views, the bank +24.2 and
-+8.7 ps and the scheduler +13.0 and +12.1 ps, in both modes at SS, TT and
+Shift mode is met at both corners, with +7,254.5 ps of setup at SS and
++8.1 ps of hold at FF. The sign-off command gives the top +94.2 ps of setup
+and +13.0 ps of hold on the partitions' Liberty views, the bank +8.7 and
++8.0 ps and the scheduler +13.0 and +12.1 ps, in both modes at SS, TT and
 FF.
 
 Hand-off views
@@ -441,9 +448,11 @@ These were not checked, or rest on a model that the chip team should know.
   reset-domain crossing analysis beyond this was run.
 - The minimum reset length is a rule for the chip, and no timing check
   covers it.
-- Flat timing lists the synchronizers' first stages, and in shift mode the
-  reset registers, as unconstrained endpoints. Only the top's sign-off times
-  the one-period bound on the reset pins.
+- Flat timing leaves some endpoints unconstrained and passes them only
+  because its list names them: the synchronizers' first stages, in shift
+  mode the reset registers, and bits 31 to 28 of the four doorbell inputs,
+  which are reserved and read by no logic. Only the top's sign-off times the
+  one-period bound on the reset pins.
 - Only shift is a timed test mode. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not analysed, no ATPG was run and there is no fault
   coverage figure. The equivalence check compares the netlists with
