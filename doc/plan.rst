@@ -517,10 +517,10 @@ last column.
      - Outline (um)
      - Utilization
    * - ``txq_bank``
-     - 63,952
-     - 9,880
+     - 64,690
+     - 9,895
      - 7,398
-     - 103.8 x 231.7
+     - 104.0 x 231.7
      - 62%
    * - ``txq_sched``
      - 22,623
@@ -539,13 +539,13 @@ last column.
 to 37 and at 40 is in run 035: 34 entries give 63,952 cells, the count
 nearest the estimate of 64,000 (32 gave 60,814 and 35 gave 64,940).
 
-The bank's core is 101.7 um wide (9,880 um² of cells over 15,939 um² of
+The bank's core is 101.8 um wide (9,895 um² of cells over 15,963 um² of
 free area, plus the macros, on the 229.5 um core height). The die is taller
 than the 288 um above because the scheduler is 23% larger than its
 estimate, which raises the strip to 55 um with its two 12 um bands. The top's
 outline is fixed at 484.6 by 302.9 um, 1.6 to 1. Four banks and three
-channels take 451.3 um of its width, and the margins beside the outer banks
-take the rest, 16.6 um each.
+channels take 451.7 um of its width, and the margins beside the outer banks
+take the rest, 16.4 um each.
 
 Bank macros
 ~~~~~~~~~~~
