@@ -129,7 +129,7 @@ mutant-induction-%:
 
 # THROUGHPUT RUNS
 # The testbench's busy-queue workloads at their full window of 20,000 cycles after 4,000 of warm-up, four seeds
-# each, with every queue allowed 1,024 descriptors ahead; CI runs the 128-queue one. They stay out of
+# each, with every queue allowed 1,024 descriptors ahead; CI runs both. They stay out of
 # the sign-off run list, whose runs share a budget of 40 s, because a window of one tick period that would fit
 # there lets the 128-queue workload pass even while the scrubs evict its busy entries.
 BENCH_DIR := build/bench

@@ -280,9 +280,7 @@ module bank_cache_miter
       assume (mutated_tag == original_tag);
       assume (mutated_lookup.lock_later == original_lookup.lock_later);
       assume (mutated_lookup.draining == original_lookup.draining);
-      assume (mutated_lookup.candidate_dequeue == original_lookup.candidate_dequeue);
       assume (mutated_lookup.candidate_update == original_lookup.candidate_update);
-      assume (mutated_lookup.candidate_dequeue_onehot == original_lookup.candidate_dequeue_onehot);
       assume (mutated_lookup.candidate_update_onehot == original_lookup.candidate_update_onehot);
       assume (mutated_slice_use == original_slice_use);
       assume (mutated_slice_row == original_slice_row);
@@ -340,17 +338,14 @@ module bank_cache_miter
   end
 
   // HELPER INVARIANTS
-  // The lookup's own registers are equal. Its victim candidates are one-hot or empty, so the
-  // status of a candidate reads the dirty bit of that entry alone.
+  // The lookup's own registers are equal. The update pipelines' victim candidate is one-hot or
+  // empty, so the status of the candidate reads the dirty bit of that entry alone.
   always_comb begin
     assert (mutated_lookup.lock_later == original_lookup.lock_later);
     assert (mutated_lookup.draining == original_lookup.draining);
-    assert (mutated_lookup.candidate_dequeue == original_lookup.candidate_dequeue);
     assert (mutated_lookup.candidate_update == original_lookup.candidate_update);
-    assert (mutated_lookup.candidate_dequeue_onehot == original_lookup.candidate_dequeue_onehot);
     assert (mutated_lookup.candidate_update_onehot == original_lookup.candidate_update_onehot);
     if (!first) begin
-      assert ((original_lookup.candidate_dequeue_onehot & (original_lookup.candidate_dequeue_onehot - 1'b1)) == '0);
       assert ((original_lookup.candidate_update_onehot & (original_lookup.candidate_update_onehot - 1'b1)) == '0);
     end
   end

@@ -54,8 +54,8 @@ collect() {
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
 
 # THROUGHPUT
-# The 128-queue busy workload at four seeds. The 256-queue one misses its figure and is a listed miss.
-step bench_throughput make bench-throughput BENCH_QUEUES=128
+# The busy workloads of 128 and 256 queues (32 and 64 a bank) at four seeds each.
+step bench_throughput make bench-throughput
 
 # SPECIFICATION CHECKS
 # Mutants take 15 to 30 minutes a level, so they run beside the rest.

@@ -276,17 +276,24 @@ module txq_bank_lookup
   logic                     dequeue_claim;
   logic                     dequeue_dirty_victim;
 
-  // VICTIM CANDIDATES, CHOSEN A CYCLE AHEAD
-  // Stage 0 only checks that no lookup of this cycle matches a candidate's tag, which keeps the
-  // victim choice out of the tag-match path. Each candidate is also held one-hot, so that its
-  // tag and state are read without a decoder.
-  logic [ENTRY_BITS:0]     candidate_dequeue;
+  // VICTIM CHOICE
+  // The dequeue chooses its victim in stage 0 among all entries that are usable in this cycle:
+  // not held by an operation in flight or a waiting miss, not named by a doorbell or completion
+  // lookup of this cycle, and either invalid, clean, or dirty with room in the victim buffer. It
+  // leaves the update pipelines' candidate to them while any other entry is usable.
+  // The update pipelines' candidate is chosen a cycle ahead, which keeps their victim choice out of
+  // the tag-match path; stage 0 only checks that it is still usable. It is held one-hot, so that
+  // its tag and state are read without a decoder.
   logic [ENTRY_BITS:0]     candidate_update;
-  logic [ENTRIES-1:0]      candidate_dequeue_onehot;
   logic [ENTRIES-1:0]      candidate_update_onehot;
-  logic [9:0]              candidate_dequeue_tag;
   logic [9:0]              candidate_update_tag;
   logic [ENTRIES-1:0]      taken_now;
+  logic [ENTRIES-1:0]      dequeue_free;
+  logic [ENTRIES-1:0]      dequeue_other;          // the dequeue's choice other than the update candidate
+  logic                    dequeue_other_found;
+  logic                    dequeue_shares;         // the update candidate is usable by the dequeue
+  logic [ENTRIES-1:0]      dequeue_onehot;
+  logic                    dequeue_dirty_ok;
 
   // Compared directly, so that the check does not wait for the whole lock vector
   function automatic logic held(logic [ENTRY_BITS-1:0] e);
@@ -344,14 +351,30 @@ module txq_bank_lookup
     return found;
   endfunction
 
+  // The lock vector holds every lock and waiting miss of this cycle. A lookup that matches an entry
+  // is the one that would be stale if the entry were taken now; the dequeue's own match is a hit.
+  assign dequeue_dirty_ok = (victim_free != 3'd0);
+  always_comb begin
+    dequeue_other_found = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      dequeue_free[e] = !lock[e] && !update_match[0][e] && !update_match[1][e] && !candidate_update_onehot[e];
+      dequeue_other_found = dequeue_other_found
+                            || (dequeue_free[e] && ((state[e] == ENTRY_INVALID)
+                                                    || ((state[e] == ENTRY_VALID) && (!dirty[e] || dequeue_dirty_ok))));
+    end
+  end
+  assign dequeue_other = pick(dequeue_free, dequeue_dirty_ok, 1'b0);
+  assign dequeue_shares = candidate_usable(candidate_update, candidate_update_onehot, candidate_update_tag,
+                                           dequeue_dirty_ok);
+  assign dequeue_onehot = dequeue_other_found ? dequeue_other
+                          : (dequeue_shares ? candidate_update_onehot : '0);
+
   assign dequeue_hit = (dequeue_match != '0);
   assign dequeue_hit_entry = encode(dequeue_match);
   assign dequeue_victim_slot = dequeue_scrub ? victim_lookup(dequeue_scrub_queue) : victim_lookup(dequeue_decision_queue);
-  assign dequeue_pick = candidate_usable(candidate_dequeue, candidate_dequeue_onehot, candidate_dequeue_tag,
-                                         victim_free != 3'd0)
-                        ? candidate_dequeue : {1'b1, ENTRY_BITS'(0)};
-  // Only read when the candidate is taken
-  assign dequeue_dirty_victim = dirty_victim(candidate_dequeue_onehot);
+  assign dequeue_pick = {!dequeue_other_found && !dequeue_shares, encode(dequeue_onehot)};
+  // Only read when the choice is taken
+  assign dequeue_dirty_victim = dirty_victim(dequeue_onehot);
 
   always_comb begin
     dequeue_result = RESULT_HIT;
@@ -417,11 +440,11 @@ module txq_bank_lookup
     end
   end
 
-  // The doorbell and completion pipelines leave the two buffer entries held for dequeues. With
-  // one free entry both candidates are the same, and the dequeue has it when its lookup misses.
+  // The doorbell and completion pipelines leave the two buffer entries held for dequeues. When no
+  // other entry is usable, the dequeue takes their candidate if its lookup misses.
   assign update_pick = (candidate_usable(candidate_update, candidate_update_onehot, candidate_update_tag,
                                          victim_free > 3'd2)
-                        && ((candidate_update != candidate_dequeue) || !dequeue_brings))
+                        && (dequeue_other_found || !dequeue_brings))
                        ? candidate_update : {1'b1, ENTRY_BITS'(0)};
   assign update_dirty_victim = dirty_victim(candidate_update_onehot);
 
@@ -503,7 +526,7 @@ module txq_bank_lookup
 
     reserve_valid[0] = dequeue_evict;
     reserve_slot[0] = dequeue_evict_slot;
-    reserve_tag[0] = candidate_dequeue_tag;
+    reserve_tag[0] = onehot_tag(dequeue_onehot);
     reserve_valid[1] = update_evict[0] || update_evict[1];
     reserve_slot[1] = free_slot(1'b1);
     reserve_tag[1] = candidate_update_tag;
@@ -621,14 +644,23 @@ module txq_bank_lookup
     end
   end
 
-  // The next candidates leave out this cycle's, which may be allocated now
-  assign taken_now = lock | candidate_dequeue_onehot | candidate_update_onehot;
+  // The next candidate leaves out this cycle's, which may be allocated now
+  assign taken_now = lock | candidate_update_onehot;
 
-  logic [ENTRIES-1:0] candidate_dequeue_next;
   logic [ENTRIES-1:0] candidate_update_next;
+  logic               candidate_update_none;
 
-  assign candidate_dequeue_next = pick(~taken_now, 1'b1, 1'b0);
   assign candidate_update_next = pick(~taken_now, 1'b1, 1'b1);
+  // The choice is empty exactly when no entry outside taken_now is invalid or valid; read so, the
+  // flag does not wait for the choice itself.
+  always_comb begin
+    candidate_update_none = 1'b1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!taken_now[e] && ((state[e] == ENTRY_INVALID) || (state[e] == ENTRY_VALID))) begin
+        candidate_update_none = 1'b0;
+      end
+    end
+  end
 
   function automatic logic [9:0] onehot_tag(logic [ENTRIES-1:0] onehot);
     logic [9:0] value;
@@ -643,19 +675,14 @@ module txq_bank_lookup
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_dequeue <= {1'b1, ENTRY_BITS'(0)};
       candidate_update <= {1'b1, ENTRY_BITS'(0)};
-      candidate_dequeue_onehot <= '0;
       candidate_update_onehot <= '0;
     end else begin
-      candidate_dequeue <= {candidate_dequeue_next == '0, encode(candidate_dequeue_next)};
-      candidate_update <= {candidate_update_next == '0, encode(candidate_update_next)};
-      candidate_dequeue_onehot <= candidate_dequeue_next;
+      candidate_update <= {candidate_update_none, encode(candidate_update_next)};
       candidate_update_onehot <= candidate_update_next;
     end
   end
 
-  assign candidate_dequeue_tag = onehot_tag(candidate_dequeue_onehot);
   assign candidate_update_tag = onehot_tag(candidate_update_onehot);
 
   always_ff @(posedge clk) begin
