@@ -597,11 +597,7 @@ Throughput
   credit or a queue in A. With every host posting eight descriptors a
   doorbell, the DMA engine always ready and work spread over many queues,
   the block sends at least 990 requests and 7,920 descriptors per 1,000
-  cycles. This holds with up to 36 active queues a bank, about the bank's
-  34 cache entries. With 64 active queues a bank, spread over its four
-  slices, about 2% of the decisions miss without a victim and return
-  ``RETRY``, and the block sends about 980 requests and 7,840 descriptors
-  per 1,000 cycles.
+  cycles.
 - One doorbell a cycle in aggregate, when the doorbells spread over the four
   banks, also when nearly every doorbell misses the cache. Under the load
   of the first item the host ports take at least 990 doorbells per 1,000
@@ -610,15 +606,17 @@ Throughput
   cache.
 - Traffic confined to one SRAM slice (one bank and one ``qid[3:2]``, 256
   queues) with more active queues than the bank's 34 cache entries runs at
-  about half a decision a cycle, about 500 requests per 1,000 cycles. The
-  other half of its decisions return ``RETRY``, which release nothing, leave
-  the queue in A and are counted in the bank's ``0x2403``. No descriptor is
-  lost or repeated.
-- ``RETRY`` also answers a decision that reaches a bank during its reset
-  walk, a dequeue miss whose victim entry, chosen a cycle ahead, is in
-  use by another operation in the miss's cycle, and a decision whose
-  queue's ``+2`` is written while it is in the bank (the write's response
-  leaves the bank 4 to 8 cycles after the decision enters it).
+  about 830 requests per 1,000 cycles. Its misses wait for the one slice,
+  so at times no cache entry can take a new miss, and such a decision
+  returns ``RETRY``, which releases nothing, leaves the queue in A and is
+  counted in the bank's ``0x2403``. No descriptor is lost or repeated.
+- ``RETRY`` answers a dequeue miss only when no cache entry can take it:
+  each entry is being filled, held by an operation in flight or a waiting
+  miss, named by a doorbell or completion lookup in the miss's cycle, or
+  dirty while the victim buffer is full. It also answers a decision that
+  reaches a bank during its reset walk, and a decision whose queue's
+  ``+2`` is written while it is in the bank (the write's response leaves
+  the bank 4 to 8 cycles after the decision enters it).
 
 Requests that meet
 ------------------

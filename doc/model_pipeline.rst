@@ -234,11 +234,14 @@ should state:
     and the cache entry is dirty.
 11. An activation leaves the bank no earlier than eight cycles after its
     doorbell's write, when the outcome of every dequeue then in flight is out.
-12. The RTL chooses each pipeline's victim one cycle ahead and checks it at
-    stage 0 against the entries in flight and the tags looked up in that
-    cycle. A dequeue miss whose candidate fails that check returns ``RETRY``,
-    and a doorbell or completion waits a cycle. The model chooses in the same
-    cycle, so it does not cover this timing.
+12. The RTL chooses a dequeue's victim at stage 0 among the entries that are
+    usable in that cycle: not held by an operation in flight or a waiting miss,
+    not named by a doorbell or completion lookup of the cycle, and invalid,
+    clean, or dirty with room in the victim buffer. It chooses the doorbell
+    and completion pipelines' victim one cycle ahead and checks it at stage
+    0 in the same way; a doorbell or completion whose candidate fails that
+    check waits a cycle. The model chooses in the same cycle, so it does
+    not cover that timing.
 13. A decision that reaches a bank during the reset walk returns ``RETRY``.
 14. The scrubber has a budget of eight scrubs a tick and uses the first empty
     slots after the tick. A scrub that finds no victim is tried again in the
