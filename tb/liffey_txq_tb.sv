@@ -1943,18 +1943,19 @@ module liffey_txq_tb;
     tb.check_queue_state(moved, "victim_move");
   endtask
 
-  // A configuration read that finds its queue in the victim buffer of bank 1. After a core reset, doorbells
-  // to the read queue and a disabled neighbour in consecutive cycles take the two top entries clean, in
-  // either order. The read queue's set-up writes dirty it and 32 disabled queues fill the entries below
-  // dirty, so it is the top dirty entry and the neighbour the only clean one. Two doorbells to disabled
-  // queues in consecutive cycles then take both top entries, so that one of them evicts the read queue, and
-  // their fills in the same slice hold it in the buffer for two or three cycles. The doorbells are offered a
-  // set delay after the ring edge that drives the read. The read reaches the bank 12 or 13 cycles after that
-  // edge, by the phase of the two clocks, and a doorbell about 8 cycles after it is offered. Delays of 2 to 4
-  // met the buffer in one phase and 1 and 2 in the other. A try that misses the buffer changes the cache, so
-  // each delay gets its own set-up.
-  localparam int VICTIM_READ_DELAY_FIRST = 1;
-  localparam int VICTIM_READ_DELAY_LAST = 3;
+  // A configuration read that finds its queue in the victim buffer of bank 1. After a core reset the read
+  // queue's set-up, disabled, leaves it dirty in the top cache entry, and its queue not active. A doorbell
+  // miss takes the topmost entry that is invalid or of a queue that is not active, so the first of a burst
+  // of doorbells to new queues in the read queue's slice puts the read queue into the victim buffer, and
+  // the fills for the next ones hold that slice, so that it does not drain for a few cycles. The burst
+  // starts a set delay after the ring edge that drives the read; the read reaches the bank 12 or 13 cycles
+  // after that edge, by the phase of the two clocks, and a doorbell about 8 cycles after it is offered.
+  // Delays of 1 to 3 met the buffer at bench seeds 1 to 4; the tries span 0 to 6 for the other phase. A try
+  // that misses the buffer changes the cache, so each delay gets its own set-up, and the burst is over
+  // before the next reset.
+  localparam int VICTIM_READ_DELAY_FIRST = 0;
+  localparam int VICTIM_READ_DELAY_LAST = 6;
+  localparam int VICTIM_READ_BURST = 24;
 
   task automatic victim_config_read_try(int delay);
     int probed;
@@ -1966,15 +1967,10 @@ module liffey_txq_tb;
     while (!completions_idle())
       @(posedge core_clk);
 
-    // Cache fill
+    // The read queue in the top entry, dirty
     probed = queue_of(1, 261);
     base = 64'h0000_12a5_0a5a_5000;
-    tb.post_from(host_of(probed), queue_of(1, 265), 0);
-    tb.post_from(host_of(probed), probed, 0);
-    cycles(20);
     tb.setup_queue(probed, base, 6, 0, 1'b0);
-    for (int i = 0; i < CACHE_ENTRIES - 2; i++)
-      tb.setup_queue(queue_of(1, 514 + 4 * i), tb.q_base[queue_of(1, 514 + 4 * i)], 6, 0, 1'b0);
     config_sync();
 
     // Read and evicting doorbells
@@ -1984,10 +1980,11 @@ module liffey_txq_tb;
     while (ring_drive_cycle == driven)
       @(posedge core_clk);
     cycles(delay);
-    tb.post_from(host_of(probed), queue_of(1, 269), 0);
-    tb.post_from(host_of(probed), queue_of(1, 273), 0);
+    for (int i = 0; i < VICTIM_READ_BURST; i++)
+      tb.post_from(host_of(probed), queue_of(1, 301 + 4 * i), 0);
     config_sync();
     tb.config_gate = 1'b1;
+    cycles(100);
   endtask
 
   task automatic case_victim_config_read();
