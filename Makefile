@@ -79,7 +79,7 @@ $(foreach number,0 27 96,$(eval $(call bank_proof,$(number))))
 # smallest scope over which the claim holds, with the same inputs, and asserts equal outputs and the helper
 # invariants written in it. Only a proof passes, and a time-out or a failed step fails the target. Each bad
 # case must end in a counterexample from reset.
-INDUCTION_PROOFS := txq_bank-27 liffey_txq-0 txq_sched-15
+INDUCTION_PROOFS := txq_bank-26 liffey_txq-0 txq_sched-15
 INDUCTION_BAD := txq_bank-fill-keeps-dirty txq_sched-15-changed
 INDUCTION_TIMEOUT ?= 1800
 INDUCTION_DIR := build/formal
@@ -94,7 +94,7 @@ INDUCTION_COPIED_$(1) := rtl/bank/txq_bank_cache.sv rtl/bank/txq_bank_lookup.sv
 INDUCTION_KEEP_$(1) := mutated_cache.dirty
 INDUCTION_DEPTH_$(1) := 1
 endef
-$(foreach name,txq_bank-27 liffey_txq-0 txq_bank-fill-keeps-dirty,$(eval $(call bank_cache_induction,$(name))))
+$(foreach name,txq_bank-26 liffey_txq-0 txq_bank-fill-keeps-dirty,$(eval $(call bank_cache_induction,$(name))))
 INDUCTION_DEPTH_txq_bank-fill-keeps-dirty := 4
 
 # The whole scheduler, whose reset and input registers keep the pool idle in the cycle after a reset. Its

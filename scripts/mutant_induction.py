@@ -104,7 +104,10 @@ print(f"{args.name}: {(work / 'share.log').read_text().strip()} ({time.time() - 
 
 # SEARCH FROM RESET
 # A bad mutation must give a counterexample on the same shared model and assertions, found by a
-# search from the reset.
+# search from the reset. Bounded model checking and random simulation run side by side, and the
+# first trace ends the search: where the dirty bits feed a victim choice in the same cycle, the
+# two copies' choices are costly for the solver to prove equal at each step, and random
+# simulation reaches the failing fill in seconds.
 if args.expect == "counterexample":
     seconds = sby("search", f"""[options]
 mode bmc
@@ -113,6 +116,7 @@ timeout {args.timeout}
 
 [engines]
 abc bmc3
+abc sim3
 
 [script]
 read_rtlil shared.il
