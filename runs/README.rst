@@ -561,3 +561,12 @@ cell area in um2. Every figure rests on the fakerams' typical-only views.
      - --
      - 0
      - --
+   * - 047
+     - all
+     - make signoff at fffa52a, the dequeue's victim chosen among every usable entry in its own cycle, 64 busy queues a bank at 998.8 requests, every level laid out anew: SIGNOFF PASS at every level, every project check passing; flat setup +10.0
+     - +16.4
+     - 0
+     - +8.2
+     - --
+     - 0
+     - --
