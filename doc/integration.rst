@@ -3,7 +3,7 @@ liffey-txq integration notes
 
 liffey-txq is the send-queue context and transmit scheduler of the NIC. The
 chip sees one hard block, ``liffey_txq``, 484.6 by 302.9 um. Inside it the
-context bank ``txq_bank`` (104.0 by 231.7 um, 34 cache entries) is placed
+context bank ``txq_bank`` (104.4 by 231.7 um, 34 cache entries) is placed
 four times (``u_bank0`` to ``u_bank3``, all in R0, 11.97 um apart) and the
 scheduler ``txq_sched`` (136.3 by 43.2 um) once (``u_sched``). Both
 partitions are hardened on their own and enter the top as abstracts. The
@@ -15,7 +15,7 @@ These notes give what the chip team needs to place, connect, time, power and
 test the block. Behaviour at the ports is in the liffey_txq interface. Sizes,
 budgets and the floorplan are derived in the liffey-txq plan.
 
-Run 045 is one ``make signoff`` call on a clean checkout of commit 8dc898c.
+Run 047 is one ``make signoff`` call on a clean checkout of commit fffa52a.
 Every figure below is of its layouts and reports unless another run is
 named. Both partitions and the top were laid out in that call. The run gave
 SIGNOFF PASS at every level (the bank, the scheduler and the top), and every
@@ -47,27 +47,28 @@ are:
 ==========================  ==========  ========  ==============  ======
 Level                       Registers   Earliest  Mean            Latest
 ==========================  ==========  ========  ==============  ======
-top's own                   6,071       646.6     666.3           683.5
-``u_bank0`` to ``u_bank3``  9,861 each  663.0     677.3 to 689.1  717.1
-``u_sched``                 3,284       648.1     656.9           691.2
+top's own                   6,071       655.3     671.0           694.4
+``u_bank0`` to ``u_bank3``  9,820 each  684.8     696.1 to 706.1  734.8
+``u_sched``                 3,284       687.8     696.6           730.9
 ==========================  ==========  ========  ==============  ======
 
 Arrivals are late arrivals in ps after the pin, and the registers include the
-SRAMs' clock pins. The skew across levels is 70.5 ps at SS, from the
-earliest of the top's own registers to the latest in ``u_bank0``, and 76.2 ps
-at FF, from the earliest in ``u_sched`` to the latest in ``u_bank3``, against
-the specification's 120 ps. In the top's sign-off ``ring_clk`` reaches the
-ring node's 132 registers 99.4 to 101.9 ps after its pin at SS.
+SRAMs' clock pins. The skew across levels is 79.5 ps at SS, from the
+earliest of the top's own registers to the latest in ``u_bank0``, and 68.4 ps
+at FF, from the earliest of the top's own registers to the latest in
+``u_bank2``, against the specification's 120 ps. In the top's sign-off
+``ring_clk`` reaches the ring node's 132 registers 101.6 to 105.0 ps after its
+pin at SS.
 
 Note that every I/O delay of the block refers to the clock at one of the
 block's registers, the one whose arrival is nearest the mean arrival, and not
 to the clock pin. The chip's tree must therefore clock the neighbour's port
 registers at about the mean arrival of the block's port registers. In the
-top's sign-off the 298 core port registers are clocked on average 625 ps
-after the ``core_clk`` pin at SS, 444 ps at TT and 340 ps at FF, each
-within 16.7 ps of that mean at SS, where the sign-off command allows 45 ps.
-The 124 ring port registers are clocked 100.5 ps after the ``ring_clk`` pin
-at SS, within 1.4 ps. The flat arrivals in the table above are late arrivals,
+top's sign-off the 298 core port registers are clocked on average 630 ps
+after the ``core_clk`` pin at SS, 453 ps at TT and 351 ps at FF, each
+within 23.3 ps of that mean at SS, where the sign-off command allows 45 ps.
+The 124 ring port registers are clocked 102.9 ps after the ``ring_clk`` pin
+at SS, within 2.0 ps. The flat arrivals in the table above are late arrivals,
 with the 5% derate, over every register.
 
 Resets
@@ -188,23 +189,23 @@ The derivation is in the liffey-txq plan, section Partition port budget. The
 project's budget check (``make budget-check``) splits each port path of flat
 timing into the two segments and fails on any overrun. It passes in both
 modes at SS and FF. The tightest top segment is the scheduler's
-``scan_in[2]``, 508.4 ps of 636 at SS, and the tightest partition segment is
-the same port inside the scheduler, 197.1 ps of 246. The least hold margin is
-3.8 ps, on the top's side of the scheduler's configuration read data
-(``cfg_rdata[19]``) at FF. The figures of every port group are
+``scan_in[3]``, 575.6 ps of 636 at SS, and the tightest partition segment is
+the same port inside the scheduler, 188.6 ps of 246. The least hold margin is
+12.8 ps, on the top's side of ``u_bank0``'s configuration read data
+(``cfg_rdata[21]``) at FF. The figures of every port group are
 tabled in Partition port budgets.
 
 The bank's clock pin is budgeted at 60 ps of transition at SS (run 034).
 The clock tree stage keeps a leaf buffer of the tree builder as a bank pin's
 driver only within 10 um of the pin, and otherwise places a new buffer next
 to the pin. Every bank pin is driven from beside it, by a
-``BUFx2_ASAP7_75t_R`` at ``u_bank0``, a ``BUFx4_ASAP7_75t_R`` at ``u_bank1``
-and a ``BUFx6f_ASAP7_75t_R`` at the other two. At SS the top's tree reaches
-the four pins 317.3 to 330.6 ps after the ``core_clk`` pin, with 12.8 to
-22.9 ps of transition (22.9 ps at ``u_bank0``), within the budget. The worst
-slew that the sign-off command reads at SS is 128.4 ps, at the input of a
-buffer on a long wire of the top (``wire10626/A``), against the 320 ps
-limit.
+``BUFx5_ASAP7_75t_R`` at ``u_bank0``, a ``BUFx12_ASAP7_75t_R`` at ``u_bank1``
+and ``u_bank2`` and a ``BUFx3_ASAP7_75t_R`` at ``u_bank3``. At SS the top's
+tree reaches the four pins 329.2 to 339.2 ps after the ``core_clk`` pin, with
+13.5 to 15.6 ps of transition (15.6 ps at ``u_bank0``), within the budget.
+The worst slew that the sign-off command reads at SS is 154.8 ps, at the
+input of a buffer on a long wire of the top (``wire11472/A``), against the
+320 ps limit.
 
 Power
 -----
@@ -246,21 +247,21 @@ each partition 1% (M6 down to M1).
 =============================  ============  ===============  ===
 Level                          Drop (limit)  Power, workload  Run
 =============================  ============  ===============  ===
-``txq_bank``                   0.26% (1%)    62.2 mW each     045
-``txq_sched``                  0.55% (1%)    20.7 mW          045
-``liffey_txq``                 1.61% (2%)    278.1 mW in all  045
-worst path, top and partition  2.16% (3%)                     045
+``txq_bank``                   0.30% (1%)    62.4 mW each     047
+``txq_sched``                  0.55% (1%)    20.7 mW          047
+``liffey_txq``                 1.61% (2%)    279.1 mW in all  047
+worst path, top and partition  2.16% (3%)                     047
 =============================  ============  ===============  ===
 
 Power is taken at the typical corner over the measured window of the
 workload run. The SRAMs count at the specification's figures (3.0 mW for each
 256x128, 1.2 mW for each 256x32 or 256x34 and 0.9 mW for each 64x64). The
 top's worst drop is 11.3 mV on VSS (1.61%) at ``u_sched`` (x 242.3, y 33.3
-um) and 10.5 mV on VDD (1.50%) at ``u_bank2`` (x 300.2, y 182.6 um), against
+um) and 10.4 mV on VDD (1.48%) at ``u_bank2`` (x 300.4, y 182.6 um), against
 the typical supply of 0.7 V. The worst path in the table is the top's worst
-drop plus the larger partition drop, 1.611% and 0.548% (``make ir-split``).
-Through a bank the path reaches 1.81%, the top's 1.54% on VSS at ``u_bank3``
-and the bank's own 0.26%.
+drop plus the larger partition drop, 1.615% and 0.548% (``make ir-split``).
+Through a bank the path reaches 1.78% on VDD, the top's 1.48% at ``u_bank2``
+and the bank's own 0.30%.
 
 The sign-off command loads each hardened partition at one node of each of its
 M6 supply pin straps. The scheduler draws 3.5 W/mm² against the bank's 2.6,
@@ -268,7 +269,7 @@ so its straps run at 2.7 um, half the bank's pitch, to halve the current that
 each node carries. The project's own analysis, ``make ir-spread``, runs in
 ``make signoff`` after the top's sign-off. It takes the same power and bumps
 and spreads each partition's current over the nodes of its supply pins. It
-reads 0.82% on VDD (5.71 mV, at ``u_bank1``) and 0.80% on VSS (5.61 mV),
+reads 0.82% on VDD (5.72 mV, at ``u_bank1``) and 0.77% on VSS (5.39 mV),
 within the top's 2%.
 
 Layers
@@ -298,16 +299,16 @@ uses bits ``10b+9`` to ``10b``.
 =================================  ============  ======  =======================
 ``scan_in`` and ``scan_out`` bits  Level         Chains  Flops a chain
 =================================  ============  ======  =======================
-9 to 0                             ``u_bank0``   10      985 or 986
-19 to 10                           ``u_bank1``   10      985 or 986
-29 to 20                           ``u_bank2``   10      985 or 986
-39 to 30                           ``u_bank3``   10      985 or 986
+9 to 0                             ``u_bank0``   10      981 or 982
+19 to 10                           ``u_bank1``   10      981 or 982
+29 to 20                           ``u_bank2``   10      981 or 982
+39 to 30                           ``u_bank3``   10      981 or 982
 43 to 40                           ``u_sched``   4       820 or 821
 44                                 top's own     1       132, ``ring_clk`` only
 51 to 45                           top's own     7       867 or 868
 =================================  ============  ======  =======================
 
-The chains hold 48,893 flops. Chain 44 holds the 132 flops of the ring
+The chains hold 48,729 flops. Chain 44 holds the 132 flops of the ring
 clock and nothing else, and its two ports are timed on ``ring_clk``, so no
 chain links the two clocks and shift needs no timing between them. The scan
 flops have an inverting output, and the flow ends a chain with an inverter
@@ -321,8 +322,8 @@ To shift:
 - ``test_mode`` takes both reset pins past their synchronizers, so the reset
   registers follow the pins at the next edge. The scan shift simulation
   holds both reset pins high.
-- A chain is loaded or unloaded in as many cycles as it has flops, 986 cycles
-  (9.86 us) for the longest.
+- A chain is loaded or unloaded in as many cycles as it has flops, 982 cycles
+  (9.82 us) for the longest.
 
 The scan shift simulation shifted data without error through all 52 chains
 of the routed netlists, with one clock driving both clock pins.
@@ -364,26 +365,26 @@ FF (run 034).
 
 Flat timing fails on a driver with loads but without extracted parasitics,
 and on an unconstrained endpoint that it does not list. Every loaded driver
-is annotated at both corners and in both modes. The 428 drivers without a
-load (98 in each bank) have no wire to annotate.
+is annotated at both corners and in both modes. The 444 drivers without a
+load (102 in each bank) have no wire to annotate.
 
 Flat timing in functional mode:
 
 ==============  ==========  ========  =========
 Figure          Registers   SS        FF
 ==============  ==========  ========  =========
-setup           banks       +6.6 ps   +301.0 ps
-setup           top's own   +78.0 ps  +243.2 ps
+setup           banks       +15.6 ps  +355.5 ps
+setup           top's own   +53.4 ps  +243.3 ps
 setup           scheduler   +10.0 ps  +339.3 ps
-hold            banks       +25.8 ps  +8.1 ps
-hold            top's own   +39.3 ps  +12.9 ps
+hold            banks       +27.0 ps  +8.2 ps
+hold            top's own   +38.7 ps  +14.2 ps
 hold            scheduler   +24.7 ps  +12.1 ps
 ==============  ==========  ========  =========
 
-Shift mode is met at both corners, with +7,254.5 ps of setup at SS and
-+8.1 ps of hold at FF. The sign-off command gives the top +94.2 ps of setup
-and +13.0 ps of hold on the partitions' Liberty views, the bank +8.7 and
-+8.0 ps and the scheduler +13.0 and +12.1 ps, in both modes at SS, TT and
+Shift mode is met at both corners, with +7,250.7 ps of setup at SS and
++8.2 ps of hold at FF. The sign-off command gives the top +82.1 ps of setup
+and +14.7 ps of hold on the partitions' Liberty views, the bank +16.4 and
++8.2 ps and the scheduler +13.0 and +12.1 ps, in both modes at SS, TT and
 FF.
 
 Hand-off views

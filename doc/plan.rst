@@ -500,7 +500,7 @@ the east under ``u_bank2`` and ``u_bank3``, and a station under each bank.
 As built
 ~~~~~~~~
 
-These are the sizes of the current RTL. The synthesized netlists differ from
+These are the sizes of the current RTL, as run 047 built it. The synthesized netlists differ from
 the estimates, so the outlines below replace the sizes above. Cells are the
 synthesized count, cell area is after the scan swap and macro area comes
 from the LEFs. Each outline follows from the starting utilization in the
@@ -517,10 +517,10 @@ last column.
      - Outline (um)
      - Utilization
    * - ``txq_bank``
-     - 64,690
-     - 9,895
+     - 64,762
+     - 9,956
      - 7,398
-     - 104.0 x 231.7
+     - 104.4 x 231.7
      - 62%
    * - ``txq_sched``
      - 22,623
@@ -529,9 +529,9 @@ last column.
      - 136.3 x 43.2
      - 64%
    * - ``liffey_txq``
-     - 12,044 own
-     - 3,082 (placed)
-     - 102,112 (partitions)
+     - 12,034 own
+     - 3,394 (placed)
+     - 102,612 (partitions)
      - 484.6 x 302.9
      - not set
 
@@ -539,13 +539,13 @@ last column.
 to 37 and at 40 is in run 035: 34 entries give 63,952 cells, the count
 nearest the estimate of 64,000 (32 gave 60,814 and 35 gave 64,940).
 
-The bank's core is 101.8 um wide (9,895 um² of cells over 15,963 um² of
+The bank's core is 102.2 um wide (9,956 um² of cells over 16,062 um² of
 free area, plus the macros, on the 229.5 um core height). The die is taller
 than the 288 um above because the scheduler is 23% larger than its
 estimate, which raises the strip to 55 um with its two 12 um bands. The top's
 outline is fixed at 484.6 by 302.9 um, 1.6 to 1. Four banks and three
-channels take 451.7 um of its width, and the margins beside the outer banks
-take the rest, 16.4 um each.
+channels take 453.4 um of its width, and the margins beside the outer banks
+take the rest, 15.5 um at the west and 15.7 um at the east.
 
 Bank macros
 ~~~~~~~~~~~

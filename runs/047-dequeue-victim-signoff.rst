@@ -147,7 +147,7 @@ the same checkout (72 files, HANDOFF READ-BACK: PASS).
    * - Least budget margin, top setup (SS) and hold (FF)
      - +127.6, +3.8 ps
      - +60.4 (``u_sched`` ``scan_in[3]``), +12.8 ps (``u_bank0``
-       ``cfg_rdata[7]``)
+       ``cfg_rdata[21]``)
    * - Drop: bank, scheduler, top VSS and VDD (sign-off)
      - 0.26%, 0.55%, 1.61%, 1.50%
      - 0.30%, 0.55%, 1.61%, 1.48%
